@@ -780,8 +780,14 @@ bits, because lane ``k`` can reach bit ``11k + 10``), the skid queue, the
 accumulator, the write and tail registers and the output queue. The crossbar
 and the rotate make up most of the logic. ``LANES`` is already at its
 largest allowed value, so it stays at 12, and no logic is added to reach a
-size. Scan, the clock tree and repair bring the placed design to about
-12,600 cells. Sign-off allows at most 96,000 cells.
+size. Scan, the clock tree and repair bring the design to
+14,223 cells in the final netlist (run release-01).
+
+The specification plans 24,000 cells, twice the corrected estimate. The
+sign-off size check allows 1.5 times the planned figure, so the synthesized
+netlist may hold at most 36,000 cells. The outline fixed at RTL freeze is a
+goal of sign-off, with the die area between 19,840 and 19,850 um2 (172.53 um
+by 115.02 um gives 19,844.4 um2).
 
 12. Sign-off
 ============

@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 96000            # ceiling: twice the planned 48,000 cells
+cells = 24000            # ceiling: twice the corrected estimate of 12,000 cells at 12 lanes
 
 [limits]
 ir_drop_pct = 3          # per rail, static
@@ -102,3 +102,13 @@ load_ff    = 10.0
 [[goal]]
 figure = "bench_page_cycles"
 max    = 342
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze: 172.53 x 115.02 um, 1.5:1, from 46% starting
+# utilization
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 19840
+max    = 19850
