@@ -74,13 +74,62 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m67_cut_pitch
 # ------------------------------------------------------------------------------
 
 # The core's M5 straps stop at the grid halo, and the SRAM's own straps join its
-# M4 supply stripes to the M6 straps that cross it.
-define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE \
-    -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
-add_pdn_stripe -grid sram -layer M5 -width $m5_width -pitch $sram_m5_pitch \
-    -offset [expr {$sram_m5_pitch / 4}] -starts_with POWER -snap_to_grid
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+# M4 supply stripes to the M6 straps that cross it. The straps are centred on
+# the span of the supply stripes, because a strap that overhangs a stripe end
+# loses its vias. Snapping to the M5 tracks moves them by half a track at
+# most, which the clearance to the stripe ends allows for.
+proc supply_span {inst} {
+    set low {}
+    set high {}
+    set transform [$inst getTransform]
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M4"} {
+                    continue
+                }
+                set rect [odb::Rect]
+                $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                $transform apply $rect
+                set low [expr {$low eq {} ? [$rect xMin] : max($low, [$rect xMin])}]
+                set high [expr {$high eq {} ? [$rect xMax] : min($high, [$rect xMax])}]
+            }
+        }
+    }
+    if {$low eq {}} {
+        error "grid: [$inst getName] has no M4 supply stripes"
+    }
+    set left [[$inst getBBox] xMin]
+    return [list [expr {$low - $left}] [expr {$high - $left}]]
+}
+
+set strap_step [expr {round($sram_m5_pitch * $dbu / 2)}]
+set strap_width [expr {round($m5_width * $dbu)}]
+set stripe_gap [expr {round($sram_strap_gap * $dbu)}]
+foreach master $macro_masters {
+    set span {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} {
+            continue
+        }
+        if {$span ne {} && [supply_span $inst] ne $span} {
+            error "grid: the supply stripes of [$inst getName] lie elsewhere than in other $master"
+        }
+        set span [supply_span $inst]
+    }
+    lassign $span low high
+    set straps [expr {($high - $low - $strap_width - 2 * $stripe_gap) / $strap_step + 1}]
+    set first [expr {$low + ($high - $low - ($straps - 1) * $strap_step) / 2.0}]
+    define_pdn_grid -name sram_$master -macro -cells $master -voltage_domains CORE \
+        -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
+    add_pdn_stripe -grid sram_$master -layer M5 -width $m5_width -pitch $sram_m5_pitch \
+        -offset [expr {$first / $dbu}] -starts_with POWER -snap_to_grid
+    add_pdn_connect -grid sram_$master -layers {M4 M5}
+    add_pdn_connect -grid sram_$master -layers {M5 M6}
+}
 
 pdngen
 

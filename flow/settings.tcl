@@ -75,12 +75,14 @@ set tap_row_min    2.0
 # pitch, and on M6 they run in pairs at the pair gap (centre to centre).
 # M5 stands at half the pitch of the first estimate, because the drop on
 # the rails between M5 straps under the densest logic set the worst point.
-# Over the SRAMs it is halved again, because the M5 straps between the M6
-# pairs carry the whole SRAM current.
+# Over the SRAMs it is about halved again, to 30 M5 tracks, because the M5
+# straps between the M6 pairs carry the whole SRAM current.
 set rail_width     0.018
 set m5_width       0.12
 set m5_pitch       2.7
-set sram_m5_pitch  1.35
+set sram_m5_pitch  1.44
+# Clearance from an SRAM strap's edge to the ends of the M4 supply stripes
+set sram_strap_gap 0.1
 
 # The core straps stop short of the macro halo, so that the rails of the
 # rows just outside the halo still get vias.

@@ -239,6 +239,129 @@ if {$intruders > 5} {
 }
 
 # ------------------------------------------------------------------------------
+# SRAM supply vias
+# ------------------------------------------------------------------------------
+
+# Every M5 strap that crosses an M4 supply stripe of an SRAM must hold a via
+# to it on that crossing. The grid generator drops a via that does not fit
+# the stripe, with a warning only.
+proc boxes_of {inst net_name layer_name} {
+    set boxes {}
+    set area [$inst getBBox]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MY MX R180}} {
+        fault "[$inst getName] is $orient"
+        return {}
+    }
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getName] ne $net_name} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne $layer_name} {
+                    continue
+                }
+                if {$orient in {R0 MX}} {
+                    set llx [expr {[$area xMin] + [$box xMin]}]
+                    set urx [expr {[$area xMin] + [$box xMax]}]
+                } else {
+                    set llx [expr {[$area xMax] - [$box xMax]}]
+                    set urx [expr {[$area xMax] - [$box xMin]}]
+                }
+                if {$orient in {R0 MY}} {
+                    set lly [expr {[$area yMin] + [$box yMin]}]
+                    set ury [expr {[$area yMin] + [$box yMax]}]
+                } else {
+                    set lly [expr {[$area yMax] - [$box yMax]}]
+                    set ury [expr {[$area yMax] - [$box yMin]}]
+                }
+                lappend boxes [list $llx $lly $urx $ury]
+            }
+        }
+    }
+    return $boxes
+}
+
+proc via_layers {box} {
+    set via [$box getBlockVia]
+    if {$via eq "NULL"} {
+        set via [$box getTechVia]
+    }
+    if {$via eq "NULL"} {
+        return {}
+    }
+    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
+set dropped 0
+foreach inst [concat $codebook $buffers] {
+    set area [$inst getBBox]
+    foreach net_name {VDD VSS} {
+        set stripes [boxes_of $inst $net_name M4]
+        if {[llength $stripes] == 0} {
+            fault "[$inst getName] has no M4 stripes on $net_name"
+            continue
+        }
+        set straps {}
+        set vias {}
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            fault "no supply net $net_name"
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax] ||
+                    [$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax]} {
+                    continue
+                }
+                if {[$box isVia]} {
+                    if {[via_layers $box] eq {M4 M5}} {
+                        lappend vias [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                    }
+                } elseif {[[$box getTechLayer] getName] eq "M5"} {
+                    lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+        set crossings 0
+        set tied 0
+        foreach strap $straps {
+            lassign $strap strap_llx strap_lly strap_urx strap_ury
+            set on_strap {}
+            foreach via $vias {
+                if {[lindex $via 0] > $strap_llx && [lindex $via 0] < $strap_urx} {
+                    lappend on_strap [lindex $via 1]
+                }
+            }
+            foreach stripe $stripes {
+                lassign $stripe llx lly urx ury
+                if {$strap_llx >= $urx || $llx >= $strap_urx || $strap_lly >= $ury || $lly >= $strap_ury} {
+                    continue
+                }
+                incr crossings
+                foreach y $on_strap {
+                    if {$y > $lly && $y < $ury} {
+                        incr tied
+                        break
+                    }
+                }
+            }
+        }
+        puts [format "check_floorplan: supply %-36s %-3s %4d crossings %4d with vias" \
+            [$inst getName] $net_name $crossings $tied]
+        if {$crossings == 0} {
+            fault "no M5 strap crosses the $net_name stripes of [$inst getName]"
+        }
+        incr dropped [expr {$crossings - $tied}]
+    }
+}
+if {$dropped > 0} {
+    fault "$dropped crossings of an M5 strap and an SRAM supply stripe have no via"
+}
+
+# ------------------------------------------------------------------------------
 # Pins: edges, layers and bus order
 # ------------------------------------------------------------------------------
 
