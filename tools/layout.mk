@@ -56,7 +56,7 @@ ROUTED_INPUTS = flow/corners.tcl $(LAYOUT_MODES) $(LAYOUT_HOOK)
 
 layout_env += LAYOUT_HOOK=$(LAYOUT_HOOK) ECO_SIGNOFF=$(ECO_SIGNOFF)
 
-$(eval $(call layout_stage,9_cts,cts,8_placed,Placement Corners Clock,$(ROUTED_INPUTS)))
+$(eval $(call layout_stage,9_cts,cts,8_placed,Placement Corners Clock Scan,$(ROUTED_INPUTS)))
 $(eval $(call layout_stage,10_groute,global_route,9_cts,Placement Corners Clock Routing,$(ROUTED_INPUTS)))
 $(eval $(call layout_stage,11_route,route,10_groute,Placement Corners Clock Routing,$(ROUTED_INPUTS)))
 $(eval $(call layout_stage,12_fill,fill,11_route,Routing))
