@@ -151,6 +151,212 @@ foreach {iterm old_net} $sram_pins {
 close $report
 
 # ------------------------------------------------------------------------------
+# Clock gates of the input registers fed ahead
+# ------------------------------------------------------------------------------
+
+# The registers that capture the literal, table and output-ready inputs sit
+# behind clock gates, and the gate and its own buffers put them about 20 ps
+# (FF) after the mean arrival of the tree, from which the port budgets count.
+# Their hold then took three to five buffers on every input, in the setup
+# path of the same input. Each such gate is fed $input_gate_lead level higher
+# up the tree instead.
+proc clock_gate_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL" && [$net getBTermCount] == 0} {
+        set gate [driver $net]
+        set master [[$gate getMaster] getName]
+        if {[string match ICG* $master]} {
+            return $gate
+        }
+        if {![string match BUF* $master]} {
+            break
+        }
+        set net [[$gate findITerm A] getNet]
+    }
+    return {}
+}
+
+# Hold needs buffers only on short paths, so the registers are those that
+# an input reaches through $input_gate_depth cells at most, the port buffer
+# included.
+proc registers_near {net depth} {
+    set found {}
+    set nets [list $net]
+    for {set level 0} {$level < $depth && [llength $nets] > 0} {incr level} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock] || [string match ICG* [$master getName]]} {
+                    continue
+                }
+                if {[regexp {^(SDFH|DFF)} [$master getName]]} {
+                    if {[[$iterm getMTerm] getName] eq "D"} {
+                        dict set found [$inst getName] $inst
+                    }
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return [dict values $found]
+}
+
+set input_gates {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set matched 0
+    foreach pattern $input_gate_ports {
+        if {[string match $pattern [$bterm getName]]} {
+            set matched 1
+        }
+    }
+    if {!$matched} {
+        continue
+    }
+    foreach inst [registers_near [$bterm getNet] $input_gate_depth] {
+        set gate [clock_gate_of $inst]
+        if {$gate ne {}} {
+            dict set input_gates [$gate getName] $gate
+        }
+    }
+}
+set report [open $reports/9_input_gates.txt w]
+dict for {name gate} $input_gates {
+    set iterm [$gate findITerm CLK]
+    set old_net [$iterm getNet]
+    set feed $old_net
+    for {set level 0} {$level < $input_gate_lead && [$feed getBTermCount] == 0} {incr level} {
+        set feed [[[driver $feed] findITerm A] getNet]
+    }
+    $iterm disconnect
+    $iterm connect $feed
+    if {[llength [$old_net getITerms]] == 1} {
+        set buffer [driver $old_net]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $old_net
+    }
+    puts $report [format "%-40s %-24s -> %s" $name [$old_net getName] [$feed getName]]
+}
+close $report
+
+# ------------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ------------------------------------------------------------------------------
+
+# The chains were stitched by location before the tree existed, so that
+# neighbours in a chain often hang on different leaves and gates, and their
+# skew took a hold buffer on many such scan inputs. Within each chain the
+# flops are now grouped by the leaf net of their clock, groups in the order
+# in which the chain first meets them. The first and last flops stay, so the
+# chains keep their ports, lengths and clocks.
+proc scan_successor {net} {
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return $iterm
+            }
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return {}
+}
+
+set report [open $reports/9_scan_order.txt w]
+puts $report [format "%-6s %7s %13s %12s" chain length leaves_before leaves_after]
+for {set chain 0} {$chain <= $scan_ring_chain} {incr chain} {
+    set flops {}
+    set net [[$block findBTerm scan_in\[$chain\]] getNet]
+    while {[set si [scan_successor $net]] ne {}} {
+        set inst [$si getInst]
+        lappend flops $inst
+        set net [[$inst findITerm QN] getNet]
+        if {[llength $flops] > 100000} {
+            error "scan: chain $chain does not end"
+        }
+    }
+    set first [lindex $flops 0]
+    set last [lindex $flops end]
+    set groups {}
+    foreach inst [lrange $flops 1 end-1] {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set last_leaf [[[$last findITerm CLK] getNet] getName]
+    set order [list $first]
+    dict for {leaf members} $groups {
+        if {$leaf ne $last_leaf} {
+            lappend order {*}$members
+        }
+    }
+    if {[dict exists $groups $last_leaf]} {
+        lappend order {*}[dict get $groups $last_leaf]
+    }
+    lappend order $last
+    if {[llength $order] != [llength $flops]} {
+        error "scan: chain $chain lost flops in its new order"
+    }
+    set changes_before 0
+    set changes_after 0
+    foreach list [list $flops $order] counter {changes_before changes_after} {
+        set previous {}
+        foreach inst $list {
+            set leaf [[[$inst findITerm CLK] getNet] getName]
+            if {$leaf ne $previous} {
+                incr $counter
+            }
+            set previous $leaf
+        }
+    }
+    for {set index 1} {$index < [llength $order]} {incr index} {
+        set si [[lindex $order $index] findITerm SI]
+        $si disconnect
+        $si connect [[[lindex $order [expr {$index - 1}]] findITerm QN] getNet]
+    }
+    puts $report [format "%-6d %7d %13d %12d" $chain [llength $order] $changes_before $changes_after]
+}
+close $report
+
+# Buffers and inverters that served a scan input alone are left without a
+# load.
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [$net getBTermCount] == 0)} {
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            set removed 1
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Constraints with the tree
 # ------------------------------------------------------------------------------
 

@@ -131,6 +131,9 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer  M5
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_lead   3
+set input_gate_ports  {lit_* tbl_* pk_tready}
+set input_gate_depth  2
+set input_gate_lead   1
 set port_buffer       BUFx2_ASAP7_75t_R
 set clock_max_slew    50
 set clock_max_skew    30
