@@ -38,9 +38,11 @@
       "+test=page_end",
       "+test=overflow",
       "+test=bad_length",
-      "+test=tables",
-      "+test=resets",
-      "+test=settings",
+      "+test=tables +ring_phase=random +ring_swing=100 +seed=3",
+      "+test=resets +ring_phase=random +seed=4",
+      "+test=resets +ring_phase=random +ring_swing=100 +seed=5",
+      "+test=settings +ring_phase=random +seed=6",
+      "+test=settings +ring_phase=random +ring_swing=100 +seed=7",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

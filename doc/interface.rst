@@ -108,9 +108,27 @@ codes complete both halves of the accumulator (a beat of more than 128 bits
 that crosses two 128-bit word boundaries, section 5.3). The low cycle is the
 fifth cycle after the cycle in which that beat was accepted: a beat accepted
 at edge ``e`` gives ``lit_ready`` = 0 from edge ``e + 5`` to edge
-``e + 6``. This is the only stall inside a page. At a page boundary, ``lit_ready`` is 1
-exactly when the conditions above hold, apart from that gap, so a stream of
-pages with ``lit_valid`` held at 1 does not stall there either.
+``e + 6``. This is the only stall inside a page.
+
+The packer is at a page boundary after edge ``x`` when the beats accepted up
+to and including edge ``x`` make whole pages. ``lit_ready`` is then 1 in the
+cycle after edge ``x`` exactly when all of the following held after edge
+``x - 1``, apart from the gap above:
+
+- the packer was enabled,
+- no setting was waiting (section 6.3),
+- the page buffer of the next page had been released (section 5.4).
+
+``lit_ready`` therefore rises at a page boundary at edge ``f + 1``, where
+``f`` is the edge that releases the buffer, or at edge ``a + 1``, where
+``a`` is the edge that applies a waiting setting, whichever is later. With
+``pk_tready`` held at 1, a buffer is released two edges before the last word
+of its packet is transferred. That packet has at most 257 entries, so it is
+released long before the end of the next page, which takes at least
+``ceil(4096 / LANES)`` cycles, and a stream of pages with ``lit_valid`` and
+``pk_tready`` held at 1 does not stall at a page boundary. With the
+output stalled, ``lit_ready`` stays 0 at the boundary until the edge after
+the release, which follows the transfers at the port as section 5.4 gives.
 
 3.4 Throughput and latency
 --------------------------
@@ -161,12 +179,16 @@ of the table in the same cycle, so a whole load takes at least 256 cycles.
 The packer counts words, so a load has no start or end signal. A load
 that stops part way is continued by the next accepted words.
 
-``tbl_ready`` is 1 only while all of the following hold:
+``tbl_ready`` is 1 in the cycle after edge ``x`` exactly when all of the
+following hold:
 
-- the packer is disabled,
-- no page is partly accepted and ``lit_ready`` was 0 in the previous
-  cycle,
-- no settings change is waiting at a load boundary (section 6.3).
+- the packer was disabled after edge ``x - 1``,
+- ``lit_ready`` was 0 in the cycle before edge ``x``, the beats accepted up
+  to edge ``x - 1`` make whole pages, and no beat was accepted at edge
+  ``x - 1``,
+- no setting was waiting after edge ``x - 1``, or one was waiting and the
+  words accepted up to and including edge ``x`` do not make whole loads, so
+  that a load is under way.
 
 ``lit_ready`` and ``tbl_ready`` are therefore never 1 in the same cycle. The
 table contents survive both resets. The codebook memories have no reset, so
@@ -230,11 +252,21 @@ until a transfer at an edge with ``pk_tready`` = 1. A core reset is the one
 exception (section 7). With ``pk_tready`` held at 1, a packet leaves at one
 word per cycle.
 
-A packet starts only after every word of its page has been written. A page
-buffer is released for the next page that uses it once all of its words
-have been read for the output. Pages use the two buffers alternately, so
-with the output stalled the input stops at a page boundary, and never inside
-a page.
+A packet starts only after every word of its page has been written. The
+output reads the entries of its packets (each header and payload word) from
+the page buffers in order, at most one in each cycle, and holds at most
+three entries that have been read but not yet transferred. A page buffer is
+released for the next page that uses it at the edge ``f`` that reads the
+last entry of its packet, which is the header of a raw page. Counting the
+entries of every packet since the last core reset, ``f`` comes at least one
+edge after the transfer of the entry three before that last entry, and at
+least two edges before the transfer of the last entry. The first bound is
+exact when three entries wait at a stalled port, and the second is exact
+with ``pk_tready`` held at 1. The first beat of the page that needs the
+buffer can be accepted from edge ``f + 2``.
+
+Pages use the two buffers alternately, so with the output stalled the input
+stops at a page boundary, and never inside a page.
 
 5.5 Raw pages
 -------------
@@ -276,20 +308,56 @@ may be 1 at the same edge. Rings of several packers are chained by connecting
 Each update is copied at once into a pending register, where a later update
 replaces an earlier one that has not yet been passed on. The pending setting
 then goes to the core through a request and acknowledge handshake, one
-setting at a time. The core takes a copy within a few ``clk`` cycles of
-seeing the request. A setting is never taken in part, and the core never
+setting at a time. A setting is never taken in part, and the core never
 takes a value that a ring reset has cleared. With both clocks running and no
 reset, the core holds the newest update within 10 ``ring_clk`` cycles.
+
+An update taken at ring edge ``u`` raises the request at ring edge
+``u + 1`` when no earlier transfer is under way, which holds when the
+previous setting was captured at least 8 ``ring_clk`` cycles before ``u``.
+Edge ``c`` is the first ``clk`` edge after that ring edge. It samples the
+request in the first synchronizer stage, unless the two edges are closer
+than the setup time of that stage, in which case ``c`` is the next edge.
+The core captures the setting at edge ``k = c + 2``, and it waits from
+there (section 6.3). While the core is in reset the request stays open, and
+the capture comes at edge ``r + 4`` at the earliest (section 7.1).
 
 6.3 When a setting takes effect
 -------------------------------
 
-The core applies a new setting only at a page boundary and a load boundary:
-no page partly accepted, no table load partly done, and both ``lit_ready``
-and ``tbl_ready`` 0 in that cycle. While a setting waits, ``lit_ready`` stays
-0 at a page boundary and ``tbl_ready`` stays 0 at a load boundary, so the
-setting cannot meet the first beat of a page or the first word of a load.
-The setting is applied within three cycles of such a boundary.
+The core applies a new setting only at a page boundary and a load boundary.
+A setting captured at edge ``k`` is applied at the first edge ``a`` after
+``k`` such that ``lit_ready`` and ``tbl_ready`` are both 0 in the cycle
+before ``a``, the beats and words accepted up to edge ``a - 1`` make whole
+pages and whole loads, and no beat or word was accepted at edge ``a - 1``.
+The new enable, force-raw and table select bits hold from edge ``a``. While
+a setting waits, ``lit_ready`` stays 0 at a page boundary and ``tbl_ready``
+stays 0 at a load boundary (sections 3.3 and 4.2), so the setting cannot
+meet the first beat of a page or the first word of a load.
+
+For a packer that is idle, with no page or load partly done, a setting is
+applied at edge ``k + 2`` unless a beat or word is accepted at edge
+``k + 1``, which starts a page or load that the setting then waits for. The
+edges are listed below for the two common changes.
+
+.. table:: Setting applied to an idle packer
+
+   ===========  ==============================  ==============================
+   Edge         Enable of a disabled packer     Disable of an enabled packer
+   ===========  ==============================  ==============================
+   ``k``        setting captured                setting captured
+   ``k + 1``    ``tbl_ready`` falls             ``lit_ready`` falls
+   ``k + 2``    setting applied                 setting applied
+   ``k + 3``    ``lit_ready`` rises             ``tbl_ready`` rises
+   ``k + 4``    first beat can be accepted      first word can be accepted
+   ===========  ==============================  ==============================
+
+A change at a page boundary of a stream of pages follows from section 3.3.
+When the last beat of a page is accepted at edge ``x``, a setting captured
+at edge ``x - 1`` or earlier holds ``lit_ready`` at 0 after edge ``x``,
+and the next page takes the new setting. A setting captured at edge ``x``
+or later lets the next page start at edge ``x + 1`` with the old setting,
+and waits for the end of that page.
 
 The table select and force-raw bits are sampled with the first beat of each
 page and stay with that page to its header, so a change between two
@@ -309,8 +377,7 @@ edge ``r`` the first that samples it high again.
 
 A core reset drops every page in flight, including a packet that is being
 sent, so ``pk_tvalid`` may fall without a transfer. The settings return to
-disabled, and the packer accepts no beat until a ring update enables it. An
-update whose request is still open when the reset ends is taken after it.
+disabled, and the packer accepts no beat until a ring update enables it.
 The beat and word counters restart, so the first beat accepted after the
 reset is the first beat of a page, and the first word is the word for
 literal value 0.
@@ -328,12 +395,31 @@ The timing of a core reset is listed below.
                    cycle before
    ``e + 4``       first edge that clears the core registers
    ``r + 3``       last edge that clears the core registers
-   ``r + 4``       first edge at which the three ready and valid outputs
-                   may rise again
+   ``r + 4``       ``tbl_ready`` rises, and a setting whose request is open
+                   is captured
+   ``r + 5``       first edge at which a table word can be accepted
+   ``r + 7``       ``lit_ready`` rises when a setting captured at ``r + 4``
+                   enables the packer and no word was accepted at ``r + 5``
+   ``r + 8``       first edge at which a beat can be accepted
    ==============  ==========================================================
 
 No transfer is accepted or offered while the core is in reset. ``pk_tlast``
 is 0 from the first clearing edge until the next packet.
+
+``tbl_ready`` rises at edge ``r + 4`` after every core reset, because the
+packer is then disabled, with no page, load or setting waiting. A setting
+whose request is open at the end of the reset, so that ``c`` (section 6.2)
+is ``r + 2`` or earlier, is captured at edge ``r + 4``. It then follows the
+enable column of section 6.3 with ``k = r + 4``. If a word is accepted at
+edge ``r + 5``, the load goes on and the setting waits for its end. A
+setting sent later is captured at edge ``c + 2``, so an enable lets the
+first beat be accepted at edge ``c + 6``. In general the capture edge is
+``k = max(r + 4, c + 2)``.
+
+``pk_tvalid`` is cleared with the other port registers and could rise from
+edge ``r + 4``, but the reset leaves nothing to send. It stays 0 until the
+first packet of a page accepted after the reset, and a transfer offered with
+``pk_tready`` = 1 at edges ``r + 4`` and ``r + 5`` takes nothing.
 
 7.2 Ring reset alone
 --------------------
@@ -342,8 +428,17 @@ A ring reset clears the ring register, the pending update and the request.
 Edge ``e + 2`` is the first ring edge that clears them, so ``ring_so`` is 0
 from it, and shifts and updates are ignored from it on. Edge ``r + 1`` is the
 last clearing edge, and a shift or update is taken again from edge
-``r + 2``. The core keeps the setting that it last took. An update
-that is in transfer when the reset arrives is either taken whole or lost.
+``r + 2``. An update at edge ``r + 2`` copies the cleared ring register, so
+it disables the packer. An update that is in transfer when the reset arrives
+is either taken whole or lost.
+
+A ring reset does not reach the core's ports. ``lit_ready``, ``tbl_ready``
+and ``pk_tvalid`` go on as before, and the core keeps the setting that it
+last took. The first update after the reset is taken at ring edge ``r + 2``
+at the earliest and raises its request at ring edge ``r + 3``. From there
+its capture and the ports follow sections 6.2 and 6.3. For example, an
+update at ``r + 2`` that reaches an enabled, idle packer lets the first
+table word be accepted at edge ``c + 6``.
 
 8. Scan
 =======

@@ -18,8 +18,7 @@ module huffman_packer_tb;
   localparam int MAX_EXPECT     = 4096;
   localparam int NO_ALT         = 16'hFFFF;
   localparam int WATCHDOG_NS    = 100000;
-  localparam int SETTLE_CYCLES  = 160;
-  localparam int RELEASE_CYCLES = 2;
+  localparam int LOG_CYCLES     = 1 << 17;
 
   // ---------------------------------------------------------------------------
   // Ports
@@ -77,6 +76,11 @@ module huffman_packer_tb;
 
   real          period_ns = 0.943;
   real          quarter_ns;
+  longint       period_ps;
+  longint       ring_period_ps = 10000;
+  longint       ring_start_ps  = 3300;
+  longint       ring_swing     = 0;
+  longint       ring_longest_ps;
   string        test_name = "workload";
   int           seed = 1;
   string        case_dir;
@@ -123,21 +127,59 @@ module huffman_packer_tb;
   // Clocks
   // ---------------------------------------------------------------------------
 
-  // Half periods are whole picoseconds, so every simulator places the edges alike.
+  // Half periods are whole picoseconds, so every simulator places the edges
+  // alike, and the bench takes edge times from this schedule.
   initial begin
     real high_ns;
     void'($value$plusargs("period_ns=%f", period_ns));
     high_ns    = $floor(period_ns * 500.0) / 1000.0;
     quarter_ns = $floor(period_ns * 250.0) / 1000.0;
+    period_ps  = longint'(period_ns * 1000.0);
     forever begin
       #(period_ns - high_ns) clk = 1'b1;
       #(high_ns) clk = 1'b0;
     end
   end
 
+  // Ring cycle after posedge number edge_number. With a swing of N, the ring
+  // clock runs N cycles at its period, N cycles 1% fast, N at its period and
+  // N 1% slow, and so on, so that its edges drift both ways across clk.
+  function automatic longint ring_cycle_ps(longint edge_number);
+    if (ring_swing <= 0)
+      return ring_period_ps;
+    case ((edge_number / ring_swing) % 4)
+      1:       return ring_period_ps - ring_period_ps / 100;
+      3:       return ring_period_ps + ring_period_ps / 100;
+      default: return ring_period_ps;
+    endcase
+  endfunction
+
   initial begin
-    #3.3;
-    forever #5.0 ring_clk = ~ring_clk;
+    string  phase;
+    int     phase_seed;
+    longint generated;
+    longint length_ps;
+    void'($value$plusargs("ring_period_ps=%d", ring_period_ps));
+    void'($value$plusargs("ring_phase_ps=%d", ring_start_ps));
+    void'($value$plusargs("ring_swing=%d", ring_swing));
+    if ($value$plusargs("ring_phase=%s", phase) && phase == "random") begin
+      longint mixed;
+      phase_seed = 1;
+      void'($value$plusargs("seed=%d", phase_seed));
+      mixed = (longint'(phase_seed) * 64'd6364136223846793005 + 64'd1442695040888963407) >>> 33;
+      ring_start_ps = 1000 + (mixed % ring_period_ps);
+    end
+    ring_longest_ps = ring_period_ps + ((ring_swing > 0) ? ring_period_ps / 100 : 0);
+    generated = 0;
+    #(real'(ring_start_ps) / 1000.0);
+    forever begin
+      ring_clk = 1'b1;
+      generated++;
+      length_ps = ring_cycle_ps(generated);
+      #(real'(length_ps / 2) / 1000.0);
+      ring_clk = 1'b0;
+      #(real'(length_ps - length_ps / 2) / 1000.0);
+    end
   end
 
   // The first step moves off a ring edge that may coincide with a core edge.
@@ -341,6 +383,8 @@ module huffman_packer_tb;
   bit           out_pending              = 1'b0;
   bit           out_steady               = 1'b0;
   logic [128:0] out_held;
+  longint       edge_ps                  = 0;
+  logic [5:0]   port_log [0:LOG_CYCLES-1];
 
   int           input_slot               = -1;
   int           input_beat               = 0;
@@ -349,10 +393,7 @@ module huffman_packer_tb;
   int           input_doubles            = 0;
   int           pages_accepted           = 0;
   int           pages_since_reset        = 0;
-  bit           boundary_watch           = 1'b0;
-  longint       boundary_first           = 0;
-  longint       page_first               = 0;
-  longint       packet_end [$];
+  longint       gap_unknown_until        = -1;
   int           table_count              = 0;
   logic [31:0]  table_copy [0:255];
 
@@ -363,7 +404,40 @@ module huffman_packer_tb;
   int           packets_done             = 0;
   int           slot_variant [0:MAX_SLOTS-1];
   longint       slot_first   [0:MAX_SLOTS-1];
+  longint       slot_last    [0:MAX_SLOTS-1];
   bit           slot_packet  [0:MAX_SLOTS-1];
+
+  // Output entries since the last core reset: headers and payload words
+  int           entries_done             = 0;
+  int           entries_before [0:1];
+  int           header_entry             = 0;
+  int           packet_last_entry [$];
+
+  // Settings that the core holds, as seen from the ports: 1, 0 or -1 when
+  // the bench cannot tell
+  int           held_enable              = 0;
+  int           held_pending             = 0;
+  logic [2:0]   held_value               = 3'b000;
+  int           enable_after [0:1]       = '{0, 0};
+  int           pending_after [0:1]      = '{0, 0};
+  bit           beat_taken_prev          = 1'b0;
+  bit           word_taken_prev          = 1'b0;
+  bit           page_quiet_prev          = 1'b0;
+  bit           recapture_possible       = 1'b0;
+  longint       last_sample_cycle        = -1;
+  longint       last_capture_cycle       = -1;
+  int           boundary_checks          = 0;
+  int           boundary_low_checks      = 0;
+  int           table_checks             = 0;
+  int           sweep_hits [0:7];
+
+  // Transfer of one update: 1 taken on the ring, 2 request raised, 3 request
+  // sampled by the core
+  int           transfer_state           = 0;
+  logic [2:0]   transfer_value           = 3'b000;
+  longint       transfer_request_ps      = 0;
+  longint       transfer_capture         = -1;
+  longint       busy_until_ps            = 0;
 
   function automatic int code_size(logic [7:0] literal, bit table_select);
     logic [3:0] size;
@@ -391,8 +465,22 @@ module huffman_packer_tb;
     out_pending = 1'b0;
     out_steady  = 1'b0;
     pages_since_reset = 0;
-    packet_end.delete();
-    boundary_watch = 1'b0;
+    entries_done      = 0;
+    entries_before    = '{0, 0};
+    packet_last_entry.delete();
+  endfunction
+
+  function automatic void settings_unknown();
+    held_enable  = -1;
+    held_pending = -1;
+  endfunction
+
+  function automatic string signed_text(longint value);
+    return (value < 0) ? $sformatf("- %0d", -value) : $sformatf("+ %0d", value);
+  endfunction
+
+  function automatic longint latest(longint first, longint second);
+    return (first > second) ? first : second;
   endfunction
 
   function automatic void take_beat();
@@ -409,8 +497,6 @@ module huffman_packer_tb;
       expected_queue.push_back(drive_slot);
       first_beat_cycle.push_back(cycle);
       slot_first[drive_slot] = cycle;
-      page_first     = cycle;
-      boundary_watch = 1'b0;
       pages_accepted++;
       pages_since_reset++;
       if (table_count != 0)
@@ -423,12 +509,13 @@ module huffman_packer_tb;
       if (input_checked)
         stall_cycles.push_back(cycle + 6);
     end
+    if (!input_checked)
+      gap_unknown_until = cycle + 6;
     input_offset += size;
     input_beat++;
     if (input_beat == BEATS) begin
       page_doubles.push_back(input_doubles);
-      boundary_watch = input_checked;
-      boundary_first = page_first;
+      slot_last[input_slot] = cycle;
       input_beat = 0;
       input_slot = -1;
     end
@@ -449,9 +536,11 @@ module huffman_packer_tb;
         out_base = slot_start(slot_alt(out_slot));
         slot_variant[out_slot] = 2;
       end
-      out_words  = int'(pk_tdata[24:16]);
-      out_steady = 1'b1;
+      out_words    = int'(pk_tdata[24:16]);
+      out_steady   = 1'b1;
+      header_entry = entries_done;
     end
+    entries_done++;
     expected = expect_mem[out_base + out_word];
     if (pk_tdata !== expected[127:0] || pk_tlast !== expected[128])
       fail($sformatf("slot %0d word %0d: expected last %b data %h, got last %b data %h",
@@ -462,7 +551,7 @@ module huffman_packer_tb;
     if (pk_tlast === 1'b1 || out_word == out_words) begin
       void'(expected_queue.pop_front());
       slot_packet[out_slot] = 1'b1;
-      packet_end.push_back(cycle);
+      packet_last_entry.push_back(header_entry + out_word);
       out_steady = 1'b0;
       packets_done++;
       out_word = 0;
@@ -472,23 +561,59 @@ module huffman_packer_tb;
     end
   endfunction
 
-  // A stream passes a page boundary when the page before was checked beat by
-  // beat, no setting was taken since well before it began, no load is partly
-  // done and the buffer of the next page has been sent.
-  function automatic bit boundary_open();
-    int shared;
-    if (!boundary_watch || input_beat != 0 || table_count != 0)
-      return 1'b0;
-    if (update_cycle >= boundary_first - SETTLE_CYCLES)
-      return 1'b0;
-    shared = pages_since_reset - 2;
-    if (shared >= 0 && (packet_end.size() <= shared || cycle < packet_end[shared] + RELEASE_CYCLES))
-      return 1'b0;
-    return 1'b1;
+  // Buffer of the next page: 1 released, 0 still held, -1 unknown. The
+  // packet of the page two before releases it at the edge that reads its
+  // last entry, which is at least one edge after the port takes the entry
+  // three before it and at least two edges before the port takes it.
+  function automatic int buffer_free(bit last_word_now);
+    int packet;
+    int last_entry;
+    packet = pages_since_reset - 2;
+    if (packet < 0 || packet < packet_last_entry.size())
+      return 1;
+    if (packet == packet_last_entry.size() && last_word_now)
+      return 1;
+    if (packet == packet_last_entry.size() && out_word > 0) begin
+      last_entry = header_entry + out_words;
+      if (last_entry >= 3 && entries_before[1] < last_entry - 2)
+        return 0;
+    end
+    return -1;
+  endfunction
+
+  // lit_ready at a page boundary, from the state after the edge before last
+  function automatic int boundary_ready(bit last_word_now);
+    int free;
+    free = buffer_free(last_word_now);
+    if (enable_after[1] == 0 || pending_after[1] == 1 || free == 0)
+      return 0;
+    if (enable_after[1] == 1 && pending_after[1] == 0 && free == 1)
+      return 1;
+    return -1;
+  endfunction
+
+  // tbl_ready, from the state after the edge before last
+  function automatic int table_ready();
+    if (!page_quiet_prev || enable_after[1] == 1)
+      return 0;
+    if (enable_after[1] == 0 && pending_after[1] == 0)
+      return 1;
+    if (enable_after[1] == 0 && pending_after[1] == 1)
+      return (table_count == 0) ? 0 : 1;
+    return -1;
   endfunction
 
   always @(posedge clk) begin
+    bit page_quiet;
+    bit load_quiet;
+    bit clearing;
+    bit last_word_now;
+    bit beat_taken;
+    bit word_taken;
+    int expected;
+
     cycle++;
+    edge_ps    = period_ps - period_ps / 2 + (cycle - 1) * period_ps;
     reset_low  = (rst_n === 1'b1) ? 0 : reset_low + 1;
     reset_seen = {reset_seen[4:0], rst_n !== 1'b1};
     if (reset_seen[1:0] == 2'b01) begin
@@ -501,12 +626,20 @@ module huffman_packer_tb;
       first_word_after_reset = -1;
       first_beat_after_reset = -1;
     end
+    port_log[cycle % LOG_CYCLES] = {pk_tready, pk_tvalid === 1'b1, tbl_valid, tbl_ready === 1'b1,
+                                    lit_valid, lit_ready === 1'b1};
 
     // Edge e samples rst_n low and edge r high. Ports are closed from e + 3
     // to r + 4, and the core registers clear from e + 4 to r + 3.
-    blocked = |reset_seen[5:3];
+    blocked  = |reset_seen[5:3];
+    clearing = reset_seen[4];
     if (reset_low >= 8)
       armed = 1'b1;
+
+    // Quiet boundaries, where a waiting setting is applied
+    page_quiet = lit_ready === 1'b0 && input_beat == 0 && !beat_taken_prev;
+    load_quiet = tbl_ready === 1'b0 && table_count == 0 && !word_taken_prev;
+    last_word_now = !blocked && pk_tvalid === 1'b1 && pk_tready && pk_tlast === 1'b1;
 
     if (armed) begin
       if ($isunknown({lit_ready, tbl_ready, pk_tvalid}))
@@ -551,7 +684,7 @@ module huffman_packer_tb;
       if (out_steady && out_word > 0 && !blocked && pk_tvalid !== 1'b1)
         fail($sformatf("slot %0d paused before word %0d with pk_tready held at 1", out_slot, out_word));
 
-      // Input ready inside a page and at the page boundaries of a stream
+      // Input ready inside a page and at page boundaries
       if (stall_cycles.size() > 0 && stall_cycles[0] < cycle)
         void'(stall_cycles.pop_front());
       if (!blocked) begin
@@ -559,24 +692,42 @@ module huffman_packer_tb;
           if (lit_ready !== 1'b0)
             fail($sformatf("lit_ready not 0 six edges after a beat that completes both halves (slot %0d beat %0d)",
                            input_slot, input_beat));
-        end else if (input_beat > 0 && input_checked && lit_ready !== 1'b1) begin
-          fail($sformatf("lit_ready 0 inside a page (slot %0d after beat %0d)", input_slot, input_beat - 1));
-        end else if (boundary_open() && lit_ready !== 1'b1) begin
-          fail($sformatf("lit_ready 0 at a page boundary of a stream, %0d cycles after the last page began",
-                         cycle - boundary_first));
+        end else if (input_beat > 0) begin
+          if (input_checked && lit_ready !== 1'b1)
+            fail($sformatf("lit_ready 0 inside a page (slot %0d after beat %0d)", input_slot, input_beat - 1));
+        end else if (cycle > gap_unknown_until) begin
+          expected = boundary_ready(last_word_now);
+          boundary_checks     += (expected >= 0);
+          boundary_low_checks += (expected == 0);
+          if (expected >= 0 && lit_ready !== expected[0])
+            fail($sformatf("lit_ready %b at a page boundary where %0d is due (enable %0d, pending %0d, buffer %0d)",
+                           lit_ready, expected, enable_after[1], pending_after[1], buffer_free(last_word_now)));
         end
       end
 
       // Table ready rules
+      if (!blocked) begin
+        expected = table_ready();
+        table_checks += (expected >= 0);
+        if (expected >= 0 && tbl_ready !== expected[0])
+          fail($sformatf("tbl_ready %b where %0d is due (enable %0d, pending %0d, page quiet %b, word %0d)",
+                         tbl_ready, expected, enable_after[1], pending_after[1], page_quiet_prev, table_count));
+      end
       if (keep_enabled && tbl_ready === 1'b1)
         fail("tbl_ready 1 while the packer should stay enabled");
       if (tbl_ready === 1'b1 && (input_beat > 0 || lit_ready_prev))
         fail("tbl_ready 1 with a page partly accepted or lit_ready 1 in the previous cycle");
       if (lit_ready === 1'b1 && table_count != 0)
         fail($sformatf("lit_ready 1 with a table load at word %0d", table_count));
+    end
 
-      // Transfers
-      if (!blocked && tbl_valid && tbl_ready === 1'b1) begin
+    // Transfers
+    beat_taken = !blocked && lit_valid && lit_ready === 1'b1;
+    word_taken = !blocked && tbl_valid && tbl_ready === 1'b1;
+    entries_before[1] = entries_before[0];
+    entries_before[0] = entries_done;
+    if (armed) begin
+      if (word_taken) begin
         if (drive_word != table_count)
           fail($sformatf("table word %0d accepted where the packer counts word %0d", drive_word, table_count));
         table_copy[table_count] = tbl_data;
@@ -584,7 +735,7 @@ module huffman_packer_tb;
         if (first_word_after_reset < 0)
           first_word_after_reset = cycle;
       end
-      if (!blocked && lit_valid && lit_ready === 1'b1) begin
+      if (beat_taken) begin
         take_beat();
         if (first_beat_after_reset < 0)
           first_beat_after_reset = cycle;
@@ -593,10 +744,64 @@ module huffman_packer_tb;
         take_word();
     end
 
+    // Settings after this edge. A request that the bench does not follow may
+    // be open through a core reset and be taken at its end.
+    if (clearing) begin
+      if (transfer_state == 0 && edge_ps < busy_until_ps)
+        recapture_possible = 1'b1;
+      held_enable  = 0;
+      held_pending = 0;
+    end else begin
+      if (recapture_possible) begin
+        settings_unknown();
+        busy_until_ps      = latest(busy_until_ps, edge_ps + 8 * ring_longest_ps);
+        recapture_possible = 1'b0;
+      end
+      if (held_pending != 0 && page_quiet && load_quiet) begin
+        held_enable  = (held_pending == 1) ? int'(held_value[0]) : -1;
+        held_pending = (held_pending == 1) ? 0 : -1;
+      end
+      if (transfer_state == 3 && cycle >= transfer_capture) begin
+        held_value         = transfer_value;
+        held_pending       = 1;
+        transfer_state     = 0;
+        last_capture_cycle = cycle;
+        busy_until_ps      = latest(busy_until_ps, edge_ps + 8 * ring_longest_ps);
+      end
+    end
+    if (transfer_state == 2 && edge_ps > transfer_request_ps) begin
+      transfer_state    = 3;
+      transfer_capture  = cycle + 2;
+      last_sample_cycle = cycle;
+    end
+    enable_after[1]  = enable_after[0];
+    enable_after[0]  = held_enable;
+    pending_after[1] = pending_after[0];
+    pending_after[0] = held_pending;
+    page_quiet_prev  = page_quiet;
+    beat_taken_prev  = beat_taken;
+    word_taken_prev  = word_taken;
+
     lit_ready_prev = (lit_ready === 1'b1);
     out_pending    = (pk_tvalid === 1'b1) && !pk_tready;
     out_held       = {pk_tlast, pk_tdata};
   end
+
+  // A transfer due first at edge 'at': offered and refused at the edge
+  // before, offered and taken at 'at'.
+  task automatic check_first(string port, longint at, longint origin, string origin_name);
+    logic [5:0] earlier;
+    logic [5:0] due;
+    int         shift;
+    shift   = (port == "literal") ? 0 : 2;
+    earlier = port_log[(at - 1) % LOG_CYCLES] >> shift;
+    due     = port_log[at % LOG_CYCLES] >> shift;
+    if (earlier[1:0] != 2'b10 || due[1:0] != 2'b11)
+      fail($sformatf("first %s transfer due at edge %s + %0d: valid and ready %b%b at the edge before, %b%b at it",
+                     port, origin_name, at - origin, earlier[1], earlier[0], due[1], due[0]));
+    else
+      $display("first %s transfer at edge %s + %0d, refused at the edge before", port, origin_name, at - origin);
+  endtask
 
   // ---------------------------------------------------------------------------
   // Ring monitor and driver
@@ -607,6 +812,10 @@ module huffman_packer_tb;
   logic [2:0]   ring_model               = 3'b000;
   logic [2:0]   ring_taken               = 3'b000;
   int           ring_ignored             = 0;
+  longint       ring_edges               = 0;
+  longint       ring_edge_ps             = 0;
+  longint       ring_release_edge        = -100;
+  longint       ring_update_edge         = -100;
   event         update_seen;
 
   // Edge e samples ring_rst_n low and edge r high. The ring register, the
@@ -615,16 +824,45 @@ module huffman_packer_tb;
   // edges before.
   always @(posedge ring_clk) begin
     bit clearing;
+    ring_edges++;
+    ring_edge_ps    = (ring_edges == 1) ? ring_start_ps : ring_edge_ps + ring_cycle_ps(ring_edges - 1);
     ring_reset_seen = {ring_reset_seen[1:0], ring_rst_n !== 1'b1};
     clearing        = ring_reset_seen[2];
+    if (ring_reset_seen[1:0] == 2'b10)
+      ring_release_edge = ring_edges;
     if (ring_model_valid && ring_so !== ring_model[0])
       fail($sformatf("ring_so %b where the ring register holds %b", ring_so, ring_model));
+
+    // Request of the update taken at the edge before. A ring reset clears
+    // it, and one that clears a raised request may or may not lose it.
+    if (transfer_state == 1) begin
+      transfer_state      = clearing ? 0 : 2;
+      transfer_request_ps = ring_edge_ps;
+    end else if (transfer_state == 2 && clearing) begin
+      transfer_state = 0;
+      settings_unknown();
+    end
+
     if (ring_update && clearing)
       ring_ignored++;
     if (ring_update && !clearing) begin
-      ring_taken   = ring_model;
-      update_cycle = cycle;
+      ring_taken       = ring_model;
+      update_cycle     = cycle;
+      ring_update_edge = ring_edges;
       -> update_seen;
+
+      // An update raises its request at the next edge only when no earlier
+      // transfer is under way. Otherwise the bench stops predicting the
+      // settings until a later update that does.
+      if (transfer_state == 0 && ring_edge_ps >= busy_until_ps) begin
+        transfer_state = 1;
+        transfer_value = ring_model;
+        busy_until_ps  = ring_edge_ps + 10 * ring_longest_ps;
+      end else begin
+        transfer_state = 0;
+        settings_unknown();
+        busy_until_ps  = latest(busy_until_ps, ring_edge_ps + 10 * ring_longest_ps) + 8 * ring_longest_ps;
+      end
     end
     if (clearing) begin
       ring_model       = 3'b000;
@@ -1111,23 +1349,31 @@ module huffman_packer_tb;
     tick(1);
   endtask
 
-  task automatic check_resume(string port, longint first, int earliest, int latest);
-    int edge_index;
-    edge_index = int'(first - reset_rise);
+  // The first transfer after a core reset comes exactly at edge r + due and
+  // was refused at the edge before.
+  task automatic check_resume(string port, longint first, int due);
     if (first < 0)
       fail($sformatf("no %s transfer after the core reset", port));
-    else if (edge_index < earliest || edge_index > latest)
-      fail($sformatf("first %s transfer after the core reset at edge r + %0d, expected r + %0d to r + %0d",
-                     port, edge_index, earliest, latest));
-    else
-      $display("core reset: first %s transfer at edge r + %0d", port, edge_index);
+    else if (first != reset_rise + due)
+      fail($sformatf("first %s transfer after the core reset at edge r + %0d, expected r + %0d",
+                     port, first - reset_rise, due));
+    check_first(port, reset_rise + due, reset_rise, "r");
+  endtask
+
+  // pk_tready is offered at edges r + 4 and r + 5, and nothing is sent
+  task automatic check_no_packet();
+    for (longint at = reset_rise + 4; at <= reset_rise + 5; at++)
+      if (port_log[at % LOG_CYCLES][5:4] != 2'b10)
+        fail($sformatf("pk_tready and pk_tvalid %b at edge r + %0d after a core reset, expected 10",
+                       port_log[at % LOG_CYCLES][5:4], at - reset_rise));
   endtask
 
   task automatic test_resets();
     real ring_offset [4] = '{-15.0, -5.0, 1.0, 11.0};
     int  ignored;
 
-    // Core reset in mid-page, with an update arriving during the reset
+    // Core reset in mid-page, with an update whose request is open when the
+    // reset ends. The core captures it at r + 4, and no table word is offered.
     load_table(0);
     enable(3'b001);
     send(0);
@@ -1135,10 +1381,14 @@ module huffman_packer_tb;
     core_reset_begin();
     send(1);
     ring_write(3'b101);
-    tick(3);
+    ring_tick(2);
+    tick(1);
     rst_n = 1'b1;
     wait_input_beat(1, 1, 600);
-    check_resume("literal", first_beat_after_reset, 5, 16);
+    if (last_sample_cycle > reset_rise + 2)
+      fail($sformatf("bench request sampled at edge r + %0d, after the reset ended", last_sample_cycle - reset_rise));
+    check_resume("literal", first_beat_after_reset, 8);
+    check_no_packet();
     send(2);
     send(3);
 
@@ -1159,7 +1409,8 @@ module huffman_packer_tb;
     out_stall_percent = 0;
     rst_n = 1'b1;
     wait_load(4 * TABLE_WORDS, "load after reset");
-    check_resume("table", first_word_after_reset, 5, 5);
+    check_resume("table", first_word_after_reset, 5);
+    check_no_packet();
     if (slot_packet[2] || slot_packet[3])
       fail("a packet in flight at the core reset was completed");
     enable(3'b001);
@@ -1180,7 +1431,7 @@ module huffman_packer_tb;
     tick(6);
     rst_n = 1'b1;
     wait_load(4 * TABLE_WORDS, "load after a reset in mid-load");
-    check_resume("table", first_word_after_reset, 5, 5);
+    check_resume("table", first_word_after_reset, 5);
     enable(3'b001);
     send(5);
     wait_packets(8 * BEATS, "after the mid-load reset");
@@ -1204,11 +1455,20 @@ module huffman_packer_tb;
     tick(10);
     if (slot_packet[21])
       fail("a raw header held at the core reset was completed");
-    enable(3'b001);
+    check_no_packet();
+
+    // Enable sent after the reset while beats are offered: the first beat
+    // comes six edges after the core samples the request
+    send(6);
+    ring_write(3'b101);
+    wait_input_beat(6, 1, 200);
+    $display("core reset: enable request sampled at edge r + %0d", last_sample_cycle - reset_rise);
+    if (slot_first[6] != last_sample_cycle + 6)
+      fail($sformatf("first beat after an enable sent after a core reset at edge c + %0d, expected c + 6",
+                     slot_first[6] - last_sample_cycle));
+    check_first("literal", last_sample_cycle + 6, last_sample_cycle, "c");
 
     // Ring reset in mid-traffic, with shifts running through it
-    change_settings(3'b101);
-    send(6);
     send(7);
     send(8);
     wait_input_beat(6, 50, 2 * BEATS);
@@ -1221,13 +1481,14 @@ module huffman_packer_tb;
     tick(1);
     wait_packets(8 * BEATS, "ring reset in mid-traffic");
 
-    // Ring reset around an update; the update edge comes 35 ns after the write starts
+    // Ring reset around an update, which is taken three and a half ring
+    // periods after the write starts. Offsets are in tenths of a period.
     for (int round = 0; round < 4; round++) begin
       fork
         ring_write(3'b111);
         begin
           @(negedge ring_clk);
-          #(35.0 + ring_offset[round]);
+          #((3.5 + ring_offset[round] / 10.0) * ring_cycle_ps(ring_edges) / 1000.0);
           ring_rst_n = 1'b0;
           ring_tick(4);
           ring_rst_n = 1'b1;
@@ -1241,9 +1502,9 @@ module huffman_packer_tb;
       if (slot_variant[9 + 2 * round] != slot_variant[10 + 2 * round])
         fail("pages after a ring reset during a request used different settings");
       if (slot_variant[9 + 2 * round] == 2)
-        $display("ring reset %0.0f ns from an update: update taken", ring_offset[round]);
+        $display("ring reset %0.1f ring periods from an update: update taken", ring_offset[round] / 10.0);
       else
-        $display("ring reset %0.0f ns from an update: update lost", ring_offset[round]);
+        $display("ring reset %0.1f ring periods from an update: update lost", ring_offset[round] / 10.0);
       change_settings(3'b001);
     end
 
@@ -1274,6 +1535,32 @@ module huffman_packer_tb;
     wait_packets(8 * BEATS, "updates ignored by a ring reset");
     keep_enabled = 1'b0;
 
+    // An update held over edges r + 1 and r + 2 of a ring reset. The one at
+    // r + 2 is taken with the cleared ring and disables, so the table port,
+    // offered a word in every cycle, opens six edges after the core samples
+    // the request.
+    ignored  = ring_ignored;
+    tbl_word = 0;
+    tbl_stop = TABLE_WORDS;
+    tbl_load = 0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_tick(3);
+    ring_rst_n = 1'b1;
+    @(negedge ring_clk);
+    ring_update = 1'b1;
+    ring_tick(2);
+    ring_update = 1'b0;
+    if (ring_ignored != ignored + 1 || ring_update_edge != ring_release_edge + 2 || ring_taken !== 3'b000)
+      fail($sformatf("update held over a ring reset release: %0d ignored, taken at edge r + %0d with %b",
+                     ring_ignored - ignored, ring_update_edge - ring_release_edge, ring_taken));
+    else
+      $display("ring reset: update ignored at edge r + 1 and taken at edge r + 2");
+    wait_tbl_ready(1'b1, 400, "disable from the cleared ring");
+    tick(1);
+    check_first("table", last_sample_cycle + 6, last_sample_cycle, "c");
+    wait_load(4 * TABLE_WORDS, "load after a disable from the cleared ring");
+
     // Shifts taken again from edge r + 2, and an update after them
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
@@ -1295,6 +1582,45 @@ module huffman_packer_tb;
     send(19);
     send(20);
     wait_packets(8 * BEATS, "update after a ring reset");
+  endtask
+
+  function automatic longint ring_edge_time(longint edge_number);
+    longint time_ps;
+    time_ps = ring_edge_ps;
+    for (longint number = ring_edges; number < edge_number; number++)
+      time_ps += ring_cycle_ps(number);
+    return time_ps;
+  endfunction
+
+  // Page start offset and request edge that put the capture of an update
+  // 'target' edges after the last beat of a page started now. The core
+  // samples a request at the first clk edge after the ring edge that raises
+  // it and captures two edges later.
+  task automatic plan_capture(int target, output int offset, output longint request_edge);
+    for (offset = 0; offset < 64; offset++) begin
+      longint last_beat;
+      longint low_ps;
+      longint high_ps;
+      last_beat    = cycle + offset + BEATS;
+      low_ps       = edge_ps + (last_beat + target - 3 - cycle) * period_ps;
+      high_ps      = low_ps + period_ps;
+      request_edge = ring_edges;
+      while (ring_edge_time(request_edge) < low_ps)
+        request_edge++;
+      if (ring_edge_time(request_edge) < high_ps)
+        return;
+    end
+    fail($sformatf("no page start puts a capture at last beat %s", signed_text(target)));
+  endtask
+
+  // Update taken at ring edge request_edge - 1, so its request rises at request_edge
+  task automatic ring_write_request(logic [2:0] value, longint request_edge);
+    if (request_edge < ring_edges + 7)
+      fail($sformatf("request edge %0d planned too close to edge %0d", request_edge, ring_edges));
+    do
+      @(negedge ring_clk);
+    while (ring_edges < request_edge - 6);
+    ring_write(value);
   endtask
 
   task automatic test_settings();
@@ -1381,23 +1707,51 @@ module huffman_packer_tb;
       wait_lit_ready(1'b1, 8, $sformatf("enable taken from a pair %0d edges apart", spacing));
     end
 
-    // A change captured as a back-to-back page begins. The first page starts
-    // a set number of cycles after a ring edge and the update comes 31.5 ring
-    // cycles after that edge, so the capture sweeps across the page boundary.
+    // A change captured as a back-to-back page begins, from three edges
+    // after to four edges before the last beat of the first page. The page
+    // starts at the offset from the ring edges that puts the capture there.
+    // The second page takes the new setting exactly when the capture comes
+    // before the edge of that last beat.
+    sweep_hits = '{default: 0};
     for (int round = 0; round < 8; round++) begin
+      int     target;
+      int     offset;
+      longint request_edge;
+      longint last_beat;
+      longint capture;
+      bit     taken;
+      target   = 3 - round;
       lit_hold = 1'b1;
       send(12 + 2 * round);
       send(13 + 2 * round);
-      @(negedge ring_clk);
-      tick(round + 3);
+      tick(1);
+      plan_capture(target, offset, request_edge);
+      tick(offset);
       lit_hold = 1'b0;
-      ring_tick(27);
-      ring_write(3'b101);
+      ring_write_request(3'b101, request_edge);
       wait_packets(8 * BEATS, "change captured at a page boundary");
-      $display("change against a back-to-back page, round %0d: %s setting", round,
-               (slot_variant[13 + 2 * round] == 1) ? "new" : "old");
+
+      last_beat = slot_last[12 + 2 * round];
+      capture   = last_capture_cycle;
+      taken     = slot_variant[13 + 2 * round] == 1;
+      if (last_beat != slot_first[12 + 2 * round] + BEATS - 1)
+        fail($sformatf("sweep round %0d: first page took %0d cycles, not %0d", round,
+                       last_beat - slot_first[12 + 2 * round] + 1, BEATS));
+      if (capture - last_beat != target)
+        fail($sformatf("sweep round %0d: capture at last beat %s, planned %s", round,
+                       signed_text(capture - last_beat), signed_text(target)));
+      if (capture - last_beat >= -4 && capture - last_beat <= 3)
+        sweep_hits[capture - last_beat + 4]++;
+      if (taken != (capture < last_beat))
+        fail($sformatf("sweep round %0d: capture at last beat %s gave the %s setting", round,
+                       signed_text(capture - last_beat), taken ? "new" : "old"));
+      $display("change against a back-to-back page: capture at last beat %s, %s setting",
+               signed_text(capture - last_beat), taken ? "new" : "old");
       change_settings(3'b001);
     end
+    foreach (sweep_hits[index])
+      if (sweep_hits[index] == 0)
+        fail($sformatf("sweep missed a capture at last beat %s", signed_text(index - 4)));
 
     // Two updates and further shifts while the core is in reset
     rst_n = 1'b0;
@@ -1462,6 +1816,7 @@ module huffman_packer_tb;
     for (int slot = 0; slot < MAX_SLOTS; slot++) begin
       slot_variant[slot] = 0;
       slot_first[slot]   = -1;
+      slot_last[slot]    = -1;
       slot_packet[slot]  = 1'b0;
     end
     for (int value = 0; value < 256; value++)
@@ -1474,7 +1829,8 @@ module huffman_packer_tb;
     $readmemh({case_dir, "expect.hex"}, expect_mem);
     if ($isunknown(slot_mem[0]) || $isunknown(expect_mem[0]))
       fail($sformatf("case files of test %s not read", test_name));
-    $display("test %s, %0d lanes, clk period %0.3f ns", test_name, LANES, period_ns);
+    $display("test %s, %0d lanes, clk period %0.3f ns, ring_clk period %0.3f ns from %0.3f ns, swing %0d cycles",
+             test_name, LANES, period_ns, ring_period_ps / 1000.0, ring_start_ps / 1000.0, ring_swing);
 
     // Both resets, then the ring register starts from zero
     #(20.0);
@@ -1509,6 +1865,8 @@ module huffman_packer_tb;
     if (pk_tvalid === 1'b1)
       fail("packet word offered after every expected packet");
     $display("%0d pages accepted, %0d packets checked, %0d cycles", pages_accepted, packets_done, cycle);
+    $display("ready checked in %0d cycles at page boundaries (%0d of them low) and tbl_ready in %0d cycles",
+             boundary_checks, boundary_low_checks, table_checks);
     if (errors == 0)
       $display("BENCH PASS");
     else
