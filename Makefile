@@ -166,8 +166,8 @@ CI_TARGETS := signoff-function lanes8 latency $(CI_TARGETS) equivalence-layout
 # The whole run of the sign-off command, then the project's own checks on the
 # final netlist, DEF and GDS. Every step runs even when one fails.
 FINAL_NETLIST := $(LAYOUT_DIR)/huffman_packer.v
-SIGNOFF_STEPS := signoff-layout final-check-scan final-check-reset final-check-layers \
-                 final-check-slvt check-outline latency
+SIGNOFF_STEPS := signoff-layout signoff-drop-SS signoff-drop-FF final-check-scan final-check-reset \
+                 final-check-layers final-check-slvt check-outline latency
 
 .PHONY: signoff signoff-layout final-check-scan final-check-reset final-check-layers final-check-slvt
 signoff: views
@@ -175,6 +175,15 @@ signoff: views
 
 signoff-layout:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/huffman_packer
+
+# The whole run judges the static drop at the typical corner. The slow and
+# fast corners each take a run of the drop check alone, with the same
+# workload and SRAM power.
+signoff-drop-%:
+	@mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) --only ir -D power_corner=$* --out build/signoff/drop_$* \
+	    | tee build/signoff/drop_$*.log
+	@grep -q -E '^PASS +ir ' build/signoff/drop_$*.log || { echo "signoff-drop-$*: the drop check did not pass"; exit 1; }
 
 final-check-scan:
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FINAL_DEF)

@@ -49,3 +49,68 @@ puts $report [format "hold_wns_ps       %.1f" [sta::worst_slack -min]]
 puts $report [format "cell_area_um2     %.1f" [cell_area]]
 close $report
 puts [exec cat $reports/14_final.rpt]
+
+# ------------------------------------------------------------------------------
+# Hold buffers by endpoint class
+# ------------------------------------------------------------------------------
+
+# A chain of hold buffers is followed back through buffers to its source (a
+# port or a cell) and forward to its loads, and each buffer is counted once,
+# by its first load.
+proc hold_source {inst} {
+    set net [[$inst findITerm A] getNet]
+    if {[$net getBTermCount] > 0} {
+        return port
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                return [hold_source [$iterm getInst]]
+            }
+            return cell
+        }
+    }
+    return none
+}
+
+proc hold_load {inst} {
+    set net [[$inst findITerm Y] getNet]
+    foreach bterm [$net getBTerms] {
+        return "output port"
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        set master [$load getMaster]
+        if {[string match hold* [$load getName]]} {
+            return [hold_load $load]
+        }
+        if {[$master isBlock]} {
+            return "SRAM input"
+        }
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            return "scan input"
+        }
+        if {[regexp {^(SDFH|DFF)} [$master getName]]} {
+            return "register input"
+        }
+        return "logic"
+    }
+    return none
+}
+
+set classes {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+        dict incr classes "[hold_source $inst] to [hold_load $inst]"
+    }
+}
+set report [open $reports/14_hold_buffers.txt w]
+puts $report [format "%-32s %6s" class buffers]
+dict for {class count} [lsort -stride 2 -index 0 $classes] {
+    puts $report [format "%-32s %6d" $class $count]
+}
+close $report
+puts [exec cat $reports/14_hold_buffers.txt]

@@ -5,6 +5,11 @@
 include = "signoff/huffman_packer.limits.toml"
 design  = "design.json"
 
+# The static drop is judged at the typical corner in the whole run, and at
+# SS and FF by runs of the drop check alone (make signoff-drop).
+[vars]
+power_corner = "TT"
+
 # ------------------------------------------------------------------------------
 # Built views
 # ------------------------------------------------------------------------------
@@ -32,6 +37,7 @@ gds = ["$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds",
 # ------------------------------------------------------------------------------
 
 [power]
+corner      = "$power_corner"
 workload    = "test=workload"
 sources.VDD = [["M7", 15.120, 12.510], ["M7", 15.120, 42.510], ["M7", 15.120, 72.510], ["M7", 15.120, 102.510],
                ["M7", 45.072, 12.510], ["M7", 45.072, 42.510], ["M7", 45.072, 72.510], ["M7", 45.072, 102.510],
