@@ -431,6 +431,29 @@ The request synchronizer takes two core edges, so the bound of one core
 period on the shadow's paths lets the shadow settle before it is copied. In
 ``func``, ``scan_en`` is held at 0.
 
+6.4 Clock tree
+--------------
+
+Each clock gets a tree of buffers alone, so that every net of the tree keeps
+the clock's sense, and clock wires are estimated on M5. Two changes are then
+made to the built tree, both to save hold buffers.
+
+- The SRAM clock pins are taken off before the tree is built, because the
+  tree builder would give the SRAMs a macro tree of their own. Each SRAM
+  then gets a buffer of its own, fed three levels above the leaf buffer
+  nearest to it, so that it is clocked about 80 ps ahead of the registers
+  at SS. That removes most hold buffers at its inputs, and gives the read
+  the time that the address path does not need.
+- The registers that an input port reaches through two cells at most sit
+  behind the clock gates of the literal and table inputs, which put them
+  about 20 ps (FF) after the mean arrival that the port budgets count from.
+  Those gates are fed one level higher up the tree, which brings their
+  registers to the mean arrival (run layout-17).
+
+The sign-off run of layout-17 gave a clock latency of 204 ps, a clock skew
+of 37 ps and a port skew of 21 ps, the spread of the port registers about
+the mean arrival.
+
 7. Resets
 =========
 
@@ -479,7 +502,13 @@ the request, and leaves the shadow as it is (section 4.2).
 ========================
 
 Full scan is used, and every flip-flop is replaced by a scan flip-flop after
-the floorplan. Chains are stitched by location after global placement. The
+the floorplan. Chains are stitched by location after global placement, in
+vertical strips of equal count. Once the clock tree is built, the flip-flops
+of each chain are grouped by the leaf net of their clock, in the order in
+which the chain first meets the leaves, with its first and last flip-flops
+kept in place. Neighbours in a chain then share a leaf buffer, so that their
+skew needs no hold buffer in shift. This took the hold buffers on scan
+inputs along the chains from 721 to 106 (runs layout-16 and layout-17). The
 chains are listed below. The ring domain has about 16 flip-flops.
 
 .. table:: Scan chains
@@ -611,7 +640,7 @@ track grid.
    =============  ==========  ==========  ==============  =============  ===============
    M1, M2         horizontal  0.018       0.54 um         rails
    M5             vertical    0.120       2.7 um          5 per strap    17.8%
-   M5 over SRAMs  vertical    0.120       1.35 um         5 per strap    35.6%
+   M5 over SRAMs  vertical    0.120       1.44 um         5 per strap    33.3%
    M6             horizontal  0.544       6 um, paired    21 per pair    22.3%
    M7             vertical    0.544       15 um           11 per strap   9.4%
    =============  ==========  ==========  ==============  =============  ===============
@@ -629,10 +658,15 @@ blocked track (0.049 um, against 0.032 um for a strap of 0.16 um).
 
 The M5 pitch is half that of the first estimate (5.4 um), because the drop
 on the rails between M5 straps under the densest logic set the worst point
-(run layout-06). Over each SRAM the macro grid places M5 straps at 1.35 um
-per rail, joined to every M4 supply stripe of the macro that they cross,
-because these straps carry the whole SRAM current to the M6 pairs (run
-layout-16). The core straps stop 1 um from each macro, so that the rails of
+(run layout-06). Over each SRAM the macro grid places M5 straps at 1.44 um
+(30 tracks) per rail, because these straps carry the whole SRAM current to
+the M6 pairs (run layout-16). The straps are centred on the span of the
+SRAM's M4 supply stripes and stand at least 0.1 um clear of their ends, so
+that every strap that crosses a stripe holds a via to it (run layout-17).
+Straps set from a fixed offset overhung the stripe ends of four SRAMs by a
+few nanometres, and the grid stage dropped their 220 vias to VSS with a
+warning only, so the floorplan check now counts the crossings and vias of
+every SRAM supply pin. The core straps stop 1 um from each macro, so that the rails of
 the rows just outside the halo still get vias. M6 and M7 straps continue
 over the macros. Each crossing of an M6 and an M7 strap of one rail holds a
 via of 7 by 7 cuts at a pitch of 0.078 um, which keeps the deck's cut
@@ -641,9 +675,11 @@ spacing.
 10.2 Supply current
 -------------------
 
-Static drop is judged by the sign-off command at the typical corner,
-0.70 V, with the power of the workload run, so the limit is
-``3% x 0.70 V = 21 mV`` per rail. The command charges each SRAM with its
+Static drop is judged by the sign-off command with the power of the
+workload run: at the typical corner (0.70 V) in the whole run, and at SS
+(0.63 V) and FF (0.77 V) in runs of the drop check alone. The limit is 3% of
+the corner's supply on each rail, so 18.9 mV at SS, 21 mV at TT and 23.1 mV
+at FF. The command charges each SRAM with its
 Liberty power plus the power that the specification states for it at full
 rate. The power that the grid carries is listed below (run layout-16).
 
@@ -699,7 +735,7 @@ went south dropped ``2.7 mA x (0.401 / 0.544) ohm/um x 7.5 um = 15 mV`` on
 that strap alone before the first crossing. With a pair on each feed row,
 every feed point sits on a crossing and its current leaves on four straps
 at once. The M5 straps over the SRAMs carried each SRAM's current up to
-5 um to the nearest M6 strap, and at 1.35 um per rail they drop under 1 mV.
+5 um to the nearest M6 strap, and at 1.35 um per rail they dropped under 1 mV.
 The rest is the M6 and M7 mesh between the feed points. It is largest at
 the west edge, where the first VDD feed column stands 13.5 um inside the
 core, so the current of the western codebook SRAMs flows east on M6 to it.
@@ -718,7 +754,22 @@ below.
    ==========  ============  ============  ================  ================
    layout-14   29.7 mV       24.9 mV       27.4 mV, 3.91%    22.1 mV, 3.15%
    layout-16   15.5 mV       12.8 mV       13.9 mV, 1.99%    12.1 mV, 1.73%
+   layout-17                               14.0 mV, 1.99%    11.7 mV, 1.67%
    ==========  ============  ============  ================  ================
+
+Layout-17 has every SRAM supply via in place (section 10.1). Its drop at the
+three corners is listed below (run layout-17). The drop is largest at SS,
+where the limit is smallest in millivolts.
+
+.. table:: Static drop of layout-17 by corner
+
+   ======  ===============  ===============
+   Corner  VDD              VSS
+   ======  ===============  ===============
+   SS      15.4 mV, 2.45%   12.6 mV, 2.00%
+   TT      14.0 mV, 1.99%   11.7 mV, 1.67%
+   FF      12.8 mV, 1.66%   11.2 mV, 1.45%
+   ======  ===============  ===============
 
 The binding figure is that of the sign-off command, from the workload's
 activity. The design is one flat level, so the whole budget belongs to it.
