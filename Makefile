@@ -138,13 +138,87 @@ doc/layout/routed.png: $(FINAL_DEF) flow/routed_picture.tcl
 	convert $(LAYOUT_DIR)/routed.png -resize 75% -colors 16 -strip PNG8:$@
 	test -s $@
 
-$(VIEW_DIR)/huffman_packer.v $(VIEW_DIR)/huffman_packer.spef: $(VIEW_DIR)/%: $(LAYOUT_DIR)/%
-	@mkdir -p $(@D)
-	cp $< $@
+# ------------------------------------------------------------------------------
+# Hand-off parasitics and constraints
+# ------------------------------------------------------------------------------
 
-$(VIEW_DIR)/%.sdc: constraints/%.sdc
+VIEW_MODES      := func shift
+VIEW_THREADS    := 4
+VIEW_REFERENCES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/reference/$(mode)_$(corner).tsv))
+VIEW_OPENROAD    = openroad -no_splash -threads $(VIEW_THREADS) -exit
+
+# Run-time copies of the kit's sequential libraries without the condition
+# on each clock gate's clock arc (see flow/views_libraries.tcl)
+VIEW_LIBERTY  := $(VIEW_DIR)/liberty
+VIEW_SEQ_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,$(VIEW_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(VIEW_LIBERTY)/%.lib: $(KIT_DIR)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
-	cp $< $@
+	awk '/^[ \t]*[a-z_]+[ \t]*\(.*\)[ \t]*\{/ { arc = "" } /timing_type : combinational_fall;/ { arc = "fall" } \
+	    !(arc == "fall" && /^[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";/)' $< > $@.tmp
+	test "$$(($$(wc -l < $<) - $$(wc -l < $@.tmp)))" -eq "$$(grep -c 'cell (ICG' $<)"
+	mv $@.tmp $@
+
+# One extraction serves every corner, because the kit has one set of RC rules.
+$(VIEW_DIR)/huffman_packer.spef: $(FINAL_DEF) flow/views_netlist.tcl $(STACK_DIR)/check.txt
+	@mkdir -p $(@D) $(LAYOUT_DIR)/logs
+	FLOW_BUILD=$(LAYOUT_DIR) STACK_DIR=$(STACK_DIR) VIEW_DIR=$(VIEW_DIR) \
+	    $(VIEW_OPENROAD) flow/views_netlist.tcl > $(LAYOUT_DIR)/logs/views_netlist.log 2>&1 \
+	    || { grep -E "ERROR|^Error" $(LAYOUT_DIR)/logs/views_netlist.log | head -n 20; exit 1; }
+	test -s $@
+
+$(VIEW_DIR)/huffman_packer.v: $(VIEW_DIR)/huffman_packer.spef ;
+
+# The stem is the mode and the corner, as in func_ss.
+$(VIEW_DIR)/reference/%.tsv: $(VIEW_DIR)/huffman_packer.spef flow/views_reference.tcl flow/views_libraries.tcl \
+        $(LAYOUT_MODES) $(VIEW_SEQ_LIBS)
+	@mkdir -p $(@D)
+	FLOW_BUILD=$(LAYOUT_DIR) STACK_DIR=$(STACK_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_LIBERTY=$(VIEW_LIBERTY) \
+	    VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$$(echo $(lastword $(subst _, ,$*)) | tr a-z A-Z) \
+	    SDC=constraints/$(firstword $(subst _, ,$*)).sdc \
+	    $(VIEW_OPENROAD) flow/views_reference.tcl > $(LAYOUT_DIR)/logs/views_reference_$*.log 2>&1 \
+	    || { grep -E "ERROR|^Error" $(LAYOUT_DIR)/logs/views_reference_$*.log | head -n 20; exit 1; }
+	test -s $@
+
+$(VIEW_DIR)/%.sdc: constraints/%.sdc flow/views_sdc.tcl $(VIEW_REFERENCES)
+	tclsh flow/views_sdc.tcl $* $< $(VIEW_DIR)/reference $@
+
+# ------------------------------------------------------------------------------
+# Committed views
+# ------------------------------------------------------------------------------
+
+# The small views are committed under views/ for integration. Only this
+# target copies them, so that the sign-off run can hold the committed copies
+# equal to the ones that make views has just built.
+VIEW_COMMITTED := huffman_packer.lef $(notdir $(VIEW_LIBS)) func.sdc shift.sdc
+
+.PHONY: views-commit
+views-commit: $(addprefix $(VIEW_DIR)/,$(VIEW_COMMITTED))
+	mkdir -p views
+	cp $^ views/
+
+# ------------------------------------------------------------------------------
+# Timing of the hand-off views
+# ------------------------------------------------------------------------------
+
+# The hand-off netlist, SPEF and SDC alone, in OpenSTA, at every mode and
+# corner, for comparison with the worst slacks of the sign-off run.
+VIEW_TIMING := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/timing/$(mode)_$(corner).txt))
+
+.PHONY: views-timing
+views-timing: $(VIEW_DIR)/timing.txt
+
+$(VIEW_DIR)/timing.txt: $(VIEW_TIMING)
+	cat $^ | tee $@
+
+$(VIEW_DIR)/timing/%.txt: $(VIEW_DIR)/huffman_packer.v $(VIEW_DIR)/huffman_packer.spef $(VIEW_DIR)/func.sdc \
+        $(VIEW_DIR)/shift.sdc $(VIEW_SEQ_LIBS) flow/views_timing.tcl flow/views_libraries.tcl
+	@mkdir -p $(@D)
+	STACK_DIR=$(STACK_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_LIBERTY=$(VIEW_LIBERTY) VIEW_REPORT=$@ \
+	    VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$$(echo $(lastword $(subst _, ,$*)) | tr a-z A-Z) \
+	    sta -no_splash -threads $(VIEW_THREADS) -exit flow/views_timing.tcl > $(@D)/$*.log 2>&1 \
+	    || { tail -n 5 $(@D)/$*.log; exit 1; }
+	test -s $@
 
 # ------------------------------------------------------------------------------
 # Function sign-off and equivalence of the placed netlist
@@ -167,7 +241,7 @@ CI_TARGETS := signoff-function lanes8 latency $(CI_TARGETS) equivalence-layout
 # final netlist, DEF and GDS. Every step runs even when one fails.
 FINAL_NETLIST := $(LAYOUT_DIR)/huffman_packer.v
 SIGNOFF_STEPS := signoff-layout signoff-drop-SS signoff-drop-FF final-check-scan final-check-reset \
-                 final-check-layers final-check-slvt check-outline latency
+                 final-check-layers final-check-slvt check-outline check-views latency
 
 .PHONY: signoff signoff-layout final-check-scan final-check-reset final-check-layers final-check-slvt
 signoff: views

@@ -18,4 +18,5 @@ layout-14,sign-off failed on IR drop,66.9,0.0,3.9,0,0,2244.6,layout-13.rst
 layout-15,13_eco trial round to a 10 ps hold target,88.7,0.0,13.1,0,0,,layout-15.rst
 layout-16,sign-off passed,57.7,0.0,6.1,0,0,2252.3,layout-16.rst
 release-01,make signoff from a clean checkout: sign-off passed,57.7,0.0,6.1,0,0,2252.3,release-01.rst
+views-01,hand-off views of layout-16 timed alone,57.2,0.0,6.2,,,,views-01.rst
 layout-17,sign-off passed but for the record of layout-16's figures; drop passed at SS TT FF,88.1,0.0,8.6,0,0,2193.2,layout-17.rst

@@ -20,6 +20,26 @@ def   = "build/flow/14_final.def"
 gds   = "build/flow/huffman_packer.gds"
 
 # ------------------------------------------------------------------------------
+# Hand-off views, committed copies against those just built
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/huffman_packer.lef"
+built     = "build/flow/views/huffman_packer.lef"
+
+[[rebuilt]]
+committed = "views/huffman_packer_*.lib"
+built     = "build/flow/views/huffman_packer_*.lib"
+
+[[rebuilt]]
+committed = "views/func.sdc"
+built     = "build/flow/views/func.sdc"
+
+[[rebuilt]]
+committed = "views/shift.sdc"
+built     = "build/flow/views/shift.sdc"
+
+# ------------------------------------------------------------------------------
 # Derived stack and the cells in use
 # ------------------------------------------------------------------------------
 

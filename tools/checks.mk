@@ -1,5 +1,5 @@
 # ==============================================================================
-# checks.mk: own checks of layers, cells, outline, reset and scan
+# checks.mk: own checks of layers, cells, outline, views, reset and scan
 # ==============================================================================
 
 POPPY  ?= poppy
@@ -17,8 +17,8 @@ RESET_NETLIST ?=
 SCAN_NETLIST  ?= build/flow/8_placed.def
 
 .PHONY: checks checks-bad
-checks: check-layers check-slvt check-outline check-reset check-scan
-checks-bad: check-layers-bad check-slvt-bad check-outline-bad check-reset-bad check-scan-bad
+checks: check-layers check-slvt check-outline check-views check-reset check-scan
+checks-bad: check-layers-bad check-slvt-bad check-outline-bad check-views-bad check-reset-bad check-scan-bad
 
 # The final GDS comes after routing, which CI does not reach.
 CI_TARGETS += check-slvt check-outline check-reset check-scan checks-bad
@@ -83,6 +83,31 @@ check-outline-bad:
 	$(call checks_expect_fail,check-outline-bad-tall,python3 scripts/check_outline.py $(CHECKS_DIR)/outline/tall.def,long edges east and west)
 	@python3 tests/cases/check_outline/make_def.py $(CHECKS_DIR)/outline/sparse.def --width 120 --height 80 --utilization 30
 	$(call checks_expect_fail,check-outline-bad-sparse,python3 scripts/check_outline.py $(CHECKS_DIR)/outline/sparse.def,outside 2 points)
+
+# ------------------------------------------------------------------------------
+# Hand-off LEF and Liberty
+# ------------------------------------------------------------------------------
+
+VIEWS_DIR ?= build/flow/views
+
+views_check = python3 scripts/check_views.py --lef $(1)/huffman_packer.lef \
+    $(foreach corner,ss tt ff,--liberty $(corner)=$(1)/huffman_packer_$(corner).lib)
+
+.PHONY: check-views check-views-bad
+check-views:
+	$(call checks_run,views,$(call views_check,$(VIEWS_DIR)))
+
+# Small generated views, whole and with one fault each
+check-views-bad:
+	@rm -rf $(CHECKS_DIR)/views
+	@for damage in edge m8 hold budget; do \
+	    python3 tests/cases/check_views/make_views.py $(CHECKS_DIR)/views/$$damage --damage $$damage || exit 1; done
+	@python3 tests/cases/check_views/make_views.py $(CHECKS_DIR)/views/whole
+	$(call checks_run,views,$(call views_check,$(CHECKS_DIR)/views/whole))
+	$(call checks_expect_fail,check-views-bad-edge,$(call views_check,$(CHECKS_DIR)/views/edge),pk_tdata\[0\] .* off the east edge)
+	$(call checks_expect_fail,check-views-bad-m8,$(call views_check,$(CHECKS_DIR)/views/m8),shapes on M8, above M7)
+	$(call checks_expect_fail,check-views-bad-hold,$(call views_check,$(CHECKS_DIR)/views/hold),FF Liberty input lit_valid has no hold_rising)
+	$(call checks_expect_fail,check-views-bad-budget,$(call views_check,$(CHECKS_DIR)/views/budget),lit_data\[0\]: setup 400.0 ps)
 
 # ------------------------------------------------------------------------------
 # Simulation models

@@ -73,11 +73,15 @@ VIEW_DIR     := $(LAYOUT_DIR)/views
 VIEW_CORNERS := ss tt ff
 VIEW_LIBS    := $(patsubst %,$(VIEW_DIR)/huffman_packer_%.lib,$(VIEW_CORNERS))
 
-$(VIEW_DIR)/huffman_packer_%.lib: $(LAYOUT_DIR)/14_final.odb $(LAYOUT_DIR)/huffman_packer.spef flow/views.tcl $(LAYOUT_SDC)
+# The models read the hand-off parasitics and functional SDC, with four
+# threads, so that they can be written beside other runs.
+VIEW_RUN = $(LAYPNR) -threads 4 -no_splash -exit
+
+$(VIEW_DIR)/huffman_packer_%.lib: $(LAYOUT_DIR)/14_final.odb $(VIEW_DIR)/huffman_packer.spef $(VIEW_DIR)/func.sdc flow/views.tcl
 	@mkdir -p $(VIEW_DIR) $(LAYOUT_DIR)/logs
 	@echo "layout: views $*"
-	@$(layout_env) VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_DIR=$(VIEW_DIR) \
-	    $(LAYOUT_RUN) flow/views.tcl > $(LAYOUT_DIR)/logs/views_$*.log 2>&1 \
+	@$(layout_env) VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_DIR=$(VIEW_DIR) SDC=$(VIEW_DIR)/func.sdc \
+	    $(VIEW_RUN) flow/views.tcl > $(LAYOUT_DIR)/logs/views_$*.log 2>&1 \
 	    || { grep -E "ERROR|^Error" $(LAYOUT_DIR)/logs/views_$*.log | head -n 20; exit 1; }
 	@test -s $@
 
