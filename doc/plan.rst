@@ -866,6 +866,9 @@ below.
                                     for the chain's inversion
    reset simulation                 in four states, no control output is unknown after each reset
    layer check                      no shape on M8, M9, V7, V8 or V9 in the final GDS
+   view check                       outline, pins, edges and layers of the abstract, and the pins,
+                                    arcs and budgets of each timing model ("Huffman Literal Packer:
+                                    Integration Notes", section 11.4)
    ===============================  ==============================================================
 
 CI also holds the placed design and the flow's settings to the floorplan and

@@ -1,0 +1,435 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_views.py: ports, edges, layers and arcs of the hand-off views
+# ==============================================================================
+#
+# python3 scripts/check_views.py --lef LEF --liberty SS=LIB --liberty TT=LIB --liberty FF=LIB
+#     [--rtl rtl/huffman_packer.v] [--interface doc/interface.rst] [--tech KIT_TECH_LEF]
+
+import argparse
+import os
+import re
+import sys
+
+DIE = (172.53, 115.02)
+DIE_TOLERANCE = 0.0005
+TOP_LAYER = "M7"
+SUPPLY_USES = {"POWER", "GROUND"}
+
+# Clock periods and port budgets in ps, outside the block
+PERIODS = {"clk": 943.0, "ring_clk": 10000.0}
+BUDGETS = {"lit_data": 613.0, "lit_valid": 613.0, "tbl_data": 470.0, "tbl_valid": 470.0, "pk_tready": 425.0,
+           "ring_si": 5000.0, "ring_shift": 5000.0, "ring_update": 5000.0}
+BUDGET_CORNER = "SS"
+
+# Each reset pin is bounded against its own clock and has no hold relation.
+RESET_CLOCKS = {"rst_n": "clk", "ring_rst_n": "ring_clk"}
+
+# The models are of the functional mode, in which scan_en is held at 0, so
+# it is a pin without arcs. Chain 15 runs on ring_clk and the others on clk.
+STATIC_PORTS = {"scan_en"}
+RING_CHAIN = 15
+
+
+class Unreadable(Exception):
+    pass
+
+
+# ------------------------------------------------------------------------------
+# RTL ports and the interface table
+# ------------------------------------------------------------------------------
+
+def read_rtl_ports(path):
+    with open(path) as file:
+        text = re.sub(r"//[^\n]*", "", file.read())
+    header = re.search(r"\bmodule\s+huffman_packer\s*(#\s*\((.*?)\))?\s*\((.*?)\)\s*;", text, flags=re.S)
+    if not header:
+        raise Unreadable(f"no module huffman_packer in {path}")
+    parameters = {}
+    for name, value in re.findall(r"parameter\s+(?:integer\s+)?(\w+)\s*=\s*([^,\s]+)", header.group(2) or ""):
+        parameters[name] = int(value)
+    ports = {}
+    for declaration in header.group(3).split(","):
+        words = declaration.strip()
+        if not words:
+            continue
+        match = re.fullmatch(r"(input|output)\s+(?:wire\s+|reg\s+)?(?:\[([^:\]]+):([^\]]+)\]\s*)?(\w+)", words, flags=re.S)
+        if not match:
+            raise Unreadable(f"unparsed port declaration '{' '.join(words.split())}' in {path}")
+        direction, high, low, name = match.groups()
+        if high is None:
+            ports[name] = (direction, None)
+            continue
+        bounds = [evaluate(bound, parameters, path) for bound in (high, low)]
+        for bit in range(min(bounds), max(bounds) + 1):
+            ports[f"{name}[{bit}]"] = (direction, name)
+    if not ports:
+        raise Unreadable(f"no ports in {path}")
+    return ports
+
+
+def evaluate(expression, parameters, path):
+    text = expression
+    for name, value in parameters.items():
+        text = re.sub(rf"\b{name}\b", str(value), text)
+    if not re.fullmatch(r"[\d\s+\-*/()]+", text):
+        raise Unreadable(f"cannot evaluate the bound '{expression}' in {path}")
+    return int(eval(text))
+
+
+def read_interface(path):
+    with open(path) as file:
+        text = file.read()
+    rows = re.findall(r"^\s*``(\w+)``\s+(west|east|north|south)\s+(in|out)\s+\S.*?\s{2,}(``\w+``|clock|asynchronous|"
+                      r"static in function|scan)\s*$", text, flags=re.M)
+    if not rows:
+        raise Unreadable(f"no port table in {path}")
+    return {name: (edge, "input" if direction == "in" else "output", clock.strip("`"))
+            for name, edge, direction, clock in rows}
+
+
+# ------------------------------------------------------------------------------
+# LEF
+# ------------------------------------------------------------------------------
+
+def read_layer_order(path):
+    with open(path) as file:
+        names = re.findall(r"^LAYER\s+(\S+)\s*$", file.read(), flags=re.M)
+    if TOP_LAYER not in names:
+        raise Unreadable(f"no layer {TOP_LAYER} in {path}")
+    return names
+
+
+def read_lef(path):
+    with open(path) as file:
+        text = re.sub(r"#[^\n]*", "", file.read())
+    macro = re.search(r"^\s*MACRO\s+huffman_packer\s*$(.*?)^\s*END\s+huffman_packer\s*$", text, flags=re.S | re.M)
+    if not macro:
+        raise Unreadable(f"no MACRO huffman_packer in {path}")
+    body = macro.group(1)
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, flags=re.M)
+    if not size:
+        raise Unreadable("the macro has no SIZE")
+
+    pins = {}
+    for name, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, flags=re.S | re.M):
+        direction = re.search(r"^\s*DIRECTION\s+(\w+)", pin_body, flags=re.M)
+        use = re.search(r"^\s*USE\s+(\w+)", pin_body, flags=re.M)
+        shapes = read_shapes(re.findall(r"^\s*PORT\s*$(.*?)^\s*END\s*$", pin_body, flags=re.S | re.M), f"pin {name}")
+        if not direction or not shapes:
+            raise Unreadable(f"pin {name} has no DIRECTION or no shape")
+        pins[name] = (direction.group(1).lower(), use.group(1) if use else "SIGNAL", shapes)
+    if len(pins) != len(re.findall(r"^\s*PIN\s", body, flags=re.M)):
+        raise Unreadable("a PIN of the macro is not understood")
+    obstructions = read_shapes(re.findall(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, flags=re.S | re.M), "OBS")
+    return (float(size.group(1)), float(size.group(2))), pins, obstructions
+
+
+# Shapes as (layer, box); any geometry other than RECT and POLYGON is unread.
+def read_shapes(blocks, where):
+    shapes = []
+    for block in blocks:
+        layer = None
+        for statement in block.split(";"):
+            words = statement.split()
+            if not words:
+                continue
+            if words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT" and layer:
+                numbers = [float(word) for word in words[1:] if re.fullmatch(r"-?[\d.]+", word)]
+                if len(numbers) != 4:
+                    raise Unreadable(f"{where}: unparsed RECT '{statement.strip()}'")
+                shapes.append((layer, tuple(numbers)))
+            elif words[0] == "POLYGON" and layer:
+                numbers = [float(word) for word in words[1:] if re.fullmatch(r"-?[\d.]+", word)]
+                if len(numbers) < 6 or len(numbers) % 2:
+                    raise Unreadable(f"{where}: unparsed POLYGON")
+                xs = numbers[0::2]
+                ys = numbers[1::2]
+                shapes.append((layer, (min(xs), min(ys), max(xs), max(ys))))
+            elif words[0] in {"CLASS", "SPACING", "DESIGNRULEWIDTH", "WIDTH"}:
+                continue
+            else:
+                raise Unreadable(f"{where}: unparsed statement '{' '.join(words[:6])}'")
+    return shapes
+
+
+def edge_of(box, size):
+    left, bottom, right, top = box
+    width, height = size
+    touched = []
+    if abs(left) <= DIE_TOLERANCE:
+        touched.append("west")
+    if abs(right - width) <= DIE_TOLERANCE:
+        touched.append("east")
+    if abs(bottom) <= DIE_TOLERANCE:
+        touched.append("south")
+    if abs(top - height) <= DIE_TOLERANCE:
+        touched.append("north")
+    return touched
+
+
+def check_lef(path, ports, interface, layers, faults):
+    size, pins, obstructions = read_lef(path)
+    if any(abs(got - want) > DIE_TOLERANCE for got, want in zip(size, DIE)):
+        faults.append(f"LEF size {size[0]:g} x {size[1]:g} um, not {DIE[0]:g} x {DIE[1]:g}")
+
+    allowed = set(layers[:layers.index(TOP_LAYER) + 1])
+    for name, (direction, use, shapes) in sorted(pins.items()):
+        if use in SUPPLY_USES:
+            continue
+        if name not in ports:
+            faults.append(f"LEF pin {name} is not a port of the RTL")
+            continue
+        if direction != ports[name][0]:
+            faults.append(f"LEF pin {name} is {direction}, the RTL port is {ports[name][0]}")
+        base = ports[name][1] or name
+        edge = interface[base][0]
+        for layer, box in shapes:
+            if edge not in edge_of(box, size):
+                faults.append(f"LEF pin {name} has a shape at {box} on {layer}, off the {edge} edge")
+                break
+    for name in sorted(set(ports) - set(pins)):
+        faults.append(f"LEF has no pin {name}")
+
+    used = {layer for _, _, shapes in pins.values() for layer, _ in shapes} | {layer for layer, _ in obstructions}
+    for layer in sorted(used):
+        if layer not in layers:
+            faults.append(f"LEF layer {layer} is not a layer of the kit")
+        elif layer not in allowed:
+            faults.append(f"LEF has shapes on {layer}, above {TOP_LAYER}")
+    signal_pins = sum(1 for _, use, _ in pins.values() if use not in SUPPLY_USES)
+    return f"LEF {size[0]:g} x {size[1]:g} um, {signal_pins} signal pins, layers {' '.join(sorted(used))}"
+
+
+# ------------------------------------------------------------------------------
+# Liberty
+# ------------------------------------------------------------------------------
+
+TOKEN = re.compile(r'\s+|/\*.*?\*/|\\\n|"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+', re.S)
+
+
+def tokenize(text):
+    tokens = []
+    at = 0
+    while at < len(text):
+        match = TOKEN.match(text, at)
+        if not match:
+            raise Unreadable(f"Liberty text not understood near '{text[at:at + 40]}'")
+        token = match.group(0)
+        at = match.end()
+        if token.isspace() or token.startswith("/*") or token == "\\\n":
+            continue
+        tokens.append(token)
+    return tokens
+
+
+# A group is (kind, arguments, attributes, children); attributes map a name
+# to its last value.
+def parse_group(tokens, at):
+    kind = tokens[at]
+    if tokens[at + 1] != "(":
+        raise Unreadable(f"group {kind} has no argument list")
+    at += 2
+    arguments = []
+    while tokens[at] != ")":
+        if tokens[at] != ",":
+            arguments.append(tokens[at].strip('"'))
+        at += 1
+    at += 1
+    if tokens[at] != "{":
+        raise Unreadable(f"group {kind} has no body")
+    at += 1
+    attributes = {}
+    children = []
+    while tokens[at] != "}":
+        name = tokens[at]
+        if tokens[at + 1] == ":":
+            value = []
+            at += 2
+            while tokens[at] != ";":
+                value.append(tokens[at])
+                at += 1
+            attributes[name] = " ".join(value).strip('"')
+            at += 1
+        elif tokens[at + 1] == "(":
+            close = at + 2
+            while tokens[close] != ")":
+                close += 1
+            if tokens[close + 1] == "{":
+                child, at = parse_group(tokens, at)
+                children.append(child)
+            else:
+                attributes[name] = ",".join(token.strip('"') for token in tokens[at + 2:close] if token != ",")
+                at = close + 1
+                if at < len(tokens) and tokens[at] == ";":
+                    at += 1
+        else:
+            raise Unreadable(f"unparsed statement '{name} {tokens[at + 1]}' in group {kind}")
+    return (kind, arguments, attributes, children), at + 1
+
+
+def read_liberty(path):
+    with open(path) as file:
+        tokens = tokenize(file.read())
+    try:
+        library, at = parse_group(tokens, 0)
+    except IndexError:
+        raise Unreadable(f"{path} ends inside a group") from None
+    if at != len(tokens) or library[0] != "library":
+        raise Unreadable(f"{path} holds more than one library group")
+    units = library[2].get("time_unit", "")
+    scale = {"1ps": 1.0, "1ns": 1000.0}.get(units)
+    if scale is None:
+        raise Unreadable(f"time unit '{units}' not understood")
+    cells = [child for child in library[3] if child[0] == "cell" and child[1] == ["huffman_packer"]]
+    if len(cells) != 1:
+        raise Unreadable("no single cell huffman_packer")
+    pins = {}
+    for child in cells[0][3]:
+        members = [child] if child[0] == "pin" else [member for member in child[3] if member[0] == "pin"] \
+            if child[0] == "bus" else []
+        for pin in members:
+            pins[pin[1][0]] = pin
+    return scale, pins
+
+
+def arcs(pin):
+    return [(timing[2].get("related_pin"), timing[2].get("timing_type"), timing)
+            for timing in pin[3] if timing[0] == "timing"]
+
+
+def worst_constraint(timing):
+    worst = None
+    for table in timing[3]:
+        if table[0] not in {"rise_constraint", "fall_constraint"}:
+            continue
+        numbers = [float(number) for number in re.findall(r"-?[\d.]+(?:e-?\d+)?", table[2].get("values", ""))]
+        if numbers:
+            worst = max(numbers) if worst is None else max(worst, max(numbers))
+    return worst
+
+
+def clock_of(name, base, interface):
+    if base == "scan_in" or base == "scan_out":
+        return "ring_clk" if name.endswith(f"[{RING_CHAIN}]") else "clk"
+    if name in RESET_CLOCKS:
+        return RESET_CLOCKS[name]
+    clock = interface[base][2]
+    return clock if clock in PERIODS else None
+
+
+def check_liberty(corner, path, ports, interface, faults):
+    scale, pins = read_liberty(path)
+    budgets = []
+    for name, (direction, bus) in sorted(ports.items()):
+        base = bus or name
+        if name not in pins:
+            faults.append(f"{corner} Liberty has no pin {name}")
+            continue
+        pin = pins[name]
+        if pin[2].get("direction") != direction:
+            faults.append(f"{corner} Liberty pin {name} is {pin[2].get('direction')}, the RTL port is {direction}")
+        found = arcs(pin)
+        if name in PERIODS:
+            if pin[2].get("clock") != "true":
+                faults.append(f"{corner} Liberty pin {name} is not a clock")
+            continue
+        if name in STATIC_PORTS:
+            continue
+        clock = clock_of(name, base, interface)
+        if clock is None:
+            faults.append(f"{corner} Liberty: no clock is known for {name}")
+            continue
+        kinds = {kind for related, kind, _ in found if related == clock}
+        if direction == "output":
+            if "rising_edge" not in kinds:
+                faults.append(f"{corner} Liberty output {name} has no clock-to-output arc from {clock}")
+            continue
+        wanted = {"setup_rising"} if name in RESET_CLOCKS else {"setup_rising", "hold_rising"}
+        for kind in sorted(wanted - kinds):
+            faults.append(f"{corner} Liberty input {name} has no {kind} arc to {clock}")
+        if corner == BUDGET_CORNER and base in BUDGETS:
+            setups = [worst_constraint(timing) for related, kind, timing in found
+                      if related == clock and kind == "setup_rising"]
+            setups = [value for value in setups if value is not None]
+            if not setups:
+                if "setup_rising" in kinds:
+                    faults.append(f"{corner} Liberty setup arc of {name} has no values")
+                continue
+            setup = max(setups) * scale
+            total = setup + BUDGETS[base]
+            budgets.append((total - PERIODS[clock], name, setup, clock))
+            if total > PERIODS[clock]:
+                faults.append(f"{corner} Liberty input {name}: setup {setup:.1f} ps and budget {BUDGETS[base]:g} ps "
+                              f"exceed the {clock} period of {PERIODS[clock]:g} ps")
+    for name in sorted(set(pins) - set(ports)):
+        faults.append(f"{corner} Liberty pin {name} is not a port of the RTL")
+    summary = f"{corner} Liberty {len(pins)} pins"
+    if budgets:
+        excess, name, setup, clock = max(budgets)
+        summary += f", tightest budget {name} with setup {setup:.1f} ps, {-excess:.1f} ps inside the {clock} period"
+    return summary
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--liberty", action="append", required=True, metavar="CORNER=FILE")
+    parser.add_argument("--rtl", default="rtl/huffman_packer.v")
+    parser.add_argument("--interface", default="doc/interface.rst")
+    parser.add_argument("--tech", default=os.path.join(os.environ.get("FLOW_HOME", ""),
+                                                       "platforms/asap7/lef/asap7_tech_1x_201209.lef"))
+    args = parser.parse_args()
+
+    corners = {}
+    for entry in args.liberty:
+        corner, _, path = entry.partition("=")
+        if not path:
+            print(f"views FAIL: --liberty '{entry}' is not CORNER=FILE")
+            return 1
+        corners[corner.upper()] = path
+    if BUDGET_CORNER not in corners:
+        print(f"views FAIL: no Liberty file of the {BUDGET_CORNER} corner, which the budgets are judged at")
+        return 1
+
+    faults = []
+    summaries = []
+    try:
+        ports = read_rtl_ports(args.rtl)
+        interface = read_interface(args.interface)
+        for base in sorted({bus or name for name, (_, bus) in ports.items()} - set(interface)):
+            raise Unreadable(f"port {base} of the RTL is not in the table of {args.interface}")
+        for name, (direction, bus) in ports.items():
+            if interface[bus or name][1] != direction:
+                raise Unreadable(f"{args.interface} gives {bus or name} as {interface[bus or name][1]}, "
+                                 f"the RTL as {direction}")
+        layers = read_layer_order(args.tech)
+        summaries.append(check_lef(args.lef, ports, interface, layers, faults))
+        for corner, path in corners.items():
+            summaries.append(check_liberty(corner, path, ports, interface, faults))
+    except (OSError, Unreadable) as error:
+        print(f"views FAIL: cannot read the views: {error}")
+        return 1
+
+    for fault in faults[:40]:
+        print(f"views: {fault}")
+    if len(faults) > 40:
+        print(f"views: and {len(faults) - 40} more")
+    verdict = "FAIL" if faults else "PASS"
+    print(f"views {verdict}: {len(ports)} RTL ports; {'; '.join(summaries)}"
+          + (f"; faults: {len(faults)}" if faults else ""))
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"views FAIL: {type(error).__name__}: {error}")
+        sys.exit(1)

@@ -1,0 +1,139 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# make_views.py: small packer LEF and Liberty, whole or damaged
+# ==============================================================================
+#
+# python3 tests/cases/check_views/make_views.py OUT_DIR [--damage edge|m8|hold|budget]
+
+import argparse
+import os
+
+WIDTH = 172.53
+HEIGHT = 115.02
+
+# Port groups of the packer: name, width, edge, direction, clock
+PORTS = [
+    ("lit_data", 96, "west", "input", "clk"),
+    ("lit_valid", 0, "west", "input", "clk"),
+    ("lit_ready", 0, "west", "output", "clk"),
+    ("tbl_data", 32, "west", "input", "clk"),
+    ("tbl_valid", 0, "west", "input", "clk"),
+    ("tbl_ready", 0, "west", "output", "clk"),
+    ("pk_tdata", 128, "east", "output", "clk"),
+    ("pk_tvalid", 0, "east", "output", "clk"),
+    ("pk_tlast", 0, "east", "output", "clk"),
+    ("pk_tready", 0, "east", "input", "clk"),
+    ("ring_clk", 0, "south", "input", None),
+    ("ring_rst_n", 0, "south", "input", "ring_clk"),
+    ("ring_si", 0, "south", "input", "ring_clk"),
+    ("ring_shift", 0, "south", "input", "ring_clk"),
+    ("ring_update", 0, "south", "input", "ring_clk"),
+    ("ring_so", 0, "south", "output", "ring_clk"),
+    ("clk", 0, "north", "input", None),
+    ("rst_n", 0, "north", "input", "clk"),
+    ("scan_en", 0, "north", "input", None),
+    ("scan_in", 16, "north", "input", "clk"),
+    ("scan_out", 16, "north", "output", "clk"),
+]
+
+
+def bits():
+    for name, width, edge, direction, clock in PORTS:
+        names = [f"{name}[{bit}]" for bit in range(width)] if width else [name]
+        for bit_name in names:
+            chain_15 = name.startswith("scan_") and bit_name.endswith("[15]")
+            yield bit_name, edge, direction, "ring_clk" if chain_15 else clock
+
+
+# ------------------------------------------------------------------------------
+# LEF
+# ------------------------------------------------------------------------------
+
+def pin_box(edge, index):
+    offset = 1.0 + 0.216 * index
+    if edge == "west":
+        return "M4", (0, offset, 0.084, offset + 0.024)
+    if edge == "east":
+        return "M4", (WIDTH - 0.084, offset, WIDTH, offset + 0.024)
+    if edge == "south":
+        return "M5", (offset, 0, offset + 0.024, 0.084)
+    return "M5", (offset, HEIGHT - 0.084, offset + 0.024, HEIGHT)
+
+
+def write_lef(path, damage):
+    lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', "", "MACRO huffman_packer",
+             "  CLASS BLOCK ;", "  FOREIGN huffman_packer 0 0 ;", f"  SIZE {WIDTH} BY {HEIGHT} ;"]
+    counts = {}
+    for name, edge, direction, _ in bits():
+        if damage == "edge" and name == "pk_tdata[0]":
+            edge = "west"
+        index = counts.get(edge, 0)
+        counts[edge] = index + 1
+        layer, box = pin_box(edge, index)
+        lines += [f"  PIN {name}", f"    DIRECTION {direction.upper()} ;", "    USE SIGNAL ;", "    PORT",
+                  f"      LAYER {layer} ;", "        RECT  {:g} {:g} {:g} {:g} ;".format(*box), "    END",
+                  f"  END {name}"]
+    for name, use, x in (("VDD", "POWER", 20.0), ("VSS", "GROUND", 30.0)):
+        lines += [f"  PIN {name}", "    DIRECTION INOUT ;", f"    USE {use} ;", "    PORT", "      LAYER M7 ;",
+                  f"        RECT  {x:g} 0 {x + 0.544:g} {HEIGHT} ;", "    END", f"  END {name}"]
+    lines.append("  OBS")
+    for layer in ("M1", "M2", "M3", "M4", "M5", "M6", "M7"):
+        lines += [f"    LAYER {layer} ;", f"     RECT  0 0 {WIDTH} {HEIGHT} ;"]
+    if damage == "m8":
+        lines += ["    LAYER M8 ;", "     RECT  10 10 20 20 ;"]
+    lines += ["  END", "END huffman_packer", "END LIBRARY"]
+    with open(path, "w") as file:
+        file.write("\n".join(lines) + "\n")
+
+
+# ------------------------------------------------------------------------------
+# Liberty
+# ------------------------------------------------------------------------------
+
+def table(kind, value):
+    return [f"        {kind}(scalar) {{", f'          values("{value:g}");', "        }"]
+
+
+def arc(clock, kind, value, constraint=True):
+    names = ("rise_constraint", "fall_constraint") if constraint else ("cell_rise", "cell_fall")
+    lines = ["      timing() {", f'        related_pin : "{clock}";', f"        timing_type : {kind};"]
+    for name in names:
+        lines += table(name, value)
+    return lines + ["      }"]
+
+
+def write_liberty(path, corner, damage):
+    lines = [f"library (huffman_packer_{corner.lower()}) {{", "  delay_model : table_lookup;", '  time_unit : "1ps";',
+             "  capacitive_load_unit (1,fF);", '  cell ("huffman_packer") {']
+    for name, _, direction, clock in bits():
+        lines += [f'    pin("{name}") {{', f"      direction : {direction};"]
+        if clock is None and name != "scan_en":
+            lines.append("      clock : true;")
+        elif clock and direction == "output":
+            lines += arc(clock, "rising_edge", 350, constraint=False)
+        elif clock:
+            setup = 400 if damage == "budget" and corner == "SS" and name == "lit_data[0]" else 30
+            lines += arc(clock, "setup_rising", setup)
+            dropped = damage == "hold" and corner == "FF" and name == "lit_valid"
+            if name not in ("rst_n", "ring_rst_n") and not dropped:
+                lines += arc(clock, "hold_rising", 20)
+        lines.append("    }")
+    lines += ["  }", "}"]
+    with open(path, "w") as file:
+        file.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("out_dir")
+    parser.add_argument("--damage", choices=["edge", "m8", "hold", "budget"])
+    args = parser.parse_args()
+
+    os.makedirs(args.out_dir, exist_ok=True)
+    write_lef(os.path.join(args.out_dir, "huffman_packer.lef"), args.damage)
+    for corner in ("SS", "TT", "FF"):
+        write_liberty(os.path.join(args.out_dir, f"huffman_packer_{corner.lower()}.lib"), corner, args.damage)
+
+
+if __name__ == "__main__":
+    main()
