@@ -35,7 +35,8 @@ $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES)
 # ------------------------------------------------------------------------------
 
 # EQ_NETLIST names any netlist of the packer, and EQ_NAME its job folder. The
-# synthesis stages guide the search for later netlists too.
+# synthesis stages guide the search for later netlists too. A third argument
+# of eq_run names another synthesis folder whose stages guide it.
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_NAME    ?= synth
 EQ_DIR      = build/eqcheck/$(EQ_NAME)
@@ -58,14 +59,14 @@ eq_quoted = $(subst ' ','$(eq_comma) ',$(patsubst %,'%',$(strip $(1))))
 # eqcheck refuses paths through a link and inputs in its own folder, so it
 # runs in the real job folder with its inputs one folder below.
 define eq_run
-	test -d $(SYNTH_DIR)/stages
+	test -d $(or $(3),$(SYNTH_DIR))/stages
 	rm -rf $(2)
 	mkdir -p $(2)/ref $(2)/net
 	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	    --findings $(2)/ref/findings.txt -o $(2)/ref/$(TOP).v $(RTL_FILES) > $(2)/ref.log 2>&1 \
 	    || { tail -n 20 $(2)/ref.log; exit 1; }
 	tclsh tools/eqcheck/drop_output.tcl $(1) $(2)/net/$(TOP).v scan_out
-	cp -r $(SYNTH_DIR)/stages $(2)/stages
+	cp -r $(or $(3),$(SYNTH_DIR))/stages $(2)/stages
 	sed -e "s|@TOP@|$(TOP)|g" \
 	    -e "s|@LIBERTY@|$(call eq_quoted,$(EQ_LIBS))|" \
 	    -e "s|@IGNORED@|$(call eq_quoted,$(EQ_IGNORED))|" \
