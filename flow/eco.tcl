@@ -73,7 +73,7 @@ report_scenes $reports/13_slack_before.rpt
 # ------------------------------------------------------------------------------
 
 set changed_nets 0
-if {$setup_before < 0 || $hold_before < 0 || $limits_before > 0} {
+if {$setup_before < 0 || $hold_before < $hold_margin || $limits_before > 0} {
     remove_fillers
 
     # Masters and places before the repair
@@ -89,7 +89,7 @@ if {$setup_before < 0 || $hold_before < 0 || $limits_before > 0} {
     if {$setup_before < 0} {
         repair_timing -setup -setup_margin 0
     }
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin $hold_margin
 
     # Only new and resized cells may move while they are legalized.
     set unchanged {}

@@ -42,9 +42,12 @@ report_scenes $reports/10_slack_before_repair.rpt
 # Repair on the routes
 # ------------------------------------------------------------------------------
 
+# Hold is repaired after the tree and again on the routed layout, not here.
+# The estimate of global routes put the wires of the moved clock gates and
+# of the input paths well above extraction, and the hold buffers set on it
+# were mostly more than the routed layout needs.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 
 global_route -start_incremental
 detailed_placement
