@@ -5,7 +5,7 @@
 PYTHON    ?= python3
 SIM_BUILD ?= build/tb
 
-.PHONY: cases sim sim-verilator lanes8 latency
+.PHONY: cases sim sim-verilator lanes8 latency mutant-lanes8
 
 # ------------------------------------------------------------------------------
 # Cases from the reference model
@@ -34,3 +34,21 @@ lanes8:
 
 latency:
 	tools/sim/run_latency.sh $(SIM_BUILD)/latency
+
+# ------------------------------------------------------------------------------
+# Surviving rotate mutant at 8 lanes
+# ------------------------------------------------------------------------------
+
+MUTANT_LANES8_DIR   := $(SIM_BUILD)/mutant_lanes8
+MUTANT_LANES8_BENCH := tools/sim/run_bench.sh poppy $(MUTANT_LANES8_DIR) --rtl-dir $(MUTANT_LANES8_DIR)/rtl --lanes 8
+
+# The patched copy must fail the bench on the tail word of a page whose
+# last beat starts at bit 63 of a half (slots 30 and 31 at 8 lanes).
+mutant-lanes8:
+	rm -rf $(MUTANT_LANES8_DIR)
+	tests/lanes8/lanes8_rtl.sh $(MUTANT_LANES8_DIR)/rtl
+	patch -s -p1 --fuzz=0 -d $(MUTANT_LANES8_DIR) < tests/cases/mutant_rotate/rotate_bit234.patch
+	! cmp -s rtl/merge_unit.v $(MUTANT_LANES8_DIR)/rtl/merge_unit.v
+	$(call checks_expect_fail,mutant-lanes8,$(MUTANT_LANES8_BENCH),slot 3[01] word [0-9]+: bits above the packed length)
+
+CI_TARGETS += mutant-lanes8
