@@ -278,6 +278,19 @@ def page_from_beats(rng, sizes, tail_value=0):
     return literals
 
 
+def last_beat_page(rng, lengths, lanes, start, long_value, one_bit_value, empty_value):
+    """A page whose last beat holds long codes from page bit start modulo 256.
+
+    Random literals come first, then a run of 0-bit and 1-bit codes that
+    brings the offset to start, then the valid lanes of the last beat."""
+    last_lanes = (hm.PAGE_LITERALS - 1) % lanes + 1
+    body = [rng.randrange(256) for _ in range(hm.PAGE_LITERALS - last_lanes - 256)]
+    ones = (start - sum(lengths[literal] for literal in body)) % 256
+    page = body + [empty_value] * (256 - ones) + [one_bit_value] * ones + [long_value] * last_lanes
+    assert sum(lengths[literal] for literal in page[:-last_lanes]) % 256 == start
+    return page
+
+
 def dense_double_sizes(rng, count, offset=0):
     """Beat sizes that complete both halves as often as possible."""
     sizes = []
@@ -368,6 +381,17 @@ def case_page_end():
     for _ in range(2):
         for page in (moderate, finding, moderate, exact, empty):
             case.slot(page, load, filler=2)
+
+    # Last beat from bit 63 of each half, one pair of pages for each lane
+    # count. At 8 and 10 lanes that beat completes the half and leaves a tail.
+    for lanes in range(8, REFERENCE_LANES + 1):
+        last_bits = 11 * ((hm.PAGE_LITERALS - 1) % lanes + 1)
+        for start in (63, 191):
+            page = case.page(last_beat_page(rng, lengths, lanes, start, 2, 1, 0))
+            slot = case.slot(page, load, filler=2)
+            packet = case.packet(case.slots[slot])
+            assert not packet.raw
+            assert packet.length % 256 == (start + last_bits) % 256
     assert case.packet(case.slots[0]).length == 4136
     assert case.packet(case.slots[4]).length == 0
     return case

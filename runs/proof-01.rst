@@ -42,8 +42,8 @@ The same reasoning gives another result at 8 lanes. The last beat then holds
 8 literals (88 bits at most), it can start at bit 32 to 63 of a half and
 complete it, and the tail word would carry a 1 at bit 106, above the page's
 length, where the interface requires 0. The 8-lane testbench passed all ten
-runs on the patched copy, so it does not reach that case. No run checked
-this at 8 lanes.
+runs on the patched copy, so it did not reach that case. Section 3 adds a
+test that does.
 
 2. Proof
 ========
@@ -81,12 +81,65 @@ tool rules (Huffman Packer: Tools, section 6).
 The testbench kills the level 7 mutant in all ten runs. The first miss of
 the workload run shows the stuck bit in word 2 of the first page.
 
-3. Result
+3. Test at 8 lanes
+==================
+
+The page_end run now ends with two pages drawn for the lane count of the
+build (slots 30 to 39 of its case, a pair for each count from 8 to 12).
+Each page begins with random literals, then a run of 0-bit and 1-bit codes
+brings the offset to bit 63 of the low half in the first page and of the
+high half in the second, and the valid lanes of the last beat hold 11-bit
+codes. At 8 lanes the last beat holds 88 bits, completes its half and leaves
+a tail of 23 bits. At 10 lanes it holds 66 bits and leaves a tail of 1 bit.
+At 9, 11 and 12 lanes it does not complete its half, and the pages are only
+checked against the model. The testbench checks that each last beat starts
+at the intended bit, and it now checks every last payload word for bits
+above the packed length as well as against the model.
+
+``make mutant-lanes8`` runs every run of the testbench at 8 lanes on a copy
+of the RTL with the patch, and passes only when the bench fails on the new
+check for slot 30 or 31. It takes about 6 s and is part of CI. The runs are
+listed below.
+
+.. table:: Testbench runs with the new pages
+
+   ==========  =======  =============================  ========================
+   RTL         Lanes    Runs                           Started by
+   ==========  =======  =============================  ========================
+   clean       8        12 of 12 pass                  ``make lanes8``
+   clean       12       12 of 12 pass in each          ``make sim``,
+                        simulator                      ``make sim-verilator``
+   clean       9 to 11  12 of 12 pass at each count    hand, on RTL copies
+   mutant 30   8        page_end fails, 11 pass        ``make mutant-lanes8``
+   mutant 30   10       page_end fails, 11 pass        hand
+   mutant 30   12       12 of 12 pass                  hand
+   ==========  =======  =============================  ========================
+
+The failing lines at 8 lanes show bit 106 of each tail word set, as section 1
+predicts.
+
+.. code-block:: text
+
+   ERROR cycle 21536 (20307977): slot 30 word 196: bits above the packed length 24983 not 0, data 00000400000000000000000000766ecd
+   ERROR cycle 22043 (20786078): slot 31 word 191: bits above the packed length 24343 not 0, data 00000400000000000000000000766ecd
+
+The target was also given the clean 8-lane copy in place of the patched
+one, and it failed with "the check passed a bad input". With the slots of
+the two 8-lane pages swapped in a copy of the case, the testbench reported
+that each last beat starts at the wrong bit of the page.
+
+The function checks of the sign-off command (lock, design, bench, mutants
+and coverage) pass with the new pages. They run the testbench at 12 lanes
+only, so their figures are unchanged: 96.7% of mutants caught (mutant 30
+still survives), 100% of control mutants, and 100% of lines and branches.
+
+4. Result
 =========
 
-Mutant 30 is not proved unobservable. The reasoning in section 1 says that
-it cannot be seen at the ports at 12 lanes, but no tool has confirmed it,
-and ``make mutant-proof`` fails with exit 2. The proof flow itself is shown
+Mutant 30 is not proved unobservable at 12 lanes. The reasoning in section 1
+says that it cannot be seen at the ports there, but no tool has confirmed
+it, and ``make mutant-proof`` fails with exit 2. At 8 and 10 lanes it can be
+seen, and the testbench now catches it (section 3). The proof flow itself is shown
 to find a real difference (``make mutant-proof-bad`` passes). The mutant
 stays listed as a survivor, and the design is unchanged.
 
@@ -96,5 +149,5 @@ survivor, so it was wrong, and no result is taken from it.
 
 Not done: a proof with explicit invariants for the checker, which would
 have to relate the accumulator to the running offset and the last-beat lane
-count, and a run at 8 lanes that would test the second paragraph of section
-1.
+count. The runs at 9 to 11 lanes and the mutant runs at 10 and 12 lanes were
+made by hand on RTL copies, and no make target repeats them.

@@ -12,7 +12,7 @@ module huffman_packer_tb;
   localparam int BEATS          = (PAGE_LITERALS + LANES - 1) / LANES;
   localparam int LAST_LANES     = ((PAGE_LITERALS - 1) % LANES) + 1;
   localparam int TABLE_WORDS    = 256;
-  localparam int MAX_PAGES      = 16;
+  localparam int MAX_PAGES      = 32;
   localparam int MAX_LOADS      = 4;
   localparam int MAX_SLOTS      = 64;
   localparam int MAX_EXPECT     = 4096;
@@ -401,10 +401,12 @@ module huffman_packer_tb;
   int           out_base                 = 0;
   int           out_slot                 = -1;
   int           out_words                = 0;
+  int           out_length               = 0;
   int           packets_done             = 0;
   int           slot_variant [0:MAX_SLOTS-1];
   longint       slot_first   [0:MAX_SLOTS-1];
   longint       slot_last    [0:MAX_SLOTS-1];
+  longint       slot_last_start [0:MAX_SLOTS-1];
   bit           slot_packet  [0:MAX_SLOTS-1];
 
   // Output entries since the last core reset: headers and payload words
@@ -503,6 +505,8 @@ module huffman_packer_tb;
         fail($sformatf("first beat of slot %0d accepted with a table load at word %0d", drive_slot, table_count));
     end
     lanes = (input_beat == BEATS - 1) ? LAST_LANES : LANES;
+    if (input_beat == BEATS - 1)
+      slot_last_start[input_slot] = input_offset;
     size  = beat_size(lit_data, lanes, slot_table(input_slot));
     if ((input_offset % 128) + size >= 256) begin
       input_doubles++;
@@ -537,6 +541,7 @@ module huffman_packer_tb;
         slot_variant[out_slot] = 2;
       end
       out_words    = int'(pk_tdata[24:16]);
+      out_length   = int'(pk_tdata[15:0]);
       out_steady   = 1'b1;
       header_entry = entries_done;
     end
@@ -545,6 +550,10 @@ module huffman_packer_tb;
     if (pk_tdata !== expected[127:0] || pk_tlast !== expected[128])
       fail($sformatf("slot %0d word %0d: expected last %b data %h, got last %b data %h",
                      out_slot, out_word, expected[128], expected[127:0], pk_tlast, pk_tdata));
+    if (out_word > 0 && out_word == out_words && out_length % 128 != 0
+        && (pk_tdata >> (out_length % 128)) !== 128'd0)
+      fail($sformatf("slot %0d word %0d: bits above the packed length %0d not 0, data %h",
+                     out_slot, out_word, out_length, pk_tdata));
     if (pk_tlast !== (out_word == out_words))
       fail($sformatf("slot %0d word %0d: tlast %b where the header gives %0d payload words",
                      out_slot, out_word, pk_tlast, out_words));
@@ -1117,6 +1126,7 @@ module huffman_packer_tb;
 
   task automatic test_page_end();
     int first;
+    int last_beat_slot;
     load_table(0);
     enable(3'b001);
     first = first_beat_cycle.size();
@@ -1167,6 +1177,18 @@ module huffman_packer_tb;
         send(first_slot + 4);
       wait_packets(12 * BEATS, "output held again after one packet");
     end
+
+    // Last beat of 11-bit codes from bit 63 of each half, on the pages
+    // drawn for this lane count. At 8 and 10 lanes that beat completes its
+    // half, so the tail word comes from the other half of the accumulator.
+    last_beat_slot = 30 + 2 * (LANES - 8);
+    send(last_beat_slot);
+    send(last_beat_slot + 1);
+    wait_packets(12 * BEATS, "last beat from bit 63");
+    for (int half = 0; half < 2; half++)
+      if (slot_last_start[last_beat_slot + half] % 256 != 63 + 128 * half)
+        fail($sformatf("last beat of slot %0d starts at page bit %0d, not at bit 63 of half %0d",
+                       last_beat_slot + half, slot_last_start[last_beat_slot + half], half));
   endtask
 
   task automatic test_overflow();
@@ -1817,6 +1839,7 @@ module huffman_packer_tb;
       slot_variant[slot] = 0;
       slot_first[slot]   = -1;
       slot_last[slot]    = -1;
+      slot_last_start[slot] = -1;
       slot_packet[slot]  = 1'b0;
     end
     for (int value = 0; value < 256; value++)
