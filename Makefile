@@ -247,8 +247,10 @@ SIGNOFF_STEPS := signoff-layout signoff-drop-SS signoff-drop-FF final-check-scan
 signoff: views
 	bash scripts/ci.sh $(SIGNOFF_STEPS)
 
+# SIGNOFF_RELEASE=1 holds the whole run to the release bars, with nothing
+# open.
 signoff-layout:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/huffman_packer
+	signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_RELEASE),--release) --out build/signoff/huffman_packer
 
 # The whole run judges the static drop at the typical corner. The slow and
 # fast corners each take a run of the drop check alone, with the same
