@@ -17,7 +17,7 @@ the ports is given in "Huffman Literal Packer: Interface", and the
 floorplan, grid and clocking of the block in "Huffman Literal Packer:
 Design Plan".
 
-The figures in these notes are from run layout-17, the sign-off run on it
+The figures in these notes are from run layout-18, the sign-off run on it
 and its two runs of the drop check alone at SS and FF, unless a section
 names another source. Figures that rest on the SRAM models, which are
 typical only, are estimates (section 9).
@@ -48,7 +48,7 @@ committed under ``views/``, and the others are built.
 
 Each interface lies on one edge in bus order, and the west and east pins
 keep 5 um from the corners. The pin groups are listed below with their
-layer and the span of their centres in die coordinates (run layout-17).
+layer and the span of their centres in die coordinates (run layout-18).
 Each signal pin is a shape of 0.024 um by 0.084 um at the die edge.
 
 .. table:: Pin groups
@@ -106,7 +106,7 @@ at 0, and in ``shift`` it is held at 1.
 -------------------
 
 The clock insertion delay at each corner is listed below. It was read on
-the final netlist of run layout-17 with the parasitics that its sign-off
+the final netlist of run layout-18 with the parasitics that its sign-off
 run extracted, the kit's Liberty of the corner and the functional
 constraints, one corner in each timing session. The arrival of each
 register is taken midway between its early and late arrival, as the port
@@ -119,14 +119,14 @@ driver (about 12 ps at SS).
    ======  ============  ==============  =================  ==================
    Corner  ``clk`` mean  ``clk`` range   ``ring_clk`` mean  ``ring_clk`` range
    ======  ============  ==============  =================  ==================
-   SS      204.1         183.5 to 220.3  33.7               33.5 to 33.8
-   TT      151.0         136.4 to 165.4  24.6               24.5 to 24.8
-   FF      122.1         109.5 to 136.1  19.7               19.6 to 19.9
+   SS      203.8         183.3 to 220.1  33.7               33.5 to 33.8
+   TT      150.9         136.1 to 165.6  24.6               24.5 to 24.8
+   FF      122.0         109.2 to 136.3  19.7               19.6 to 19.9
    ======  ============  ==============  =================  ==================
 
 The ``clk`` figures cover 3,314 registers and the ``ring_clk`` figures 15.
 The spread at SS (36.8 ps) is the clock skew that the sign-off run reports.
-The registers at the data ports lie within 20.5 ps of the mean at SS,
+The registers at the data ports lie within 20.6 ps of the mean at SS,
 against a limit of 47.2 ps.
 
 3.3 SRAM clocks
@@ -145,9 +145,9 @@ sessions as section 3.2.
    Corner  Arrival         Ahead of the mean     Mean lead
                            register arrival
    ======  ==============  ====================  =========
-   SS      112.6 to 139.7  64.4 to 91.4          79.1
-   TT      81.2 to 107.6   43.4 to 69.8          57.9
-   FF      63.9 to 89.8    32.3 to 58.2          46.5
+   SS      112.4 to 139.7  64.1 to 91.4          79.0
+   TT      81.1 to 107.7   43.2 to 69.8          57.9
+   FF      63.7 to 89.9    32.1 to 58.3          46.4
    ======  ==============  ====================  =========
 
 The codebook SRAMs of lanes 4 and 5 lead most, and those of lanes 6 to 9
@@ -266,7 +266,7 @@ Full scan is inserted in the layout, with 16 chains. In shift mode
 ``scan_in[k]`` shifts through chain ``k`` to ``scan_out[k]``. ``scan_en``
 also holds the clock gates open through their test enable, and reaches the
 flip-flops through a tree of 132 buffers in two levels. The chains are
-listed below (run layout-17).
+listed below (run layout-18).
 
 .. table:: Scan chains
 
@@ -302,7 +302,7 @@ rails, M5 and M7 vertical straps and M6 horizontal straps, as given in
 "Huffman Literal Packer: Design Plan", section 10. The block expects each
 rail at 24 feed points on its M7 straps, in a regular array with a pitch of
 29.952 um across and 30 um up, centred on the core. Their die coordinates
-are listed below (run layout-17).
+are listed below (run layout-18).
 
 .. table:: Feed points on M7 (um)
 
@@ -337,9 +337,9 @@ over the supply voltage.
            (V)     (mW)    (mA)    feed   (mA, at x, y in um)    (mA, at x, y in um)
                                    (mA)
    ======  ======  ======  ======  =====  =====================  =====================
-   SS      0.63    71.9    114.2   4.76   9.55 at 45.1, 42.5     10.10 at 37.6, 72.5
-   TT      0.70    73.3    104.7   4.36   8.75 at 45.1, 42.5     9.21 at 37.6, 42.5
-   FF      0.77    75.4    98.0    4.08   8.17 at 45.1, 42.5     8.54 at 37.6, 42.5
+   SS      0.63    71.9    114.1   4.75   9.55 at 45.1, 42.5     10.09 at 37.6, 72.5
+   TT      0.70    73.2    104.6   4.36   8.75 at 45.1, 42.5     9.20 at 37.6, 42.5
+   FF      0.77    75.4    97.9    4.08   8.16 at 45.1, 42.5     8.53 at 37.6, 42.5
    ======  ======  ======  ======  =====  =====================  =====================
 
 The SRAMs draw 65.9 mW of the power at TT, and the codebook SRAMs stand in
@@ -353,10 +353,10 @@ listed below for VDD and then for VSS.
    ==========  =====  =====  =====  =====  =====  =====
    Row y (um)  15.1   45.1   75.0   105.0  134.9  164.9
    ==========  =====  =====  =====  =====  =====  =====
-   102.510     4.02   4.43   3.87   2.80   1.72   1.08
-   72.510      9.34   9.12   8.72   5.00   4.52   2.05
+   102.510     4.01   4.44   3.87   2.80   1.72   1.08
+   72.510      9.33   9.12   8.72   5.00   4.52   2.05
    42.510      9.36   9.55   9.04   4.78   4.54   2.21
-   12.510      3.98   4.46   4.06   2.59   1.74   1.14
+   12.510      3.97   4.46   4.06   2.59   1.74   1.14
    ==========  =====  =====  =====  =====  =====  =====
 
 .. table:: VSS feed current at SS (mA)
@@ -364,10 +364,10 @@ listed below for VDD and then for VSS.
    ==========  =====  =====  =====  =====  =====  =====
    Row y (um)  7.6    37.6   67.5   97.5   127.4  157.4
    ==========  =====  =====  =====  =====  =====  =====
-   102.510     2.71   3.44   3.35   2.79   1.79   1.34
-   72.510      7.69   10.10  9.81   5.85   5.00   2.87
+   102.510     2.70   3.44   3.34   2.79   1.79   1.34
+   72.510      7.68   10.09  9.81   5.85   5.00   2.87
    42.510      7.58   10.09  9.85   5.67   4.97   2.98
-   12.510      2.69   3.71   3.80   2.89   1.76   1.41
+   12.510      2.68   3.71   3.80   2.89   1.76   1.41
    ==========  =====  =====  =====  =====  =====  =====
 
 7.3 Static drop
@@ -377,7 +377,7 @@ The limit is 3% of the supply on each rail, and in a hierarchy the drops of
 the levels add. The drop inside the block, from its feed points to the
 worst cell or SRAM pin, is listed below with what it leaves to the parent
 between the chip supply and each feed point. The TT figures are from the
-sign-off run of layout-17, and the SS and FF figures from its drop runs.
+sign-off run of layout-18, and the SS and FF figures from its drop runs.
 
 .. table:: Static drop of the block and the share left to the parent
 
@@ -385,7 +385,7 @@ sign-off run of layout-17, and the SS and FF figures from its drop runs.
    Corner  Limit (mV)  Block, VDD      Block, VSS      Parent, VDD     Parent, VSS
    ======  ==========  ==============  ==============  ==============  ==============
    SS      18.9        15.4 mV, 2.45%  12.6 mV, 2.00%  3.5 mV, 0.55%   6.3 mV, 1.00%
-   TT      21.0        14.0 mV, 1.99%  11.7 mV, 1.67%  7.0 mV, 1.01%   9.3 mV, 1.33%
+   TT      21.0        13.9 mV, 1.99%  11.7 mV, 1.67%  7.1 mV, 1.01%   9.3 mV, 1.33%
    FF      23.1        12.8 mV, 1.66%  11.2 mV, 1.45%  10.3 mV, 1.34%  11.9 mV, 1.55%
    ======  ==========  ==============  ==============  ==============  ==============
 
@@ -474,8 +474,8 @@ The views are written from the routed layout as follows.
   corners.
 - Each SDC holds the constraints of its mode from ``constraints/`` as plain
   commands with their values written out. The port delays count from the
-  clock pin of one named register, chosen so that its arrival lies closest
-  to the mean clock arrival at SS, TT and FF, so the file reads alone.
+  clock pin of one named register, moved by its distance from the mean
+  clock arrival at SS, TT and FF (section 11.1), so the file reads alone.
 
 The sign-off run holds the committed LEF, Liberty and SDC files equal to
 those that ``make views`` rebuilds.
@@ -497,11 +497,18 @@ the SPEF alone.
 The block's own SDC counts each port budget from the clock pin of the
 register nearest the mean clock arrival, which the sign-off command's own
 Tcl finds in each timing session, one corner at a time. On the layout of
-run layout-17 that register differs between SS, TT and FF. The hand-off SDC
-therefore names one register for each clock, chosen so that its early and
-late clock arrival lie as close as possible to those of each corner's own
-choice, and states the largest distance in its comment. The port delays
-are written with ``-reference_pin`` on that register's clock pin.
+run layout-18 that register differs between SS, TT and FF, and no single
+register lies within 1 ps of all three. The hand-off SDC therefore names
+the register whose distance from each corner's choice varies least over
+the corners, and moves each port delay by the middle of that distance: by
+the late distance in maximum delays and by the early one in minimum
+delays, earlier at inputs and later at outputs, because the timer takes
+the reference's late arrival for maximum delays and its early arrival for
+minimum ones. The comment above the port delays names the register and
+both distances. On layout-18 the register is
+``gen_lane[2].u_lane.length[0]``, 5.26 ps (early) and 6.24 ps (late)
+after each corner's choice within 0.59 ps, so the literal input's 613 ps
+reads as 606.76 ps for inputs and 619.24 ps for ``lit_ready``.
 
 The SDC is in ps and fF, and says so with ``set_units``. The kit's cell
 libraries use the same units, and the SRAM libraries use ns and pF, so a
@@ -543,8 +550,7 @@ SPEF and ``shift.sdc``.
 --------------------------
 
 OpenSTA gives the sign-off run's worst slacks from the hand-off netlist,
-SPEF and SDC, within the distance stated in the SDC: 1.10 ps on layout-17
-(run views-02).
+SPEF and SDC within 0.60 ps on layout-18 (run views-03).
 ``make views-timing`` repeats that comparison at every mode and corner.
 
 The kit's clock gate cells carry a condition on their clock arc that

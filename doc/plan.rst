@@ -450,9 +450,12 @@ made to the built tree, both to save hold buffers.
   Those gates are fed one level higher up the tree, which brings their
   registers to the mean arrival (run layout-17).
 
-The sign-off run of layout-17 gave a clock latency of 204 ps, a clock skew
-of 37 ps and a port skew of 21 ps, the spread of the port registers about
-the mean arrival.
+Hold is repaired after the tree on the placement's estimate and then on
+the routed layout's extraction, to a margin of 5 ps, and not on the estimate
+of global routes, which put these wires well above extraction (run
+layout-18). The sign-off run of layout-18 gave a clock latency of 204 ps, a
+clock skew of 37 ps and a port skew of 21 ps, the spread of the port
+registers about the mean arrival.
 
 7. Resets
 =========
@@ -508,7 +511,8 @@ of each chain are grouped by the leaf net of their clock, in the order in
 which the chain first meets the leaves, with its first and last flip-flops
 kept in place. Neighbours in a chain then share a leaf buffer, so that their
 skew needs no hold buffer in shift. This took the hold buffers on scan
-inputs along the chains from 721 to 106 (runs layout-16 and layout-17). The
+inputs along the chains from 721 to 106 (runs layout-16 and layout-17), and
+to 93 once hold was repaired on the routed layout (run layout-18). The
 chains are listed below. The ring domain has about 16 flip-flops.
 
 .. table:: Scan chains
@@ -757,22 +761,26 @@ below.
    layout-17                               14.0 mV, 1.99%    11.7 mV, 1.67%
    ==========  ============  ============  ================  ================
 
-Layout-17 has every SRAM supply via in place (section 10.1). Its drop at the
-three corners is listed below (run layout-17). The drop is largest at SS,
-where the limit is smallest in millivolts.
+Layout-17 has every SRAM supply via in place (section 10.1), and layout-18
+keeps its grid. The drop of layout-18 at the three corners is listed below
+(run layout-18). The drop is largest at SS, where the limit is smallest in
+millivolts.
 
-.. table:: Static drop of layout-17 by corner
+.. table:: Static drop of layout-18 by corner
 
    ======  ===============  ===============
    Corner  VDD              VSS
    ======  ===============  ===============
    SS      15.4 mV, 2.45%   12.6 mV, 2.00%
-   TT      14.0 mV, 1.99%   11.7 mV, 1.67%
+   TT      13.9 mV, 1.99%   11.7 mV, 1.67%
    FF      12.8 mV, 1.66%   11.2 mV, 1.45%
    ======  ===============  ===============
 
 The binding figure is that of the sign-off command, from the workload's
-activity. The design is one flat level, so the whole budget belongs to it.
+activity. The block is one flat level, and it is judged against the whole
+3%. In the chip the drops of the levels add, and what the block leaves to
+the parent is given in "Huffman Literal Packer: Integration Notes", section
+7.3.
 
 10.4 Feed points and strap positions
 ------------------------------------

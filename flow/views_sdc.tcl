@@ -16,9 +16,12 @@ lassign $argv mode source_sdc reference_dir out_sdc
 # ------------------------------------------------------------------------------
 
 # Each corner's own SDC session picks the register nearest the mean clock
-# arrival, and the picks differ between corners. The hand-off SDC names one
-# register whose early and late arrival lie closest to those of the pick at
-# every corner, so it times each corner as its own session does.
+# arrival, and the picks differ between corners, while a plain SDC can name
+# one pin. No single register comes within 1 ps of every corner's pick, but
+# some follow the picks at a nearly constant distance. The hand-off SDC
+# names the register whose distance varies least over the corners, for the
+# early and the late arrival alike, and moves the port delays by the middle
+# of that distance, so each corner is timed as its own session times it.
 proc choose_reference {clock tables} {
     set chosen {}
     set arrivals {}
@@ -47,22 +50,29 @@ proc choose_reference {clock tables} {
         if {[dict size $corners] != [dict size $chosen]} {
             continue
         }
-        set gap 0.0
-        dict for {corner pick} $chosen {
-            if {![dict exists $arrivals $pick $corner]} {
-                error "the pick $pick of $clock at $corner has no arrival"
+        set spread 0.0
+        set offsets {}
+        foreach index {0 1} {
+            set distances {}
+            dict for {corner pick} $chosen {
+                if {![dict exists $arrivals $pick $corner]} {
+                    error "the pick $pick of $clock at $corner has no arrival"
+                }
+                lappend distances [expr {[lindex [dict get $corners $corner] $index]
+                                         - [lindex [dict get $arrivals $pick $corner] $index]}]
             }
-            foreach time [dict get $corners $corner] pick_time [dict get $arrivals $pick $corner] {
-                set gap [expr {max($gap, abs($time - $pick_time))}]
-            }
+            set low [tcl::mathfunc::min {*}$distances]
+            set high [tcl::mathfunc::max {*}$distances]
+            set spread [expr {max($spread, ($high - $low) / 2)}]
+            lappend offsets [expr {round(($high + $low) / 2 * 100) / 100.0}]
         }
-        lappend ranked [list $gap $pin]
+        lappend ranked [list $spread $pin {*}$offsets]
     }
     if {![llength $ranked]} {
         error "no register of $clock is timed at every corner"
     }
-    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] gap pin
-    return [list $pin $gap [lsort [dict keys $chosen]]]
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] spread pin early late
+    return [dict create pin $pin spread $spread early $early late $late corners [lsort [dict keys $chosen]]]
 }
 
 set tables [lsort [glob -nocomplain $reference_dir/${mode}_*.tsv]]
@@ -103,6 +113,40 @@ $child eval {
         lappend ::emitted [join [concat $command [lmap value $args { word $value }]]]
         return
     }
+
+    # A port delay against a reference pin takes that pin's distance from
+    # the mean arrival off its value. The timer takes the reference's late
+    # arrival for maximum delays and its early one for minimum delays, at
+    # inputs and outputs alike.
+    foreach command {set_input_delay set_output_delay} {
+        proc $command {args} [string map [list COMMAND $command] {
+            set at [lsearch -exact $args -reference_pin]
+            if {$at >= 0} {
+                set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
+                set kind [expr {"-max" in $args ? "max" : "-min" in $args ? "min" : ""}]
+                if {$kind eq ""} {
+                    error "COMMAND against a reference pin needs -max or -min"
+                }
+                set edge [dict get {max late min early} $kind]
+                set sign [expr {"COMMAND" eq "set_input_delay" ? -1 : 1}]
+                set offset [reference_offset $clock $edge]
+                for {set index 0} {$index < [llength $args]} {incr index} {
+                    set value [lindex $args $index]
+                    if {$value in {-clock -reference_pin}} {
+                        incr index
+                    } elseif {![string match -* $value]} {
+                        set delay [expr {round(($value + $sign * $offset) * 100) / 100.0}]
+                        if {$delay == round($delay)} {
+                            set delay [expr {int($delay)}]
+                        }
+                        lset args $index $delay
+                        break
+                    }
+                }
+            }
+            unknown COMMAND {*}$args
+        }]
+    }
 }
 
 # The sign-off command's own Tcl is left out, and its reference becomes a
@@ -117,10 +161,15 @@ proc child_reference {clock} {
     if {![info exists references($clock)]} {
         error "no reference register for $clock"
     }
-    return [list -clock $clock -reference_pin "\[get_pins [list [lindex $references($clock) 0]]\]"]
+    return [list -clock $clock -reference_pin "\[get_pins [list [dict get $references($clock) pin]]\]"]
+}
+proc child_offset {clock edge} {
+    global references
+    return [dict get $references($clock) $edge]
 }
 interp alias $child source {} child_source
 interp alias $child at_mean_arrival {} child_reference
+interp alias $child reference_offset {} child_offset
 
 # ------------------------------------------------------------------------------
 # Translation
@@ -151,18 +200,26 @@ while {$at < [llength $lines] && [string match #* [lindex $lines $at]]} {
 # The comment on a clock's reference stands right above the port delays.
 proc reference_comment {clock} {
     global references
-    lassign $references($clock) pin gap corners
-    set names [string toupper [lsort -command corner_order $corners]]
+    set pin [dict get $references($clock) pin]
+    set names [string toupper [lsort -command corner_order [dict get $references($clock) corners]]]
     set names "[join [lrange $names 0 end-1] {, }] and [lindex $names end]"
     set register [lindex [split $pin /] 0]
-    set text "Port delays of $clock count from the clock pin of $register,"
-    if {$gap == 0} {
-        append text " the register nearest the mean clock arrival"
+    set early [dict get $references($clock) early]
+    set late [dict get $references($clock) late]
+    if {$early == 0 && $late == 0} {
+        set text "Port delays of $clock count from the clock pin of $register, whose arrival"
+        append text " lies within [format %.2f [dict get $references($clock) spread]] ps"
+        append text " of that of the register nearest the mean clock arrival at each of the"
+        append text " corners $names."
     } else {
-        append text " whose arrival lies within [format %.2f $gap] ps of that of the register"
-        append text " nearest the mean clock arrival"
+        set text "Port delays of $clock count from the clock pin of $register. Its clock"
+        append text " arrives [format %.2f $early] ps (early) and [format %.2f $late] ps (late)"
+        append text " after that of the register nearest the mean clock arrival, within"
+        append text " [format %.2f [dict get $references($clock) spread]] ps at each of the"
+        append text " corners $names. The port delays below are moved by those times, the"
+        append text " late one in maximum delays and the early one in minimum delays, earlier"
+        append text " at inputs and later at outputs."
     }
-    append text " at each of the corners $names."
     return [wrap_comment $text]
 }
 

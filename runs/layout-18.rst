@@ -76,7 +76,9 @@ The figures are listed below against those of layout-17.
 Setup at SS fell by 2 ps, within the spread of the router, and stays above
 the 57.7 ps of layout-16. Hold at FF gained 2.8 ps, because the ECO repairs
 to the margin on the routed parasitics. The input ports still hold 208
-buffers: the tree builder leaves the literal registers a few picoseconds
-after the register that the port budgets count from, and the hold
-uncertainty of 8 ps with the 5 ps margin is more than a port buffer and its
-wire give at FF.
+buffers. At FF the literal registers now lie 1.7 ps before the register
+that the port budgets count from, but the hold uncertainty of 8 ps and the
+hold time ask for about 10 ps, which the port wire alone (3 ps) does not
+give. Every input therefore needs one buffer, and most have two, one of
+them set after the tree on the placement estimate (``lit_data[44]`` keeps
+25.9 ps of hold slack at FF with its two).

@@ -25,8 +25,9 @@ so the SRAMs are clocked about 80 ps ahead of the registers at SS. The
 clock gates of the literal and table input registers are fed one level
 higher up the tree, so that those registers lie at the mean arrival, and
 each scan chain is ordered by clock leaf once the tree stands. Every data
-port has a buffer of its own. The figures of the final layout (run
-layout-17) are listed below, as the sign-off command measured them, except
+port has a buffer of its own. Hold is repaired after the tree and on the
+routed layout, not on the estimate of global routes. The figures of the
+final layout (run layout-18) are listed below, as the sign-off command measured them, except
 the buffer counts, which are from the final database, and the SLVT share,
 which is from the project's check.
 
@@ -36,23 +37,23 @@ which is from the project's check.
    Figure                            Value
    ================================  ======================================
    core                              169.29 x 112.86 um
-   cells, without taps and fillers   13,483 (2,193.2 um2)
+   cells, without taps and fillers   13,342 (2,180.4 um2)
    utilization with taps and SRAMs   48.8%
    clock tree buffers                157, and 14 SRAM clock buffers
-   hold buffers                      508
+   hold buffers                      367
    port buffers                      287
    clock latency at SS, TT, FF       204, 151, 122 ps (register mean)
    clock skew                        36.8 ps
-   clock slew at TT                  33.7 ps (limit 60 ps)
-   port register skew                20.5 ps (limit 47.2 ps)
-   signal wire                       136,318 um, 145,515 vias
+   clock slew at TT                  33.4 ps (limit 60 ps)
+   port register skew                20.6 ps (limit 47.2 ps)
+   signal wire                       136,186 um, 144,726 vias
    global route overflow             0
    router violations                 0
    antenna violations                0 (the kit states no antenna rules)
    DRC beyond stock blocks           0
    LVS                               pass, SRAMs as black boxes
-   power on the workload, TT         73.3 mW, 65.9 mW of it in the SRAMs
-   static drop at TT, VDD and VSS    14.0 mV (1.99%), 11.7 mV (1.67%)
+   power on the workload, TT         73.2 mW, 65.9 mW of it in the SRAMs
+   static drop at TT, VDD and VSS    13.9 mV (1.99%), 11.7 mV (1.67%)
    SLVT share                        9.0% of cells
    ================================  ======================================
 
@@ -64,57 +65,55 @@ The timing of paths through the SRAMs rests on their typical view with a
 
 The worst slack of each mode and corner after routing is listed below, as
 read by the sign-off command on its own extraction, with 5% OCV and the
-clock uncertainty of the specification (run layout-17).
+clock uncertainty of the specification (run layout-18).
 
 .. table:: Worst slack after routing
 
    =====  ======  ==========  =========  ======================================================
    Mode   Corner  Setup (ps)  Hold (ps)  Worst setup path
    =====  ======  ==========  =========  ======================================================
-   func   SS      +88.1       +26.5      ``lit_valid`` to ``u_literal.ready_q``
-   func   TT      +147.7      +18.7      ``lit_valid`` to ``u_literal.ready_q``
-   func   FF      +183.4      +8.6       ``lit_valid`` to ``u_literal.ready_q``
-   shift  SS      +4,610.4    +26.5      ``u_ring.shadow[0]`` to ``scan_out[15]``
-   shift  TT      +4,732.2    +18.7      ``u_ring.shadow[0]`` to ``scan_out[15]``
-   shift  FF      +4,799.3    +8.6       ``u_ring.shadow[0]`` to ``scan_out[15]``
+   func   SS      +86.1       +25.4      ``lit_valid`` to ``u_literal.ready_q``
+   func   TT      +147.7      +17.6      ``lit_valid`` to ``u_literal.ready_q``
+   func   FF      +184.1      +11.4      ``lit_valid`` to ``u_literal.ready_q``
+   shift  SS      +4,611.3    +25.4      ``u_ring.shadow[0]`` to ``scan_out[15]``
+   shift  TT      +4,732.5    +17.6      ``u_ring.shadow[0]`` to ``scan_out[15]``
+   shift  FF      +4,799.3    +11.4      ``u_ring.shadow[0]`` to ``scan_out[15]``
    =====  ======  ==========  =========  ======================================================
 
-The literal data bits follow the valid path at SS within 9 ps. The worst
-hold path at SS and TT runs along a scan chain, from
+The worst hold path at SS and TT runs along a scan chain, from
 ``u_prefix.a3_offsets[76]`` to the scan input of ``u_prefix.a3_offsets[75]``,
-and at FF from the port ``scan_in[6]`` to the scan input of
-``u_crossbar.gen_shift[4].shifted[31]``. Both modes share them, because the
+and at FF from the port ``lit_data[92]`` to ``u_literal.in_data[92]``. Both modes share them, because the
 scan inputs are timed in the functional mode too.
 
 3. Sign-off
 ===========
 
-The whole sign-off run on this layout (run layout-17) ended as follows::
+The whole sign-off run on this layout, with the record renewed (run
+layout-18), ended as follows::
 
-   PASS  routing      6 of 6 items passed, 302 s
-   PASS  lvs          7 of 7 items passed, 261 s
-   PASS  slack        36 of 36 items passed, 140 s
-   PASS  clocks       16 of 16 items passed, 317 s
-   FAIL  record       14 of 16 items passed, 0 s
-           fail cell_area_um2: 2193.2, recorded as 2252.3 (within 45)
-           fail setup_slack_ns: 0.088108, recorded as 0.0577 (within 0.0189)
-   SIGNOFF FAIL huffman_packer (not signed off): 28 passed; failed: record
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  slack        36 of 36 items passed, 149 s
+   PASS  lvs          7 of 7 items passed, 279 s
+   PASS  routing      6 of 6 items passed, 292 s
+   PASS  clocks       16 of 16 items passed, 303 s
+   PASS  drc          3 of 3 items passed, 497 s
+   PASS  ir           2 of 2 items passed, 516 s
+   SIGNOFF PASS huffman_packer: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-Every other check passes, and ``record`` failed only because the layout
-moved the figures that runs/signoff.csv held from run layout-16. The drop
-items of the whole run (TT) and of the drop runs at SS and FF read::
+The drop items of the whole run (TT) and of the drop runs at SS and FF
+read::
 
-   TT drop/VDD: 1.994 % (at most 3), 14 mV at gen_lane[0].u_lane.u_sram.u_ram (5.8, 79.68)
-   TT drop/VSS: 1.6677 % (at most 3), 11.7 mV at sram_clock1916 (53.19, 55.08)
-   SS drop/VDD: 2.4475 % (at most 3), 15.4 mV at gen_lane[0].u_lane.u_sram.u_ram (5.8, 79.68)
-   SS drop/VSS: 2.0014 % (at most 3), 12.6 mV at gen_lane[9].u_lane.u_sram.u_ram (60.07, 35.28)
-   FF drop/VDD: 1.6618 % (at most 3), 12.8 mV at gen_lane[0].u_lane.u_sram.u_ram (5.8, 79.68)
-   FF drop/VSS: 1.4544 % (at most 3), 11.2 mV at sram_clock1916 (53.19, 55.08)
+   TT drop/VDD: 1.992 % (at most 3), 13.9 mV at gen_lane[0].u_lane.u_sram.u_ram (5.8, 79.68)
+   TT drop/VSS: 1.6673 % (at most 3), 11.7 mV at sram_clock1916 (53.19, 55.08)
+   SS drop/VDD: 2.4454 % (at most 3), 15.4 mV at gen_lane[0].u_lane.u_sram.u_ram (5.8, 79.68)
+   SS drop/VSS: 2.0006 % (at most 3), 12.6 mV at gen_lane[9].u_lane.u_sram.u_ram (60.07, 35.28)
+   FF drop/VDD: 1.6596 % (at most 3), 12.8 mV at gen_lane[0].u_lane.u_sram.u_ram (5.8, 79.68)
+   FF drop/VSS: 1.4539 % (at most 3), 11.2 mV at sram_clock1916 (53.19, 55.08)
 
 The command charges each SRAM with its Liberty power on top of the 1.5 mW
 or 3 mW of the specification, which gives 65.9 mW of SRAM power. The M6
 supply straps run in pairs on the rows of feed points, so that each feed
 point's current leaves on four straps, and the codebook SRAMs hold the
 worst VDD point at every corner, at the west edge of the core. The DRC deck
-ran on 44 of the die's 216 windows, and its 33,767 markers lie in 13 rules
+ran on 44 of the die's 216 windows, and its 33,888 markers lie in 13 rules
 that stock blocks break as well, which the command does not judge.
