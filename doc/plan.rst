@@ -880,7 +880,8 @@ below.
    ===============================  ==============================================================
 
 CI also holds the placed design and the flow's settings to the floorplan and
-scan targets: utilization, keep-outs, pin sides, macro orientation, chains
-and routing layers. The sustained workload run measures the page time on a
+scan targets: utilization, keep-outs, pin sides, macro orientation, chains,
+routing layers and a via on every crossing of an M5 strap and an SRAM
+supply stripe. The sustained workload run measures the page time on a
 table and data with no beat over 128 bits, where it must be at most 342
 cycles.
