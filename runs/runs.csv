@@ -24,3 +24,4 @@ views-02,hand-off views of layout-17 timed alone: within 1.10 ps of sign-off,87.
 proof-01,mutant 30 proof: no answer at 12 lanes, caught by the testbench at 8 lanes,,,,,,,proof-01.rst
 layout-18,sign-off passed (after renewing the views and the record with --record); drop and own checks passed,86.1,0.0,11.4,0,0,2180.4,layout-18.rst
 views-03,hand-off views of layout-18 with the moved reference: within 0.60 ps of sign-off,86.64,0.0,10.77,,,,views-03.rst
+release-02,release 1.0 (commit 1aeadf4): make signoff SIGNOFF_RELEASE=1 from a clean checkout: sign-off passed at the release bars; views rebuilt unchanged,86.1,0.0,11.4,0,0,2180.4,release-02.rst
