@@ -90,24 +90,30 @@ check-outline-bad:
 
 VIEWS_DIR ?= build/flow/views
 
+# views_check DIR PERIOD: the views in DIR against the clk period of a grade
+# in ps, 943 at 1.06 GHz and 833 at 1.2 GHz.
 views_check = python3 scripts/check_views.py --lef $(1)/huffman_packer.lef \
-    $(foreach corner,ss tt ff,--liberty $(corner)=$(1)/huffman_packer_$(corner).lib)
+    $(foreach corner,ss tt ff,--liberty $(corner)=$(1)/huffman_packer_$(corner).lib) --clk-period $(2)
 
 .PHONY: check-views check-views-bad
 check-views:
-	$(call checks_run,views,$(call views_check,$(VIEWS_DIR)))
+	$(call checks_run,views,$(call views_check,$(VIEWS_DIR),943))
+	$(call checks_run,views,$(call views_check,$(VIEWS_DIR),833))
 
 # Small generated views, whole and with one fault each
 check-views-bad:
 	@rm -rf $(CHECKS_DIR)/views
-	@for damage in edge m8 hold budget; do \
+	@for damage in edge m8 hold budget budget1200; do \
 	    python3 tests/cases/check_views/make_views.py $(CHECKS_DIR)/views/$$damage --damage $$damage || exit 1; done
 	@python3 tests/cases/check_views/make_views.py $(CHECKS_DIR)/views/whole
-	$(call checks_run,views,$(call views_check,$(CHECKS_DIR)/views/whole))
-	$(call checks_expect_fail,check-views-bad-edge,$(call views_check,$(CHECKS_DIR)/views/edge),pk_tdata\[0\] .* off the east edge)
-	$(call checks_expect_fail,check-views-bad-m8,$(call views_check,$(CHECKS_DIR)/views/m8),shapes on M8, above M7)
-	$(call checks_expect_fail,check-views-bad-hold,$(call views_check,$(CHECKS_DIR)/views/hold),FF Liberty input lit_valid has no hold_rising)
-	$(call checks_expect_fail,check-views-bad-budget,$(call views_check,$(CHECKS_DIR)/views/budget),lit_data\[0\]: setup 400.0 ps)
+	$(call checks_run,views,$(call views_check,$(CHECKS_DIR)/views/whole,943))
+	$(call checks_run,views,$(call views_check,$(CHECKS_DIR)/views/whole,833))
+	$(call checks_expect_fail,check-views-bad-edge,$(call views_check,$(CHECKS_DIR)/views/edge,943),pk_tdata\[0\] .* off the east edge)
+	$(call checks_expect_fail,check-views-bad-m8,$(call views_check,$(CHECKS_DIR)/views/m8,943),shapes on M8, above M7)
+	$(call checks_expect_fail,check-views-bad-hold,$(call views_check,$(CHECKS_DIR)/views/hold,943),FF Liberty input lit_valid has no hold_rising)
+	$(call checks_expect_fail,check-views-bad-budget,$(call views_check,$(CHECKS_DIR)/views/budget,943),lit_data\[0\]: setup 400.0 ps)
+	$(call checks_run,views,$(call views_check,$(CHECKS_DIR)/views/budget1200,943))
+	$(call checks_expect_fail,check-views-bad-budget1200,$(call views_check,$(CHECKS_DIR)/views/budget1200,833),lit_data\[0\]: setup 250.0 ps .* 833 ps)
 
 # ------------------------------------------------------------------------------
 # Simulation models

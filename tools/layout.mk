@@ -50,7 +50,7 @@ CI_TARGETS += place
 # ------------------------------------------------------------------------------
 
 LAYOUT_HOOK  := tools/layout_hook.tcl
-LAYOUT_MODES := constraints/func.sdc constraints/shift.sdc
+LAYOUT_MODES := constraints/func_1200.sdc constraints/shift_1200.sdc
 ECO_SIGNOFF  ?= $(LAYOUT_DIR)/so_timing
 ROUTED_INPUTS = flow/corners.tcl $(LAYOUT_MODES) $(LAYOUT_HOOK)
 

@@ -16,7 +16,7 @@ ASAP7_LIB ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # ------------------------------------------------------------------------------
 
 SYNTH_DIR     ?= build/synth
-SYNTH_SDC     ?= constraints/func.sdc
+SYNTH_SDC     ?= constraints/func_1200.sdc
 SYNTH_NETLIST  = $(SYNTH_DIR)/$(TOP).v
 
 .PHONY: synth
