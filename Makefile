@@ -17,7 +17,7 @@ KIT_DIR        := $(FLOW_HOME)/platforms/asap7
 STACK_DIR      := build/stack
 LAYOUT_DIR     := build/flow
 LAYOUT_NETLIST ?= build/synth/huffman_packer.v
-LAYOUT_SDC     ?= constraints/func.sdc
+LAYOUT_SDC     ?= constraints/func_1200.sdc
 STAMP_DIR      := build/flow/stamps
 
 CI_TARGETS :=
@@ -87,8 +87,8 @@ $(LAYOUT_DIR)/check_floorplan.txt: $(LAYOUT_DIR)/8_placed.def $(LAYOUT_NETLIST) 
 	    openroad -exit scripts/check_floorplan.tcl > $@.log 2>&1 || { grep check_floorplan $@.log; exit 1; }
 	grep check_floorplan $@.log | tee $@
 
-$(LAYOUT_DIR)/early/report.json: $(LAYOUT_DIR)/8_placed.def signoff/huffman_packer.toml $(LAYOUT_SDC)
-	signoff run signoff/huffman_packer.toml --early $< --out $(LAYOUT_DIR)/early
+$(LAYOUT_DIR)/early/report.json: $(LAYOUT_DIR)/8_placed.def signoff/huffman_packer_1200.toml $(LAYOUT_SDC)
+	signoff run signoff/huffman_packer_1200.toml --early $< --out $(LAYOUT_DIR)/early
 
 # Cells vanish from a picture drawn narrower, so it is drawn at 900 pixels
 # and then scaled down to eight colours.
@@ -119,7 +119,7 @@ eco: $(LAYOUT_DIR)/13_eco.def
 final: $(FINAL_DEF) $(FINAL_GDS)
 gds: $(FINAL_GDS)
 views: $(FINAL_GDS) $(VIEW_LIBS) $(VIEW_DIR)/huffman_packer.lef $(VIEW_DIR)/huffman_packer.v \
-    $(VIEW_DIR)/huffman_packer.spef $(VIEW_DIR)/func.sdc $(VIEW_DIR)/shift.sdc
+    $(VIEW_DIR)/huffman_packer.spef $(patsubst %,$(VIEW_DIR)/%.sdc,$(VIEW_SDC_MODES))
 
 # The kit has no layout of the SRAMs, so they stay empty cells, black boxes
 # to the decks.
@@ -143,6 +143,11 @@ doc/layout/routed.png: $(FINAL_DEF) flow/routed_picture.tcl
 # ------------------------------------------------------------------------------
 
 VIEW_MODES      := func shift
+# The hand-off SDC of each grade: the 1.06 GHz grade by the mode's name, the
+# 1.2 GHz grade with _1200 appended. Both name the same reference registers,
+# which the clock tree sets and the period does not.
+VIEW_GRADES     := 1200
+VIEW_SDC_MODES  := $(VIEW_MODES) $(foreach grade,$(VIEW_GRADES),$(addsuffix _$(grade),$(VIEW_MODES)))
 VIEW_THREADS    := 4
 VIEW_REFERENCES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/reference/$(mode)_$(corner).tsv))
 VIEW_OPENROAD    = openroad -no_splash -threads $(VIEW_THREADS) -exit
@@ -171,7 +176,7 @@ $(VIEW_DIR)/huffman_packer.v: $(VIEW_DIR)/huffman_packer.spef ;
 
 # The stem is the mode and the corner, as in func_ss.
 $(VIEW_DIR)/reference/%.tsv: $(VIEW_DIR)/huffman_packer.spef flow/views_reference.tcl flow/views_libraries.tcl \
-        $(LAYOUT_MODES) $(VIEW_SEQ_LIBS)
+        $(patsubst %,constraints/%.sdc,$(VIEW_MODES)) $(VIEW_SEQ_LIBS)
 	@mkdir -p $(@D)
 	FLOW_BUILD=$(LAYOUT_DIR) STACK_DIR=$(STACK_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_LIBERTY=$(VIEW_LIBERTY) \
 	    VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$$(echo $(lastword $(subst _, ,$*)) | tr a-z A-Z) \
@@ -183,6 +188,9 @@ $(VIEW_DIR)/reference/%.tsv: $(VIEW_DIR)/huffman_packer.spef flow/views_referenc
 $(VIEW_DIR)/%.sdc: constraints/%.sdc flow/views_sdc.tcl $(VIEW_REFERENCES)
 	tclsh flow/views_sdc.tcl $* $< $(VIEW_DIR)/reference $@
 
+$(VIEW_DIR)/%_1200.sdc: constraints/%_1200.sdc flow/views_sdc.tcl $(VIEW_REFERENCES)
+	tclsh flow/views_sdc.tcl $* $< $(VIEW_DIR)/reference $@
+
 # ------------------------------------------------------------------------------
 # Committed views
 # ------------------------------------------------------------------------------
@@ -190,7 +198,7 @@ $(VIEW_DIR)/%.sdc: constraints/%.sdc flow/views_sdc.tcl $(VIEW_REFERENCES)
 # The small views are committed under views/ for integration. Only this
 # target copies them, so that the sign-off run can hold the committed copies
 # equal to the ones that make views has just built.
-VIEW_COMMITTED := huffman_packer.lef $(notdir $(VIEW_LIBS)) func.sdc shift.sdc
+VIEW_COMMITTED := huffman_packer.lef $(notdir $(VIEW_LIBS)) $(addsuffix .sdc,$(VIEW_SDC_MODES))
 
 .PHONY: views-commit
 views-commit: $(addprefix $(VIEW_DIR)/,$(VIEW_COMMITTED))
@@ -203,7 +211,12 @@ views-commit: $(addprefix $(VIEW_DIR)/,$(VIEW_COMMITTED))
 
 # The hand-off netlist, SPEF and SDC alone, in OpenSTA, at every mode and
 # corner, for comparison with the worst slacks of the sign-off run.
-VIEW_TIMING := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/timing/$(mode)_$(corner).txt))
+VIEW_TIMING := $(foreach mode,$(VIEW_SDC_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/timing/$(mode)_$(corner).txt))
+
+# The stem of a timing report is the mode, as in func or func_1200, and the
+# corner after the last underscore.
+view_corner = $(lastword $(subst _, ,$(1)))
+view_mode   = $(patsubst %_$(call view_corner,$(1)),%,$(1))
 
 .PHONY: views-timing
 views-timing: $(VIEW_DIR)/timing.txt
@@ -211,11 +224,11 @@ views-timing: $(VIEW_DIR)/timing.txt
 $(VIEW_DIR)/timing.txt: $(VIEW_TIMING)
 	cat $^ | tee $@
 
-$(VIEW_DIR)/timing/%.txt: $(VIEW_DIR)/huffman_packer.v $(VIEW_DIR)/huffman_packer.spef $(VIEW_DIR)/func.sdc \
-        $(VIEW_DIR)/shift.sdc $(VIEW_SEQ_LIBS) flow/views_timing.tcl flow/views_libraries.tcl
+$(VIEW_DIR)/timing/%.txt: $(VIEW_DIR)/huffman_packer.v $(VIEW_DIR)/huffman_packer.spef \
+        $(patsubst %,$(VIEW_DIR)/%.sdc,$(VIEW_SDC_MODES)) $(VIEW_SEQ_LIBS) flow/views_timing.tcl flow/views_libraries.tcl
 	@mkdir -p $(@D)
 	STACK_DIR=$(STACK_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_LIBERTY=$(VIEW_LIBERTY) VIEW_REPORT=$@ \
-	    VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$$(echo $(lastword $(subst _, ,$*)) | tr a-z A-Z) \
+	    VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$$(echo $(call view_corner,$*) | tr a-z A-Z) \
 	    sta -no_splash -threads $(VIEW_THREADS) -exit flow/views_timing.tcl > $(@D)/$*.log 2>&1 \
 	    || { tail -n 5 $(@D)/$*.log; exit 1; }
 	test -s $@
@@ -237,28 +250,41 @@ CI_TARGETS := signoff-function lanes8 latency $(CI_TARGETS) equivalence-layout
 # Sign-off of the routed layout
 # ------------------------------------------------------------------------------
 
-# The whole run of the sign-off command, then the project's own checks on the
-# final netlist, DEF and GDS. Every step runs even when one fails.
-FINAL_NETLIST := $(LAYOUT_DIR)/huffman_packer.v
-SIGNOFF_STEPS := signoff-layout signoff-drop-SS signoff-drop-FF final-check-scan final-check-reset \
-                 final-check-layers final-check-slvt check-outline check-views latency
+# The whole run of the sign-off command for each grade, then the project's
+# own checks on the final netlist, DEF and GDS. One layout serves both
+# grades: huffman_packer at 1.06 GHz and huffman_packer_1200 at 1.2 GHz.
+# Every step runs even when one fails.
+FINAL_NETLIST  := $(LAYOUT_DIR)/huffman_packer.v
+SIGNOFF_GRADES := huffman_packer huffman_packer_1200
+SIGNOFF_RUNS   := $(foreach grade,$(SIGNOFF_GRADES),signoff-layout-$(grade) signoff-drop-$(grade)-SS signoff-drop-$(grade)-FF)
+SIGNOFF_JOBS   ?= 3
+SIGNOFF_STEPS  := signoff-runs final-check-scan final-check-reset final-check-layers final-check-slvt \
+                  check-outline check-views latency
 
-.PHONY: signoff signoff-layout final-check-scan final-check-reset final-check-layers final-check-slvt
+.PHONY: signoff signoff-runs signoff-layout final-check-scan final-check-reset final-check-layers final-check-slvt
 signoff: views
 	bash scripts/ci.sh $(SIGNOFF_STEPS)
 
+# The sign-off runs of both grades, three at a time, each with its own
+# output folder; -k lets every run finish when one fails.
+signoff-runs:
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) --output-sync=target $(SIGNOFF_RUNS)
+
+signoff-layout: $(addprefix signoff-layout-,$(SIGNOFF_GRADES))
+
 # SIGNOFF_RELEASE=1 holds the whole run to the release bars, with nothing
 # open.
-signoff-layout:
-	signoff run $(SIGNOFF_CONFIG) $(if $(SIGNOFF_RELEASE),--release) --out build/signoff/huffman_packer
+signoff-layout-%:
+	signoff run signoff/$*.toml $(if $(SIGNOFF_RELEASE),--release) --out build/signoff/$*
 
 # The whole run judges the static drop at the typical corner. The slow and
 # fast corners each take a run of the drop check alone, with the same
-# workload and SRAM power.
+# workload and SRAM power. The stem is the grade and the corner, as in
+# huffman_packer_1200-SS.
 signoff-drop-%:
 	@mkdir -p build/signoff
-	signoff run $(SIGNOFF_CONFIG) --only ir -D power_corner=$* --out build/signoff/drop_$* \
-	    | tee build/signoff/drop_$*.log
+	signoff run signoff/$(firstword $(subst -, ,$*)).toml --only ir -D power_corner=$(lastword $(subst -, ,$*)) \
+	    --out build/signoff/drop_$* | tee build/signoff/drop_$*.log
 	@grep -q -E '^PASS +ir ' build/signoff/drop_$*.log || { echo "signoff-drop-$*: the drop check did not pass"; exit 1; }
 
 final-check-scan:

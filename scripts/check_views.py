@@ -4,7 +4,10 @@
 # ==============================================================================
 #
 # python3 scripts/check_views.py --lef LEF --liberty SS=LIB --liberty TT=LIB --liberty FF=LIB
-#     [--rtl rtl/huffman_packer.v] [--interface doc/interface.rst] [--tech KIT_TECH_LEF]
+#     [--clk-period PS] [--rtl rtl/huffman_packer.v] [--interface doc/interface.rst] [--tech KIT_TECH_LEF]
+#
+# The clk period is that of the 1.06 GHz grade unless --clk-period names
+# another grade's (833 ps at 1.2 GHz); the port budgets are the same in both.
 
 import argparse
 import os
@@ -381,11 +384,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--liberty", action="append", required=True, metavar="CORNER=FILE")
+    parser.add_argument("--clk-period", type=float, default=PERIODS["clk"], metavar="PS")
     parser.add_argument("--rtl", default="rtl/huffman_packer.v")
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--tech", default=os.path.join(os.environ.get("FLOW_HOME", ""),
                                                        "platforms/asap7/lef/asap7_tech_1x_201209.lef"))
     args = parser.parse_args()
+
+    if args.clk_period <= 0:
+        print(f"views FAIL: clk period {args.clk_period:g} ps is not positive")
+        return 1
+    PERIODS["clk"] = args.clk_period
 
     corners = {}
     for entry in args.liberty:

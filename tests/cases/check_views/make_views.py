@@ -3,7 +3,7 @@
 # make_views.py: small packer LEF and Liberty, whole or damaged
 # ==============================================================================
 #
-# python3 tests/cases/check_views/make_views.py OUT_DIR [--damage edge|m8|hold|budget]
+# python3 tests/cases/check_views/make_views.py OUT_DIR [--damage edge|m8|hold|budget|budget1200]
 
 import argparse
 import os
@@ -112,7 +112,10 @@ def write_liberty(path, corner, damage):
         elif clock and direction == "output":
             lines += arc(clock, "rising_edge", 350, constraint=False)
         elif clock:
-            setup = 400 if damage == "budget" and corner == "SS" and name == "lit_data[0]" else 30
+            setup = 30
+            if corner == "SS" and name == "lit_data[0]":
+                # 400 ps misses either grade; 250 ps misses only the 833 ps period
+                setup = {"budget": 400, "budget1200": 250}.get(damage, 30)
             lines += arc(clock, "setup_rising", setup)
             dropped = damage == "hold" and corner == "FF" and name == "lit_valid"
             if name not in ("rst_n", "ring_rst_n") and not dropped:
@@ -126,7 +129,7 @@ def write_liberty(path, corner, damage):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out_dir")
-    parser.add_argument("--damage", choices=["edge", "m8", "hold", "budget"])
+    parser.add_argument("--damage", choices=["edge", "m8", "hold", "budget", "budget1200"])
     args = parser.parse_args()
 
     os.makedirs(args.out_dir, exist_ok=True)
