@@ -4,6 +4,8 @@
 
 source [file dirname [info script]]/load.tcl
 
+set flow_dir [file dirname [file normalize [info script]]]
+
 # ------------------------------------------------------------------------------
 # Libraries of every corner
 # ------------------------------------------------------------------------------
@@ -78,15 +80,103 @@ proc scene_names {} {
     lmap scene [sta::scenes] { $scene name }
 }
 
+# The modes are read without the tree's reference registers, even once the
+# tree is built, and align_port_delays reads them again with those
+# registers after the session's parasitics are in place (see below).
 proc read_modes {} {
+    set built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+    set ::clock_tree_built 0
     foreach {mode sdc} $::timing_modes {
         read_mode $mode $sdc
     }
+    set ::clock_tree_built $built
     set_mode func
     source $::stack_dir/setRC.tcl
     set_wire_rc -clock -layer $::clock_wire_layer
     set_dont_use $::dont_use_cells
     source_layout_hook
+}
+
+# ------------------------------------------------------------------------------
+# Port budgets of each corner
+# ------------------------------------------------------------------------------
+
+# Port budgets count from the register nearest the mean clock arrival. The
+# sign-off run times each corner in a session of its own, against that
+# corner's own nearest register. In a session that holds both corners, the
+# SDC's at_mean_arrival names one register for both, the best compromise,
+# which stood 8.6 ps before the SS pick and 6.8 ps before the FF pick on the
+# layout of run layout-19: repair saw the literal input setup 8.6 ps better
+# and every input's hold 6.8 ps worse than sign-off did. So once the tree and
+# the parasitics are in place, each scene's own nearest register and every
+# register's arrival are written out, as the hand-off views do, and each mode
+# is read again from the plain SDC that flow/views_sdc.tcl writes from them:
+# one register for both corners, with the port delays moved by its distance
+# from each corner's own pick, so that each corner is timed as sign-off
+# times it.
+proc align_port_delays {label} {
+    global build_dir flow_dir timing_modes timing_corners
+    set ::clock_tree_built 1
+    set dir $build_dir/sdc/$label
+    file delete -force $dir
+    file mkdir $dir/reference
+    set report [open $dir/references.txt w]
+    foreach {mode sdc} $timing_modes {
+        set_mode $mode
+        foreach clock [all_clocks] {
+            set_propagated_clock $clock
+        }
+        foreach corner $timing_corners {
+            set scene ${mode}_[string tolower $corner]
+            set table [open $dir/reference/$scene.tsv w]
+            foreach clock {clk ring_clk} {
+                lassign [scene_arrivals $scene $clock] chosen arrivals mean
+                puts $table [join [list chosen $clock $chosen] \t]
+                foreach {pin early late} $arrivals {
+                    puts $table [join [list arrival $clock $pin $early $late] \t]
+                }
+                puts $report [format "%-10s %-8s mean %7.1f ps  pick %s" $scene $clock $mean $chosen]
+            }
+            close $table
+        }
+        exec tclsh $flow_dir/views_sdc.tcl $mode $sdc $dir/reference $dir/$mode.sdc
+        read_mode $mode $dir/$mode.sdc
+    }
+    close $report
+    set_mode func
+}
+
+# The nearest register to the mean arrival of a clock's rising-edge
+# registers at one scene, as the SDC's at_mean_arrival picks it in a session
+# of one corner (midway between early and late arrival, macros and clock
+# gates left out, the first name on a tie), and every register's early and
+# late arrival in ps.
+proc scene_arrivals {scene clock} {
+    set mids {}
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [$pin instance]
+        if {[get_property $cell is_macro]} {
+            continue
+        }
+        if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} {
+            continue
+        }
+        with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+        if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+            continue
+        }
+        set name [get_full_name $pin]
+        lappend arrivals $name $early $late
+        lappend mids [list $name [expr {($early + $late) / 2.0}]]
+    }
+    if {![llength $mids]} {
+        error "align_port_delays: no register of $clock has an arrival at $scene"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $mids { lindex $entry 1 }]] / [llength $mids]}]
+    set ranked [lmap entry $mids { list [expr {abs([lindex $entry 1] - $mean)}] [lindex $entry 0] }]
+    set chosen [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+    return [list $chosen $arrivals $mean]
 }
 
 # Settings that only the router of this flow knows stand in a hook file

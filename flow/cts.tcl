@@ -5,7 +5,7 @@
 source [file dirname [info script]]/corners.tcl
 
 load_corner_stage 8_placed
-read_mode func constraints/func.sdc
+read_mode func [dict get $timing_modes func]
 source $stack_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
@@ -366,6 +366,7 @@ set ::clock_tree_built 1
 read_modes
 detailed_placement
 estimate_parasitics -placement
+align_port_delays 9_cts
 report_clock_skew -digits 1 > $reports/9_clock_skew_tree.rpt
 report_scenes $reports/9_slack_before_repair.rpt
 

@@ -65,6 +65,7 @@ proc misses {} {
 }
 
 set source [read_parasitics]
+align_port_delays 13_eco
 lassign [misses] setup_before hold_before limits_before
 report_scenes $reports/13_slack_before.rpt
 

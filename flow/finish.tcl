@@ -28,6 +28,7 @@ save_stage 14_final
 write_verilog -remove_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*} $build_dir/huffman_packer.v
 extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/huffman_packer.spef
+align_port_delays 14_final
 
 # ------------------------------------------------------------------------------
 # Reports

@@ -14,6 +14,8 @@ foreach {layer adjustment} $route_layer_adjust {
 }
 
 set reports $build_dir/reports
+estimate_parasitics -placement
+align_port_delays 10_groute
 
 # ------------------------------------------------------------------------------
 # Global routes

@@ -48,6 +48,7 @@ connect_supplies
 check_supply_pins
 
 extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+align_port_delays 11_route
 report_scenes $reports/11_slack.rpt
 report_wire_length -detailed_route -summary > $reports/11_wire_length.rpt
 foreach scene [scene_names] {

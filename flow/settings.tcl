@@ -120,7 +120,7 @@ set scan_en_buffer  BUFx4_ASAP7_75t_R
 # ------------------------------------------------------------------------------
 
 set timing_corners {SS FF}
-set timing_modes   {func constraints/func.sdc shift constraints/shift.sdc}
+set timing_modes   {func constraints/func_1200.sdc shift constraints/shift_1200.sdc}
 
 # ------------------------------------------------------------------------------
 # Clock tree and repair

@@ -185,9 +185,9 @@ set output [list \
     "# $title: hand-off constraints of the packer, $mode mode" \
     "# [string repeat = 78]" \
     "#" \
-    "# Written by make views from constraints/$mode.sdc and the routed layout," \
-    "# and copied into views/ by make views-commit. Times are in ps and" \
-    "# capacitances in fF." \
+    "# Written by flow/views_sdc.tcl from $source_sdc and the clock tree of" \
+    "# the layout; make views-commit copies the hand-off copy into views/." \
+    "# Times are in ps and capacitances in fF." \
     "" \
     "set_units -time ps -capacitance fF"]
 
