@@ -51,7 +51,7 @@
   "model": "model/huffman_model.py",
   "macros": ["fakeram7_256x32", "fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/func_1200.sdc"]},
   "goal": {"figure": "bench_page_cycles", "claimed": 342},
   "lineage": {"kind": "own", "documents": []}
 }

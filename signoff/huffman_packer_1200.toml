@@ -58,7 +58,7 @@ gds = ["$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds",
 
 [power]
 corner      = "$power_corner"
-workload    = "test=workload"
+workload    = "test=workload +period_ns=0.833"
 sources.VDD = [["M7", 15.120, 12.510], ["M7", 15.120, 42.510], ["M7", 15.120, 72.510], ["M7", 15.120, 102.510],
                ["M7", 45.072, 12.510], ["M7", 45.072, 42.510], ["M7", 45.072, 72.510], ["M7", 45.072, 102.510],
                ["M7", 75.024, 12.510], ["M7", 75.024, 42.510], ["M7", 75.024, 72.510], ["M7", 75.024, 102.510],
