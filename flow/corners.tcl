@@ -140,10 +140,33 @@ proc align_port_delays {label} {
             close $table
         }
         exec tclsh $flow_dir/views_sdc.tcl $mode $sdc $dir/reference $dir/$mode.sdc
-        read_mode $mode $dir/$mode.sdc
+        port_hold_copy $dir/$mode.sdc $dir/${mode}_flow.sdc
+        read_mode $mode $dir/${mode}_flow.sdc
     }
     close $report
     set_mode func
+}
+
+# The flow's copy of a plain SDC, with every minimum input delay lowered by
+# $port_hold_margin, so that repair gives the port paths that much more hold
+# than sign-off asks.
+proc port_hold_copy {source copy} {
+    set stream [open $source]
+    set lines [split [read $stream] \n]
+    close $stream
+    set changed 0
+    set out [open $copy w]
+    foreach line $lines {
+        if {[string match "set_input_delay *" $line] && [regexp {^(.* -min )(-?[0-9.]+)( .*)$} $line -> head value tail]} {
+            set line "$head[expr {$value - $::port_hold_margin}]$tail"
+            incr changed
+        }
+        puts $out $line
+    }
+    close $out
+    if {!$changed} {
+        error "port_hold_copy: $source has no minimum input delay to lower"
+    }
 }
 
 # The nearest register to the mean arrival of a clock's rising-edge

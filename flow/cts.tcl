@@ -253,6 +253,57 @@ dict for {name gate} $input_gates {
 close $report
 
 # ------------------------------------------------------------------------------
+# Registers of the literal handshake on a clock buffer of their own
+# ------------------------------------------------------------------------------
+
+# lit_valid reaches the ready and valid registers of the literal input, and
+# its paths there have the narrowest window of the block at 833 ps: about
+# 10 ps of setup at SS and 10 ps of hold at FF (run layout-26), where each ps
+# of hold bought by delay on the data path costs about 2.2 ps of setup. Their
+# leaf buffer drives 21 registers over a long net, so its delay changes
+# little from FF to SS, and they sit early at SS and late at FF against the
+# mean arrival, the wrong way on both counts. These registers get a small
+# RVT buffer of their own, fed from the net above their leaf: its delay is
+# nearly all cell, which is slow at SS and fast at FF, so they move a few
+# ps earlier at SS and more at FF.
+set own_leaf_pins {}
+foreach inst [$block getInsts] {
+    foreach pattern $own_leaf_registers {
+        if {[string match $pattern [$inst getName]]} {
+            lappend own_leaf_pins [$inst findITerm CLK]
+        }
+    }
+}
+if {[llength $own_leaf_pins] != [llength $own_leaf_registers]} {
+    error "clock tree: [llength $own_leaf_pins] registers match own_leaf_registers, not [llength $own_leaf_registers]"
+}
+set leaf [[lindex $own_leaf_pins 0] getNet]
+foreach iterm $own_leaf_pins {
+    if {[$iterm getNet] ne $leaf} {
+        error "clock tree: the registers of own_leaf_registers hang on different leaves"
+    }
+}
+set feed [[[driver $leaf] findITerm A] getNet]
+set names {}
+set sum_x 0
+set sum_y 0
+foreach iterm $own_leaf_pins {
+    $iterm disconnect
+    $iterm connect $feed
+    lappend names [[$iterm getInst] getName]/CLK
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+set count [llength $own_leaf_pins]
+insert_buffer -buffer_cell $own_leaf_buffer -load_pins $names \
+    -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]] \
+    -buffer_name own_leaf -net_name own_leaf
+set report [open $reports/9_own_leaf.txt w]
+puts $report "[join $names { }]: [$leaf getName] -> [$feed getName] through $own_leaf_buffer"
+close $report
+
+# ------------------------------------------------------------------------------
 # Scan chains by clock leaf
 # ------------------------------------------------------------------------------
 

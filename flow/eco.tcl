@@ -64,6 +64,165 @@ proc misses {} {
     list [sta::worst_slack -max] [sta::worst_slack -min] [limit_violations]
 }
 
+# ------------------------------------------------------------------------------
+# Hold left by repair
+# ------------------------------------------------------------------------------
+
+# Hold repair can end with endpoints short of the margin (RSZ-0064) where it
+# buffered a net that a setup-critical path shares: at the literal input it
+# buffered lit_valid itself, which also feeds the ready decision. Each such
+# endpoint gets a buffer in front of one load pin of its shortest path, the
+# pin through which the worst setup path at SS has the most slack, and only
+# where that slack stays above the setup margin after the buffer's delay at
+# SS, taken as $hold_mend_setup_cost ps.
+proc mend_hold {margin file} {
+    global hold_mend_buffer hold_mend_setup_cost setup_margin
+    set report [open $file w]
+    puts $report [format "%-44s %-44s %9s %9s" endpoint "buffered pin" hold_ps setup_ps]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set scenes [scene_names]
+    set tried {}
+    for {set round 0} {$round < 50} {incr round} {
+        set ends [find_timing_paths -path_delay min -scenes $scenes -group_path_count 1000 \
+            -endpoint_path_count 1 -slack_max $margin]
+        set chosen {}
+        foreach end $ends {
+            set best {}
+            foreach pin [[$end path] pins] {
+                if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "input"} {
+                    continue
+                }
+                set name [get_full_name $pin]
+                if {$name in $tried} {
+                    continue
+                }
+                set setup [get_property $pin slack_max]
+                if {$setup - $hold_mend_setup_cost < $setup_margin} {
+                    continue
+                }
+                if {$best eq {} || $setup > [lindex $best 2]} {
+                    set best [list $pin $name $setup]
+                }
+            }
+            if {$best ne {}} {
+                set chosen [list [get_full_name [$end pin]] {*}$best [expr {[$end slack] * 1e12}]]
+                break
+            }
+        }
+        if {$chosen eq {}} {
+            break
+        }
+        lassign $chosen endpoint pin name setup hold
+        lappend tried $name
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+        insert_buffer -buffer_cell $hold_mend_buffer -load_pins [list $name] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name hold_mend -net_name hold_mend
+        puts $report [format "%-44s %-44s %9.1f %9.1f" $endpoint $name $hold $setup]
+    }
+
+    # Where no pin has room for a buffer, the endpoint's own flip-flop is
+    # first set to a faster threshold voltage (RVT, then LVT, then SLVT),
+    # whose shorter setup time at SS and hold time at FF widen the window,
+    # as long as its hold does not fall. Then the cells of the shortest path
+    # are set to a slower threshold voltage (SLVT, then LVT, then RVT), one
+    # step at a time. A step stays only where the endpoint's hold rises and
+    # the setup slack through the cell stays at $hold_mend_setup_floor or
+    # more.
+    set swaps 0
+    foreach end [find_timing_paths -path_delay min -scenes $scenes -group_path_count 1000 \
+            -endpoint_path_count 1 -slack_max $margin] {
+        set endpoint [$end pin]
+        set hold [endpoint_hold $endpoint $scenes]
+        set flop [$endpoint instance]
+        while {1} {
+            set master [get_property $flop ref_name]
+            set faster [faster_master $master]
+            if {$faster eq ""} {
+                break
+            }
+            set setup [get_property $endpoint slack_max]
+            replace_cell $flop $faster
+            set new_hold [endpoint_hold $endpoint $scenes]
+            set new_setup [get_property $endpoint slack_max]
+            if {$new_hold < $hold || $new_setup <= $setup} {
+                replace_cell $flop $master
+                break
+            }
+            puts $report [format "%-44s %-44s %9.1f %9.1f" [get_full_name $endpoint] \
+                "[get_full_name $flop] $master to $faster" $new_hold $new_setup]
+            set hold $new_hold
+            incr swaps
+        }
+        foreach pin [[$end path] pins] {
+            if {$hold >= $margin} {
+                break
+            }
+            if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} {
+                continue
+            }
+            set inst [$pin instance]
+            while {$hold < $margin} {
+                set master [get_property $inst ref_name]
+                set slower [slower_master $master]
+                if {$slower eq ""} {
+                    break
+                }
+                replace_cell $inst $slower
+                set new_hold [endpoint_hold $endpoint $scenes]
+                set setup [get_property $pin slack_max]
+                if {$new_hold <= $hold || $setup < $::hold_mend_setup_floor} {
+                    replace_cell $inst $master
+                    break
+                }
+                puts $report [format "%-44s %-44s %9.1f %9.1f" [get_full_name $endpoint] \
+                    "[get_full_name $inst] $master to $slower" $new_hold $setup]
+                set hold $new_hold
+                incr swaps
+            }
+        }
+    }
+
+    set left [llength [find_timing_paths -path_delay min -scenes $scenes -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $margin]]
+    puts $report "buffers: [llength $tried]; threshold steps: $swaps; endpoints still under $margin ps: $left"
+    close $report
+}
+
+proc endpoint_hold {pin scenes} {
+    set end [lindex [find_timing_paths -path_delay min -scenes $scenes -to $pin -group_path_count 1] 0]
+    expr {[$end slack] * 1e12}
+}
+
+# The same flip-flop one threshold voltage faster, or nothing from SLVT on
+proc faster_master {master} {
+    if {![string match SDF* $master] && ![string match DFF* $master]} {
+        return ""
+    }
+    foreach {from to} {_R _L _L _SL} {
+        if {[string match *_ASAP7_75t$from $master]} {
+            set faster [string range $master 0 end-[string length $from]]$to
+            if {[llength [get_lib_cells */$faster]] > 0} {
+                return $faster
+            }
+        }
+    }
+    return ""
+}
+
+# The same cell one threshold voltage slower, or nothing from RVT on
+proc slower_master {master} {
+    foreach {from to} {_SL _L _L _R} {
+        if {[string match *_ASAP7_75t$from $master]} {
+            set slower [string range $master 0 end-[string length $from]]$to
+            if {[llength [get_lib_cells */$slower]] > 0} {
+                return $slower
+            }
+        }
+    }
+    return ""
+}
+
 set source [read_parasitics]
 align_port_delays 13_eco
 lassign [misses] setup_before hold_before limits_before
@@ -91,6 +250,7 @@ if {$setup_before < 0 || $hold_before < $hold_margin || $limits_before > 0} {
         repair_timing -setup -setup_margin 0
     }
     repair_timing -hold -hold_margin $hold_margin
+    mend_hold $hold_margin $reports/13_hold_mends.txt
 
     # Only new and resized cells may move while they are legalized.
     set unchanged {}

@@ -134,11 +134,25 @@ set sram_clock_lead   3
 set input_gate_ports  {lit_* tbl_* pk_tready}
 set input_gate_depth  2
 set input_gate_lead   1
+set own_leaf_registers {u_literal.ready_q* u_literal.in_valid*}
+set own_leaf_buffer    BUFx2_ASAP7_75t_R
 set port_buffer       BUFx2_ASAP7_75t_R
 set clock_max_slew    50
 set clock_max_skew    30
 set setup_margin      10
 set hold_margin       5
+# The layout stages time the inputs' hold with this much more than sign-off
+# asks (their minimum input delays are lowered by it), so that repair to
+# the hold margin leaves the port paths, the block's narrowest hold at FF,
+# near release 1.0's 11.4 ps at sign-off.
+set port_hold_margin  7
+# Hold left short by repair is mended by a buffer at one load pin, where
+# setup keeps its margin after about this much delay at SS, or else by
+# cells of its shortest path set to a slower threshold voltage, where setup
+# through them keeps the floor (flow/eco.tcl).
+set hold_mend_buffer      BUFx2_ASAP7_75t_R
+set hold_mend_setup_cost  30
+set hold_mend_setup_floor 5
 
 # ------------------------------------------------------------------------------
 # Routing
