@@ -119,7 +119,7 @@ eco: $(LAYOUT_DIR)/13_eco.def
 final: $(FINAL_DEF) $(FINAL_GDS)
 gds: $(FINAL_GDS)
 views: $(FINAL_GDS) $(VIEW_LIBS) $(VIEW_DIR)/huffman_packer.lef $(VIEW_DIR)/huffman_packer.v \
-    $(VIEW_DIR)/huffman_packer.spef $(patsubst %,$(VIEW_DIR)/%.sdc,$(VIEW_SDC_MODES))
+    $(VIEW_DIR)/huffman_packer.spef
 
 # The kit has no layout of the SRAMs, so they stay empty cells, black boxes
 # to the decks.
@@ -148,6 +148,8 @@ VIEW_MODES      := func shift
 # which the clock tree sets and the period does not.
 VIEW_GRADES     := 1200
 VIEW_SDC_MODES  := $(VIEW_MODES) $(foreach grade,$(VIEW_GRADES),$(addsuffix _$(grade),$(VIEW_MODES)))
+
+views: $(patsubst %,$(VIEW_DIR)/%.sdc,$(VIEW_SDC_MODES))
 VIEW_THREADS    := 4
 VIEW_REFERENCES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/reference/$(mode)_$(corner).tsv))
 VIEW_OPENROAD    = openroad -no_splash -threads $(VIEW_THREADS) -exit

@@ -2,9 +2,9 @@
 # func.sdc: hand-off constraints of the packer, func mode
 # ==============================================================================
 #
-# Written by make views from constraints/func.sdc and the routed layout,
-# and copied into views/ by make views-commit. Times are in ps and
-# capacitances in fF.
+# Written by flow/views_sdc.tcl from constraints/func.sdc and the clock tree of
+# the layout; make views-commit copies the hand-off copy into views/.
+# Times are in ps and capacitances in fF.
 
 set_units -time ps -capacitance fF
 
@@ -47,49 +47,49 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram*}]
 # ------------------------------------------------------------------------------
 
 # Port delays of clk count from the clock pin of
-# gen_lane[2].u_lane.length[0]$_DFF_P_. Its clock arrives 5.26 ps (early) and
-# 6.24 ps (late) after that of the register nearest the mean clock arrival,
-# within 0.59 ps at each of the corners SS, TT and FF. The port delays below
-# are moved by those times, the late one in maximum delays and the early one
-# in minimum delays, earlier at inputs and later at outputs.
-set_input_delay -clock clk -reference_pin [get_pins {gen_lane[2].u_lane.length[0]$_DFF_P_/CLK}] -max 606.76 [get_ports {lit_data* lit_valid}]
-set_input_delay -clock clk -reference_pin [get_pins {gen_lane[2].u_lane.length[0]$_DFF_P_/CLK}] -min -5.26 [get_ports {lit_data* lit_valid}]
-set_output_delay -clock clk -reference_pin [get_pins {gen_lane[2].u_lane.length[0]$_DFF_P_/CLK}] -max 619.24 [get_ports lit_ready]
-set_output_delay -clock clk -reference_pin [get_pins {gen_lane[2].u_lane.length[0]$_DFF_P_/CLK}] -min 5.26 [get_ports lit_ready]
+# u_crossbar.gen_shift[7].shifted[74]$_DFF_P_. Its clock arrives 4.11 ps
+# (early) and 4.28 ps (late) after that of the register nearest the mean clock
+# arrival, within 0.07 ps at each of the corners SS, TT and FF. The port
+# delays below are moved by those times, the late one in maximum delays and
+# the early one in minimum delays, earlier at inputs and later at outputs.
+set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -max 608.72 [get_ports {lit_data* lit_valid}]
+set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -min -4.11 [get_ports {lit_data* lit_valid}]
+set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -max 617.28 [get_ports lit_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -min 4.11 [get_ports lit_ready]
 
-set_input_delay -clock clk -reference_pin [get_pins {gen_lane[2].u_lane.length[0]$_DFF_P_/CLK}] -max 463.76 [get_ports {tbl_data* tbl_valid}]
-set_input_delay -clock clk -reference_pin [get_pins {gen_lane[2].u_lane.length[0]$_DFF_P_/CLK}] -min -5.26 [get_ports {tbl_data* tbl_valid}]
-set_output_delay -clock clk -reference_pin [get_pins {gen_lane[2].u_lane.length[0]$_DFF_P_/CLK}] -max 476.24 [get_ports tbl_ready]
-set_output_delay -clock clk -reference_pin [get_pins {gen_lane[2].u_lane.length[0]$_DFF_P_/CLK}] -min 5.26 [get_ports tbl_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -max 465.72 [get_ports {tbl_data* tbl_valid}]
+set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -min -4.11 [get_ports {tbl_data* tbl_valid}]
+set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -max 474.28 [get_ports tbl_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -min 4.11 [get_ports tbl_ready]
 
-set_input_delay -clock clk -reference_pin [get_pins {gen_lane[2].u_lane.length[0]$_DFF_P_/CLK}] -max 418.76 [get_ports pk_tready]
-set_input_delay -clock clk -reference_pin [get_pins {gen_lane[2].u_lane.length[0]$_DFF_P_/CLK}] -min -5.26 [get_ports pk_tready]
-set_output_delay -clock clk -reference_pin [get_pins {gen_lane[2].u_lane.length[0]$_DFF_P_/CLK}] -max 431.24 [get_ports {pk_tdata* pk_tvalid pk_tlast}]
-set_output_delay -clock clk -reference_pin [get_pins {gen_lane[2].u_lane.length[0]$_DFF_P_/CLK}] -min 5.26 [get_ports {pk_tdata* pk_tvalid pk_tlast}]
+set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -max 420.72 [get_ports pk_tready]
+set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -min -4.11 [get_ports pk_tready]
+set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -max 429.28 [get_ports {pk_tdata* pk_tvalid pk_tlast}]
+set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -min 4.11 [get_ports {pk_tdata* pk_tvalid pk_tlast}]
 
 # ------------------------------------------------------------------------------
 # clk: reset, scan enable and chains 0 to 14
 # ------------------------------------------------------------------------------
 
-set_input_delay -clock clk -reference_pin [get_pins {gen_lane[2].u_lane.length[0]$_DFF_P_/CLK}] -max 465.26 [get_ports {rst_n scan_en}]
-set_input_delay -clock clk -reference_pin [get_pins {gen_lane[2].u_lane.length[0]$_DFF_P_/CLK}] -min -5.26 [get_ports {rst_n scan_en}]
-set_input_delay -clock clk -reference_pin [get_pins {gen_lane[2].u_lane.length[0]$_DFF_P_/CLK}] -max 465.26 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay -clock clk -reference_pin [get_pins {gen_lane[2].u_lane.length[0]$_DFF_P_/CLK}] -min -5.26 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_output_delay -clock clk -reference_pin [get_pins {gen_lane[2].u_lane.length[0]$_DFF_P_/CLK}] -max 477.74 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -clock clk -reference_pin [get_pins {gen_lane[2].u_lane.length[0]$_DFF_P_/CLK}] -min 5.26 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -max 467.22 [get_ports {rst_n scan_en}]
+set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -min -4.11 [get_ports {rst_n scan_en}]
+set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -max 467.22 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -min -4.11 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -max 475.78 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -min 4.11 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 
 # ------------------------------------------------------------------------------
 # ring_clk: configuration ring, its reset and chain 15
 # ------------------------------------------------------------------------------
 
 # Port delays of ring_clk count from the clock pin of
-# u_ring_reset.stage2$_DFF_P_, whose arrival lies within 0.00 ps of that of
+# u_ring.pending[2]$_DFFE_PP_, whose arrival lies within 0.00 ps of that of
 # the register nearest the mean clock arrival at each of the corners SS, TT
 # and FF.
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_reset.stage2$_DFF_P_/CLK}] -max 5000 [get_ports {ring_si ring_shift ring_update ring_rst_n scan_in[15]}]
-set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring_reset.stage2$_DFF_P_/CLK}] -min 0 [get_ports {ring_si ring_shift ring_update ring_rst_n scan_in[15]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_reset.stage2$_DFF_P_/CLK}] -max 5000 [get_ports {ring_so scan_out[15]}]
-set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring_reset.stage2$_DFF_P_/CLK}] -min 0 [get_ports {ring_so scan_out[15]}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.pending[2]$_DFFE_PP_/CLK}] -max 5000 [get_ports {ring_si ring_shift ring_update ring_rst_n scan_in[15]}]
+set_input_delay -clock ring_clk -reference_pin [get_pins {u_ring.pending[2]$_DFFE_PP_/CLK}] -min 0 [get_ports {ring_si ring_shift ring_update ring_rst_n scan_in[15]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.pending[2]$_DFFE_PP_/CLK}] -max 5000 [get_ports {ring_so scan_out[15]}]
+set_output_delay -clock ring_clk -reference_pin [get_pins {u_ring.pending[2]$_DFFE_PP_/CLK}] -min 0 [get_ports {ring_so scan_out[15]}]
 
 # ------------------------------------------------------------------------------
 # Crossings and asynchronous resets
