@@ -14,7 +14,8 @@ their Huffman codes and packs the codes of each 4 KB page into one of two
 page buffers, from which the page leaves as a header and its payload words.
 The ports, the packet format and every rule that the testbench checks are
 given in "Huffman Literal Packer: Interface". This plan describes how the
-block is built, on ASAP7 with M8, M9 and their vias removed, at 1.06 GHz.
+block is built, on ASAP7 with M8, M9 and their vias removed, at 1.06 GHz
+and at a faster grade of 1.2 GHz on the same layout.
 
 The design is one flat level, and ``huffman_packer`` is also the top module.
 No unit is hardened on its own. The largest replicated unit, a codebook lane,
@@ -142,7 +143,11 @@ The budget of each stage is listed below.
    Output  SRAM read, setup, clock derate                295         576
    ======  ============================================  ==========  ===================
 
-The output row is the read of a page buffer into the output queue.
+The output row is the read of a page buffer into the output queue. At the
+1.2 GHz grade every stage has 833 ps, and ``805 / 1.05 = 767 ps`` remain
+after the uncertainty and the derate, so each budget of logic and wire above
+is 105 ps smaller. The SRAM read stages then keep 472 ps and the merge
+stage 657 ps.
 
 The merge stage is the merge and accumulator loop, which is fixed at one
 cycle. Its rotate amount comes from the segment register, and the decision
@@ -366,9 +371,15 @@ The clocks are listed below for the two modes, ``func`` and ``shift``. In
    =======  ==============  =============  ==============  ==================
    Clock    Port            ``func`` (ns)  ``shift`` (ns)  Uncertainty (ps)
    =======  ==============  =============  ==============  ==================
-   core     ``clk``         0.943          10              28 setup, 8 hold
+   core     ``clk``         0.943, 0.833   10              28 setup, 8 hold
    ring     ``ring_clk``    10             10              28 setup, 8 hold
    =======  ==============  =============  ==============  ==================
+
+The core clock has two grades, 1.06 GHz (0.943 ns) and 1.2 GHz
+(0.833 ns), each with its own constraints for both modes
+(``constraints/func.sdc`` and ``shift.sdc``, ``func_1200.sdc`` and
+``shift_1200.sdc``), which differ in the period alone. One layout, closed at
+0.833 ns, is signed off at both.
 
 The two clocks are asynchronous. Setup is checked at the slow corner (SS,
 0.63 V, 100 C) with 5% OCV on cells and nets, and hold at every corner.
@@ -376,17 +387,18 @@ The two clocks are asynchronous. Setup is checked at the slow corner (SS,
 6.2 Port budgets
 ----------------
 
-The port budgets in ``func`` are listed below. The time inside the block is
-the period less the external delay and the setup uncertainty.
+The port budgets in ``func`` are listed below. The delays outside the block
+are the same at both grades. The time inside the block is the period less
+the external delay and the setup uncertainty, at 1.06 GHz and at 1.2 GHz.
 
 .. table:: Port budgets
 
    ===============  ==================  ===========  ============  ================
    Interface        Ports               Input (ps)   Output (ps)   Inside (ps)
    ===============  ==================  ===========  ============  ================
-   Literal input    ``lit_*``           613          613           302
-   Table load       ``tbl_*``           470          470           445
-   Packed output    ``pk_*``            425          425           490
+   Literal input    ``lit_*``           613          613           302, 192
+   Table load       ``tbl_*``           470          470           445, 335
+   Packed output    ``pk_*``            425          425           490, 380
    Ring             ``ring_si``,        5,000        5,000         4,972
                     ``ring_shift``,
                     ``ring_update``,
@@ -435,8 +447,9 @@ period on the shadow's paths lets the shadow settle before it is copied. In
 --------------
 
 Each clock gets a tree of buffers alone, so that every net of the tree keeps
-the clock's sense, and clock wires are estimated on M5. Two changes are then
-made to the built tree, both to save hold buffers.
+the clock's sense, and clock wires are estimated on M5. The layout is closed
+at 833 ps, the period of the 1.2 GHz grade, and the same layout serves the
+1.06 GHz grade. Three changes are then made to the built tree.
 
 - The SRAM clock pins are taken off before the tree is built, because the
   tree builder would give the SRAMs a macro tree of their own. Each SRAM
@@ -448,14 +461,33 @@ made to the built tree, both to save hold buffers.
   behind the clock gates of the literal and table inputs, which put them
   about 20 ps (FF) after the mean arrival that the port budgets count from.
   Those gates are fed one level higher up the tree, which brings their
-  registers to the mean arrival (run layout-17).
+  registers to the mean arrival at FF (run layout-17).
+- The ready and valid registers of the literal input, where ``lit_valid``
+  leaves the narrowest setup and hold window of the block, get an RVT
+  clock buffer of their own, fed from the net above their leaf. Their leaf
+  drives 21 registers over a long net, whose delay changes little between
+  FF and SS, and put them early at SS and late at FF against the mean. The
+  buffer's delay is mostly cell delay, which moves them a little earlier
+  at SS and more at FF (run layout-31).
+
+The port budgets count from each corner's own register nearest the mean
+arrival, as the sign-off run times them one corner at a time. The layout
+stages time SS and FF together, so once the tree is built each stage writes
+each corner's nearest register and reads its modes again from plain
+constraints that name one register for both corners, with the port delays
+moved by its distance from each corner's pick (run layout-20). The stages
+also time the inputs' hold 7 ps beyond the constraints.
 
 Hold is repaired after the tree on the placement's estimate and then on
 the routed layout's extraction, to a margin of 5 ps, and not on the estimate
 of global routes, which put these wires well above extraction (run
-layout-18). The sign-off run of layout-18 gave a clock latency of 204 ps, a
-clock skew of 37 ps and a port skew of 21 ps, the spread of the port
-registers about the mean arrival.
+layout-18). Hold that repair leaves short is mended on the routed layout by
+a buffer at one load pin with room for it, or by slower threshold voltages
+on the shortest path, and a faster endpoint register, where setup keeps
+5 ps (run layout-26). The sign-off run of layout-31 gave a clock latency of
+211 ps, a clock skew of 37 ps and a port skew of 26 ps, the spread of the
+port registers about the mean arrival, against a limit of 41.7 ps at
+833 ps.
 
 7. Resets
 =========
