@@ -1,15 +1,29 @@
 name,figure,value
 huffman_packer,bench_page_cycles,342
-huffman_packer,cell_area_um2,2180.41
+huffman_packer,cell_area_um2,2230.62
 huffman_packer,core_area_um2,19106.1
 huffman_packer,die_area_um2,19844.4
 huffman_packer,excepted_endpoints,28
 huffman_packer,exceptions,16
-huffman_packer,hold_slack_ns,0.011359
+huffman_packer,hold_slack_ns,0.012832
 huffman_packer,max_delays_ns,32.829
 huffman_packer,period_ns,0.943
-huffman_packer,power_mw,73.2365
-huffman_packer,setup_slack_ns,0.086054
-huffman_packer,synth_cells,11748
+huffman_packer,power_mw,73.1664
+huffman_packer,setup_slack_ns,0.12377
+huffman_packer,synth_cells,11704
 huffman_packer,timed_endpoints,15194
-huffman_packer,wire_length_um,136186
+huffman_packer,wire_length_um,138743
+huffman_packer_1200,bench_page_cycles,342
+huffman_packer_1200,cell_area_um2,2230.62
+huffman_packer_1200,core_area_um2,19106.1
+huffman_packer_1200,die_area_um2,19844.4
+huffman_packer_1200,excepted_endpoints,28
+huffman_packer_1200,exceptions,16
+huffman_packer_1200,hold_slack_ns,0.012832
+huffman_packer_1200,max_delays_ns,32.499
+huffman_packer_1200,period_ns,0.833
+huffman_packer_1200,power_mw,82.5905
+huffman_packer_1200,setup_slack_ns,0.01377
+huffman_packer_1200,synth_cells,11704
+huffman_packer_1200,timed_endpoints,15194
+huffman_packer_1200,wire_length_um,138743
