@@ -12,14 +12,18 @@ Huffman Literal Packer: Integration Notes
 ``huffman_packer`` is a hard block of one flat level, with a die of
 172.53 um by 115.02 um and a core of 169.29 um by 112.86 um. It is built on
 ASAP7 with M8, M9 and their vias removed, so it uses M1 to M7 alone, and it
-holds 14 SRAMs. Its core clock runs at 1.06 GHz (943 ps). The function of
+holds 14 SRAMs. Its core clock runs at 1.06 GHz (943 ps), and the same
+layout is signed off at a faster grade of 1.2 GHz (833 ps), which section
+12 describes. The function of
 the ports is given in "Huffman Literal Packer: Interface", and the
 floorplan, grid and clocking of the block in "Huffman Literal Packer:
 Design Plan".
 
-The figures in these notes are from run layout-18, the sign-off run on it
-and its two runs of the drop check alone at SS and FF, unless a section
-names another source. Figures that rest on the SRAM models, which are
+The figures in these notes are from run layout-31, the sign-off run of
+the 1.06 GHz grade on it and its two runs of the drop check alone at SS
+and FF, unless a section names another source. Sections 3, 4 and 7 were
+computed from those runs by ``scripts/integration_figures.tcl``,
+``scripts/feed_currents.py`` and ``scripts/integration_tables.py``. Figures that rest on the SRAM models, which are
 typical only, are estimates (section 9).
 
 The views handed to the parent are listed below. The small views are
@@ -37,6 +41,8 @@ committed under ``views/``, and the others are built.
    timing model, FF (Liberty)  ``views/huffman_packer_ff.lib``             committed
    constraints, ``func``       ``views/func.sdc``                          committed
    constraints, ``shift``      ``views/shift.sdc``                         committed
+   constraints at 1.2 GHz      ``views/func_1200.sdc``,                    committed
+                               ``views/shift_1200.sdc``
    gate netlist                ``build/flow/views/huffman_packer.v``       built
    parasitics (SPEF)           ``build/flow/views/huffman_packer.spef``    built
    reduced metal stack         ``flow/stack.tcl``, which writes            committed
@@ -48,7 +54,8 @@ committed under ``views/``, and the others are built.
 
 Each interface lies on one edge in bus order, and the west and east pins
 keep 5 um from the corners. The pin groups are listed below with their
-layer and the span of their centres in die coordinates (run layout-18).
+layer and the span of their centres in die coordinates (runs layout-18
+and layout-31, which share the floorplan).
 Each signal pin is a shape of 0.024 um by 0.084 um at the die edge.
 
 .. table:: Pin groups
@@ -94,7 +101,7 @@ synchronizers in both directions.
    ============  ===============  ================  =================  =========================
    Clock         ``func`` period  ``shift`` period  Driver at the pin  Uncertainty
    ============  ===============  ================  =================  =========================
-   ``clk``       943 ps           10 ns             BUFx4_ASAP7_75t_R  28 ps setup, 8 ps hold
+   ``clk``       943 ps, 833 ps   10 ns             BUFx4_ASAP7_75t_R  28 ps setup, 8 ps hold
    ``ring_clk``  10 ns            10 ns             BUFx4_ASAP7_75t_R  28 ps setup, 8 ps hold
    ============  ===============  ================  =================  =========================
 
@@ -106,11 +113,12 @@ at 0, and in ``shift`` it is held at 1.
 -------------------
 
 The clock insertion delay at each corner is listed below. It was read on
-the final netlist of run layout-18 with the parasitics that its sign-off
+the final netlist of run layout-31 with the parasitics that its sign-off
 run extracted, the kit's Liberty of the corner and the functional
 constraints, one corner in each timing session. The arrival of each
 register is taken midway between its early and late arrival, as the port
-budgets count it, and the means agree with the sign-off run to 0.1 ps. The
+budgets count it, and the means agree with the sign-off run to 0.1 ps.
+The clock tree is the same at both grades. The
 figures count from the clock edge at the port and include the modelled
 driver (about 12 ps at SS).
 
@@ -119,15 +127,15 @@ driver (about 12 ps at SS).
    ======  ============  ==============  =================  ==================
    Corner  ``clk`` mean  ``clk`` range   ``ring_clk`` mean  ``ring_clk`` range
    ======  ============  ==============  =================  ==================
-   SS      203.8         183.3 to 220.1  33.7               33.5 to 33.8
-   TT      150.9         136.1 to 165.6  24.6               24.5 to 24.8
-   FF      122.0         109.2 to 136.3  19.7               19.6 to 19.9
+   SS      210.8         184.5 to 221.5  39.4               39.2 to 39.6
+   TT      155.0         136.6 to 164.6  28.7               28.5 to 28.9
+   FF      124.9         110.2 to 134.8  23.0               22.8 to 23.2
    ======  ============  ==============  =================  ==================
 
 The ``clk`` figures cover 3,314 registers and the ``ring_clk`` figures 15.
-The spread at SS (36.8 ps) is the clock skew that the sign-off run reports.
-The registers at the data ports lie within 20.6 ps of the mean at SS,
-against a limit of 47.2 ps.
+The spread at SS (37.0 ps) is the clock skew that the sign-off run reports.
+The registers at the data ports lie within 26.3 ps of the mean at SS,
+against a limit of 47.2 ps at 943 ps and 41.7 ps at 833 ps.
 
 3.3 SRAM clocks
 ---------------
@@ -141,17 +149,16 @@ sessions as section 3.2.
 
 .. table:: SRAM clock arrival (ps)
 
-   ======  ==============  ====================  =========
-   Corner  Arrival         Ahead of the mean     Mean lead
+   ======  ==============  =================  =========
+   Corner  Arrival         Ahead of the mean  Mean lead
                            register arrival
-   ======  ==============  ====================  =========
-   SS      112.4 to 139.7  64.1 to 91.4          79.0
-   TT      81.1 to 107.7   43.2 to 69.8          57.9
-   FF      63.7 to 89.9    32.1 to 58.3          46.4
-   ======  ==============  ====================  =========
+   ======  ==============  =================  =========
+   SS      121.6 to 134.5  76.3 to 89.3       83.3
+   TT      88.6 to 101.4   53.6 to 66.5       60.5
+   FF      70.9 to 83.5    41.3 to 54.0       48.2
+   ======  ==============  =================  =========
 
-The codebook SRAMs of lanes 4 and 5 lead most, and those of lanes 6 to 9
-least. The lead is built into the layout, and the paths into and out of
+The lead is built into the layout, and the paths into and out of
 the SRAMs were closed with it.
 
 4. Port budgets
@@ -159,26 +166,26 @@ the SRAMs were closed with it.
 
 The port budgets that the block assumes in ``func`` are listed below with
 the worst slack that remains inside the block. The minimum delays are all 0.
-The slacks were read in the timing sessions of section 3.2, and they agree
-with the sign-off run to within 2 ps where it names the same path.
+The slacks were read in the timing sessions of section 3.2, and they equal
+the worst slack of each endpoint in the sign-off run.
 
 .. table:: Port budgets and slack inside the block (ps)
 
-   ==============  =====  ======  =================  ===========  ================================
-   Interface       Input  Output  Setup at SS,       Hold at FF,  Ports
-                   delay  delay   in / out           in / out
-   ==============  =====  ======  =================  ===========  ================================
-   literal input   613    613     86.4 / 152.2       15.3 / 69.1  ``lit_data``, ``lit_valid``,
-                                                                  ``lit_ready``
-   table load      470    470     171.4 / 203.7      18.0 / 99.5  ``tbl_data``, ``tbl_valid``,
-                                                                  ``tbl_ready``
-   packed output   425    425     156.5 / 191.2      10.4 / 62.8  ``pk_tready``, ``pk_tdata``,
-                                                                  ``pk_tvalid``, ``pk_tlast``
-   ring            5,000  5,000   4,795.7 / 4,781.0  15.9 / 65.3  ``ring_si``, ``ring_shift``,
-                                                                  ``ring_update``, ``ring_so``
-   scan            471.5  471.5   246.5 / 189.1      8.3 / 56.9   ``scan_en``, ``scan_in``,
-                                                                  ``scan_out``
-   ==============  =====  ======  =================  ===========  ================================
+   =============  =====  ======  =================  ===========  ============================
+   Interface      Input  Output  Setup at SS,       Hold at FF,  Ports
+                  delay  delay   in / out           in / out
+   =============  =====  ======  =================  ===========  ============================
+   literal input  613    613     123.8 / 201.0      12.8 / 43.6  ``lit_data``, ``lit_valid``,
+                                                                 ``lit_ready``
+   table load     470    470     206.9 / 287.9      18.9 / 67.4  ``tbl_data``, ``tbl_valid``,
+                                                                 ``tbl_ready``
+   packed output  425    425     179.0 / 250.2      32.5 / 51.6  ``pk_tready``, ``pk_tdata``,
+                                                                 ``pk_tvalid``, ``pk_tlast``
+   ring           5,000  5,000   4,788.7 / 4,777.6  17.3 / 67.4  ``ring_si``, ``ring_shift``,
+                                                                 ``ring_update``, ``ring_so``
+   scan           471.5  471.5   199.8 / 217.5      23.0 / 57.0  ``scan_en``, ``scan_in``,
+                                                                 ``scan_out``
+   =============  =====  ======  =================  ===========  ============================
 
 In ``shift`` each port has 5 ns outside the block. ``rst_n`` and
 ``ring_rst_n`` are asynchronous, and the block bounds the path from each
@@ -204,7 +211,7 @@ The parent must meet the following.
   output to drive 10 fF. A weaker driver or a heavier load must be timed
   with the Liberty models. Each data port is buffered inside the block.
 - The literal input leaves only about 300 ps of the period inside the
-  block, because the upstream selector launches late from across a
+  block (190 ps at 1.2 GHz), because the upstream selector launches late from across a
   channel, and the engine has no boundary register to spare. The west edge
   of the block must therefore face that selector.
 - ``scan_en`` must be held at 0 in functional operation.
@@ -266,7 +273,7 @@ Full scan is inserted in the layout, with 16 chains. In shift mode
 ``scan_in[k]`` shifts through chain ``k`` to ``scan_out[k]``. ``scan_en``
 also holds the clock gates open through their test enable, and reaches the
 flip-flops through a tree of 132 buffers in two levels. The chains are
-listed below (run layout-18).
+listed below (runs layout-18 and layout-31).
 
 .. table:: Scan chains
 
@@ -302,7 +309,7 @@ rails, M5 and M7 vertical straps and M6 horizontal straps, as given in
 "Huffman Literal Packer: Design Plan", section 10. The block expects each
 rail at 24 feed points on its M7 straps, in a regular array with a pitch of
 29.952 um across and 30 um up, centred on the core. Their die coordinates
-are listed below (run layout-18).
+are listed below (runs layout-18 and layout-31, which share the grid).
 
 .. table:: Feed points on M7 (um)
 
@@ -332,17 +339,18 @@ over the supply voltage.
 
 .. table:: Supply current on the workload
 
-   ======  ======  ======  ======  =====  =====================  =====================
-   Corner  Supply  Power   Rail    Mean   Largest VDD feed       Largest VSS feed
-           (V)     (mW)    (mA)    feed   (mA, at x, y in um)    (mA, at x, y in um)
-                                   (mA)
-   ======  ======  ======  ======  =====  =====================  =====================
-   SS      0.63    71.9    114.1   4.75   9.55 at 45.1, 42.5     10.09 at 37.6, 72.5
-   TT      0.70    73.2    104.6   4.36   8.75 at 45.1, 42.5     9.20 at 37.6, 42.5
-   FF      0.77    75.4    97.9    4.08   8.16 at 45.1, 42.5     8.53 at 37.6, 42.5
-   ======  ======  ======  ======  =====  =====================  =====================
+   ======  ======  =====  =====  ====  ===================  ===================
+   Corner  Supply  Power  Rail   Mean  Largest VDD feed     Largest VSS feed
+           (V)     (mW)   (mA)   feed  (mA, at x, y in um)  (mA, at x, y in um)
+                                 (mA)
+   ======  ======  =====  =====  ====  ===================  ===================
+   SS      0.63    71.8   114.0  4.75  9.52 at 45.1, 42.5   10.13 at 37.6, 72.5
+   TT      0.70    73.2   104.5  4.36  8.71 at 45.1, 42.5   9.22 at 37.6, 72.5
+   FF      0.77    75.3   97.8   4.07  8.12 at 45.1, 42.5   8.53 at 37.6, 42.5
+   ======  ======  =====  =====  ====  ===================  ===================
 
-The SRAMs draw 65.9 mW of the power at TT, and the codebook SRAMs stand in
+The SRAMs draw 65.9 mW of the power at TT, 24 mW of it the specified
+power added to their Liberty power, and the codebook SRAMs stand in
 the west 100 um of the core, so the feed points of the two middle rows in
 the three western columns carry about twice the mean. SS is the corner
 with the largest current, and the current of each feed point there is
@@ -350,25 +358,25 @@ listed below for VDD and then for VSS.
 
 .. table:: VDD feed current at SS (mA)
 
-   ==========  =====  =====  =====  =====  =====  =====
-   Row y (um)  15.1   45.1   75.0   105.0  134.9  164.9
-   ==========  =====  =====  =====  =====  =====  =====
-   102.510     4.01   4.44   3.87   2.80   1.72   1.08
-   72.510      9.33   9.12   8.72   5.00   4.52   2.05
-   42.510      9.36   9.55   9.04   4.78   4.54   2.21
-   12.510      3.97   4.46   4.06   2.59   1.74   1.14
-   ==========  =====  =====  =====  =====  =====  =====
+   ==========  ====  ====  ====  =====  =====  =====
+   Row y (um)  15.1  45.1  75.0  105.0  134.9  164.9
+   ==========  ====  ====  ====  =====  =====  =====
+   102.510     4.00  4.44  3.88  2.80   1.73   1.08
+   72.510      9.36  9.18  8.74  4.99   4.51   2.05
+   42.510      9.43  9.52  9.01  4.76   4.53   2.20
+   12.510      3.95  4.36  3.97  2.58   1.73   1.17
+   ==========  ====  ====  ====  =====  =====  =====
 
 .. table:: VSS feed current at SS (mA)
 
-   ==========  =====  =====  =====  =====  =====  =====
-   Row y (um)  7.6    37.6   67.5   97.5   127.4  157.4
-   ==========  =====  =====  =====  =====  =====  =====
-   102.510     2.70   3.44   3.34   2.79   1.79   1.34
-   72.510      7.68   10.09  9.81   5.85   5.00   2.87
-   42.510      7.58   10.09  9.85   5.67   4.97   2.98
-   12.510      2.68   3.71   3.80   2.89   1.76   1.41
-   ==========  =====  =====  =====  =====  =====  =====
+   ==========  ====  =====  ====  ====  =====  =====
+   Row y (um)  7.6   37.6   67.5  97.5  127.4  157.4
+   ==========  ====  =====  ====  ====  =====  =====
+   102.510     2.69  3.44   3.36  2.78  1.80   1.34
+   72.510      7.71  10.13  9.84  5.86  4.99   2.87
+   42.510      7.63  10.09  9.82  5.66  4.96   2.98
+   12.510      2.66  3.63   3.69  2.87  1.74   1.43
+   ==========  ====  =====  ====  ====  =====  =====
 
 7.3 Static drop
 ---------------
@@ -377,16 +385,16 @@ The limit is 3% of the supply on each rail, and in a hierarchy the drops of
 the levels add. The drop inside the block, from its feed points to the
 worst cell or SRAM pin, is listed below with what it leaves to the parent
 between the chip supply and each feed point. The TT figures are from the
-sign-off run of layout-18, and the SS and FF figures from its drop runs.
+sign-off run of layout-31, and the SS and FF figures from its drop runs.
 
 .. table:: Static drop of the block and the share left to the parent
 
    ======  ==========  ==============  ==============  ==============  ==============
    Corner  Limit (mV)  Block, VDD      Block, VSS      Parent, VDD     Parent, VSS
    ======  ==========  ==============  ==============  ==============  ==============
-   SS      18.9        15.4 mV, 2.45%  12.6 mV, 2.00%  3.5 mV, 0.55%   6.3 mV, 1.00%
-   TT      21.0        13.9 mV, 1.99%  11.7 mV, 1.67%  7.1 mV, 1.01%   9.3 mV, 1.33%
-   FF      23.1        12.8 mV, 1.66%  11.2 mV, 1.45%  10.3 mV, 1.34%  11.9 mV, 1.55%
+   SS      18.9        15.4 mV, 2.45%  12.6 mV, 1.99%  3.5 mV, 0.55%   6.3 mV, 1.01%
+   TT      21.0        14.0 mV, 2.00%  11.8 mV, 1.68%  7.0 mV, 1.00%   9.2 mV, 1.32%
+   FF      23.1        12.8 mV, 1.66%  11.3 mV, 1.47%  10.3 mV, 1.34%  11.8 mV, 1.53%
    ======  ==========  ==============  ==============  ==============  ==============
 
 The parent's VDD drop to the feed points at SS, 3.5 mV, is the binding
@@ -497,7 +505,7 @@ the SPEF alone.
 The block's own SDC counts each port budget from the clock pin of the
 register nearest the mean clock arrival, which the sign-off command's own
 Tcl finds in each timing session, one corner at a time. On the layout of
-run layout-18 that register differs between SS, TT and FF, and no single
+run layout-31 that register differs between SS, TT and FF, and no single
 register lies within 1 ps of all three. The hand-off SDC therefore names
 the register whose distance from each corner's choice varies least over
 the corners, and moves each port delay by the middle of that distance: by
@@ -505,10 +513,12 @@ the late distance in maximum delays and by the early one in minimum
 delays, earlier at inputs and later at outputs, because the timer takes
 the reference's late arrival for maximum delays and its early arrival for
 minimum ones. The comment above the port delays names the register and
-both distances. On layout-18 the register is
-``gen_lane[2].u_lane.length[0]``, 5.26 ps (early) and 6.24 ps (late)
-after each corner's choice within 0.59 ps, so the literal input's 613 ps
-reads as 606.76 ps for inputs and 619.24 ps for ``lit_ready``.
+both distances. On layout-31 the register is
+``u_crossbar.gen_shift[7].shifted[74]``, 4.11 ps (early) and 4.28 ps
+(late) after each corner's choice within 0.07 ps, so the literal input's
+613 ps reads as 608.72 ps for inputs and 617.28 ps for ``lit_ready``. The
+hand-off SDC of the 1.2 GHz grade names the same register with the same
+distances, because the period does not move the clock tree.
 
 The SDC is in ps and fF, and says so with ``set_units``. The kit's cell
 libraries use the same units, and the SRAM libraries use ns and pF, so a
@@ -550,7 +560,8 @@ SPEF and ``shift.sdc``.
 --------------------------
 
 OpenSTA gives the sign-off run's worst slacks from the hand-off netlist,
-SPEF and SDC within 0.60 ps on layout-18 (run views-03).
+SPEF and SDC within 0.08 ps at both grades, in both modes at SS, TT and FF,
+on layout-31 (run views-04).
 ``make views-timing`` repeats that comparison at every mode and corner.
 
 The kit's clock gate cells carry a condition on their clock arc that
@@ -578,8 +589,85 @@ below.
                     that the kit does not define
    each Liberty     every port of the RTL as a pin of its direction, and the arcs of section 11.2
    SS Liberty       for each input with a port budget, the largest setup value of its tables
-                    plus the budget at most the period of its clock (943 ps or 10 ns)
+                    plus the budget at most the period of its clock (943 ps and 833 ps,
+                    each in a run of its own, or 10 ns)
    ===============  ============================================================================
 
 A view that cannot be read, or a line of it that the check does not
 understand, fails the check.
+
+12. The 1.2 GHz grade
+=====================
+
+The same layout, netlist and GDS are signed off with ``clk`` at 833 ps at
+SS (``signoff/huffman_packer_1200.toml``), with the port delays outside the
+block, the uncertainty, the OCV, the ring and shift clocks and every other
+target unchanged. Its hand-off SDC files, ``views/func_1200.sdc`` and
+``views/shift_1200.sdc``, differ from those of the 1.06 GHz grade in the
+period and in the bounds that count from it (the crossing bounds, the reset
+bounds and the scan and reset port delays of half a period). The LEF and
+the Liberty models serve both grades, because their arcs do not depend on
+the period. The clock insertion delay and the SRAM clock lead are those of
+sections 3.2 and 3.3.
+
+The port budgets at 833 ps and the slack that remains inside the block are
+listed below, from the sign-off run of the 1.2 GHz grade on layout-31.
+
+.. table:: Port budgets and slack inside the block at 1.2 GHz (ps)
+
+   =============  =====  ======  =================  ===========  ============================
+   Interface      Input  Output  Setup at SS,       Hold at FF,  Ports
+                  delay  delay   in / out           in / out
+   =============  =====  ======  =================  ===========  ============================
+   literal input  613    613     13.8 / 91.0        12.8 / 43.6  ``lit_data``, ``lit_valid``,
+                                                                 ``lit_ready``
+   table load     470    470     96.9 / 177.9       18.9 / 67.4  ``tbl_data``, ``tbl_valid``,
+                                                                 ``tbl_ready``
+   packed output  425    425     69.0 / 140.2       32.5 / 51.6  ``pk_tready``, ``pk_tdata``,
+                                                                 ``pk_tvalid``, ``pk_tlast``
+   ring           5,000  5,000   4,788.7 / 4,777.6  17.3 / 67.4  ``ring_si``, ``ring_shift``,
+                                                                 ``ring_update``, ``ring_so``
+   scan           416.5  416.5   144.8 / 162.5      23.0 / 57.0  ``scan_en``, ``scan_in``,
+                                                                 ``scan_out``
+   =============  =====  ======  =================  ===========  ============================
+
+The literal input keeps 192 ps inside the block, and its worst endpoint,
+``u_literal.in_data[4]``, has 13.8 ps of setup slack at SS. Everything the
+parent must meet in section 4 holds at this grade too.
+
+The SRAMs are charged 1.70 mW for each codebook SRAM and 3.40 mW for each
+page buffer on top of their Liberty power, the specified power scaled to
+the faster rate, and the workload runs ``clk`` at 833 ps. The power and
+current at each corner are listed below.
+
+.. table:: Supply current on the workload at 1.2 GHz
+
+   ======  ======  =====  =====  ====  ===================  ===================
+   Corner  Supply  Power  Rail   Mean  Largest VDD feed     Largest VSS feed
+           (V)     (mW)   (mA)   feed  (mA, at x, y in um)  (mA, at x, y in um)
+                                 (mA)
+   ======  ======  =====  =====  ====  ===================  ===================
+   SS      0.63    81.0   128.6  5.36  10.74 at 45.1, 42.5  11.44 at 37.6, 72.5
+   TT      0.70    82.6   118.0  4.92  9.83 at 45.1, 42.5   10.40 at 37.6, 72.5
+   FF      0.77    85.0   110.4  4.60  9.16 at 45.1, 42.5   9.63 at 37.6, 42.5
+   ======  ======  =====  =====  ====  ===================  ===================
+
+The power is 12.9% above that of the 1.06 GHz grade at TT (82.6 mW
+against 73.2 mW), and the SRAMs draw 74.4 mW of it. The static drop and
+what it leaves to the parent are listed below, the TT figures from the
+sign-off run of the 1.2 GHz grade and the SS and FF figures from its drop
+runs.
+
+.. table:: Static drop at 1.2 GHz and the share left to the parent
+
+   ======  ==========  ==============  ==============  ==============  ==============
+   Corner  Limit (mV)  Block, VDD      Block, VSS      Parent, VDD     Parent, VSS
+   ======  ==========  ==============  ==============  ==============  ==============
+   SS      18.9        17.4 mV, 2.77%  14.2 mV, 2.25%  1.5 mV, 0.23%   4.7 mV, 0.75%
+   TT      21.0        15.8 mV, 2.25%  13.3 mV, 1.90%  5.2 mV, 0.75%   7.7 mV, 1.10%
+   FF      23.1        14.5 mV, 1.88%  12.8 mV, 1.66%  8.6 mV, 1.12%   10.3 mV, 1.34%
+   ======  ==========  ==============  ==============  ==============  ==============
+
+At 1.2 GHz the block leaves the parent only 1.5 mV of VDD drop at SS
+between the chip supply and the feed points, which a parent grid must be
+built for. The grid of the block is that of the 1.06 GHz grade.

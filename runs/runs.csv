@@ -25,3 +25,17 @@ proof-01,mutant 30 proof: no answer at 12 lanes, caught by the testbench at 8 la
 layout-18,sign-off passed (after renewing the views and the record with --record); drop and own checks passed,86.1,0.0,11.4,0,0,2180.4,layout-18.rst
 views-03,hand-off views of layout-18 with the moved reference: within 0.60 ps of sign-off,86.64,0.0,10.77,,,,views-03.rst
 release-02,release 1.0 (commit 1aeadf4): make signoff SIGNOFF_RELEASE=1 from a clean checkout: sign-off passed at the release bars; views rebuilt unchanged,86.1,0.0,11.4,0,0,2180.4,release-02.rst
+layout-19,flow closed at 833 ps: one literal endpoint misses at 833 ps (release layout -23.9 ps on five),-6.8,-6.8,10.3,0,0,2193.3,layout-31.rst
+layout-20,port budgets against each corner's own reference in the layout stages: 833 ps met,6.2,0.0,9.7,0,0,2193.3,layout-31.rst
+layout-21,hold margin 12 ps at every repair: 672 hold buffers and 2.3 ps of hold in the flow; not signed off,,,,0,0,,layout-31.rst
+layout-22,hold margin 12 ps at the ECO alone: 454 more hold buffers; not signed off,,,,0,0,,layout-31.rst
+layout-23,repair at high effort with area to spare: literal 18.1 ps; hold 1.9 ps on lit_valid,18.1,0.0,1.9,0,0,2211.4,layout-31.rst
+layout-24,inputs' hold timed 7 ps beyond sign-off in the layout stages,10.9,0.0,7.4,0,0,,layout-31.rst
+layout-25,hold mend by a buffer at one load pin: no pin had room for one; as layout-24,10.9,0.0,7.4,0,0,,layout-31.rst
+layout-26,hold mended by threshold-voltage steps on the shortest path,9.9,0.0,9.7,0,0,,layout-31.rst
+layout-27,mend setup floor 2 ps: rejected,3.1,0.0,9.9,0,0,,layout-31.rst
+layout-28,SLVT clock buffers: port skew 53.3 ps over the 41.7 ps limit; rejected,7.7,0.0,0.8,0,0,,layout-31.rst
+layout-29,clusters of 40 registers a leaf: tree 5 ps later; judged after the tree and rejected,,,,,,,layout-31.rst
+layout-30,faster endpoint register in the mends,8.5,0.0,9.1,0,0,,layout-31.rst
+layout-31,own RVT clock buffer for the literal handshake registers: both grades pass sign-off,13.8,0.0,12.8,0,0,2230.6,layout-31.rst
+views-04,hand-off views of layout-31 timed alone at both grades: within 0.08 ps of sign-off,123.70,0.0,12.76,,,,layout-31.rst
