@@ -9,8 +9,9 @@ Runs layout-19 to layout-31: Closing the 1.2 GHz Grade
 The 1.2 GHz grade times the core clock at 833 ps at SS with the port delays
 outside the block unchanged in picoseconds, so the literal input keeps
 192 ps inside the block where it kept 302 ps. The layout of release 1.0
-(run layout-18), timed against 833 ps with ``constraints/func_1200.sdc``,
-missed by 23.9 ps on five endpoints. The classes of the paths within 100 ps
+(run layout-18), rebuilt from the sources of release 1.0 and timed against
+833 ps with ``constraints/func_1200.sdc``, missed by 23.9 ps on five
+endpoints. Its hold at FF was 11.4 ps, as in release 1.0. The classes of the paths within 100 ps
 of failing are listed below for that layout and the runs that followed.
 Each figure is the sign-off command's own timing of the final layout of
 the run (``signoff run signoff/huffman_packer_1200.toml --only timing``),
@@ -172,6 +173,29 @@ two route seeds gave the same layout figures (section 4). The rise follows
 the 50 um2 of cells that repair at 833 ps and the hold work added, 124 of
 them hold buffers. At 1.2 GHz the block leaves the parent 1.5 mV of VDD drop
 at SS.
+
+The workload power and the static drop of each rail at each corner, with
+what the drop leaves to the parent between the chip supply and the feed
+points (3% of the supply less the block's drop), are listed below. The SS
+and FF figures are from the drop runs and the TT figures from the whole
+runs. The 1.2 GHz workload runs ``clk`` at 833 ps, and its SRAMs are
+charged 1.70 mW and 3.40 mW on top of their Liberty power.
+
+.. table:: Power and drop of both grades (layout-31)
+
+   =====  ======  ==========  ================  ================  ================  ================
+   Grade  Corner  Power (mW)  Block, VDD        Block, VSS        Parent, VDD       Parent, VSS
+   =====  ======  ==========  ================  ================  ================  ================
+   943    SS      71.8        15.4 mV, 2.45%    12.6 mV, 1.99%    3.5 mV, 0.55%     6.3 mV, 1.01%
+   943    TT      73.2        14.0 mV, 2.00%    11.8 mV, 1.68%    7.0 mV, 1.00%     9.2 mV, 1.32%
+   943    FF      75.3        12.8 mV, 1.66%    11.3 mV, 1.47%    10.3 mV, 1.34%    11.8 mV, 1.53%
+   833    SS      81.0        17.4 mV, 2.77%    14.2 mV, 2.25%    1.5 mV, 0.23%     4.7 mV, 0.75%
+   833    TT      82.6        15.8 mV, 2.25%    13.3 mV, 1.90%    5.2 mV, 0.75%     7.7 mV, 1.10%
+   833    FF      85.0        14.5 mV, 1.88%    12.8 mV, 1.66%    8.6 mV, 1.12%     10.3 mV, 1.34%
+   =====  ======  ==========  ================  ================  ================  ================
+
+The faster rate raised the power by 12.8% at every corner and the drop by
+about an eighth, and the grid passed at 833 ps without a change.
 
 The DRC deck ran on 44 of the die's 216 windows, as in release 1.0, and
 its 34,103 markers in rules that stock blocks break too (33,888 on
