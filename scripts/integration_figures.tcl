@@ -25,31 +25,12 @@ foreach name {FIGURES_RUN FIGURES_CORNER FIGURES_OUT} {
 
 set run [file normalize $::env(FIGURES_RUN)]
 set corner $::env(FIGURES_CORNER)
-set session $run/timing/func/$corner/sta.tcl
-if {![file exists $session]} {
-    fail "no timing session $session"
+source [file dirname [info script]]/signoff_session.tcl
+set failure [load_signoff_session $run func $corner]
+if {$failure ne ""} {
+    fail $failure
 }
-set stream [open $session]
-set text [read $stream]
-close $stream
-foreach variable {libs sdc} {
-    if {![regexp -line "^set ::so::$variable (\\\[list .*\\\])\$" $text -> value]} {
-        fail "$session does not set ::so::$variable"
-    }
-    set $variable [subst $value]
-}
-
-suppress_message STA 1212
 suppress_message STA 1010
-foreach lib $libs {
-    read_liberty $lib
-}
-read_db $run/layout/final.odb
-read_spef $run/parasitics/$corner.spef
-set ::clock_tree_built 1
-foreach file $sdc {
-    read_sdc $file
-}
 set_cmd_units -time ps
 
 set lines [list "item\tvalue" "run\t$run" "corner\t$corner"]

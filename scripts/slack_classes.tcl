@@ -28,33 +28,11 @@ foreach name {CLASS_RUN CLASS_MODE CLASS_CORNER CLASS_OUT} {
     }
 }
 
-set run $::env(CLASS_RUN)
-set corner $::env(CLASS_CORNER)
-set session $run/timing/$::env(CLASS_MODE)/$corner/sta.tcl
-if {![file exists $session]} {
-    puts "slack_classes: no timing session $session"
+source [file dirname [info script]]/signoff_session.tcl
+set failure [load_signoff_session $::env(CLASS_RUN) $::env(CLASS_MODE) $::env(CLASS_CORNER)]
+if {$failure ne ""} {
+    puts "slack_classes: $failure"
     exit 1
-}
-set stream [open $session]
-set text [read $stream]
-close $stream
-namespace eval ::so {}
-foreach variable {libs sdc} {
-    if {![regexp -line "^set ::so::$variable (\\\[list .*\\\])\$" $text -> value]} {
-        puts "slack_classes: $session does not set ::so::$variable"
-        exit 1
-    }
-    set $variable [subst $value]
-}
-suppress_message STA 1212
-foreach lib $libs {
-    read_liberty $lib
-}
-read_db $run/layout/final.odb
-read_spef $run/parasitics/$corner.spef
-set ::clock_tree_built 1
-foreach file $sdc {
-    read_sdc $file
 }
 
 proc class_of {start end} {
