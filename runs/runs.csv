@@ -39,3 +39,4 @@ layout-29,clusters of 40 registers a leaf: tree 5 ps later; judged after the tre
 layout-30,faster endpoint register in the mends,8.5,0.0,9.1,0,0,,layout-31.rst
 layout-31,own RVT clock buffer for the literal handshake registers: both grades pass sign-off,13.8,0.0,12.8,0,0,2230.6,layout-31.rst
 views-04,hand-off views of layout-31 timed alone at both grades: within 0.08 ps of sign-off,123.70,0.0,12.76,,,,layout-31.rst
+release-03,release 1.1 (commit 866f3c3): make signoff SIGNOFF_RELEASE=1 from a clean checkout: both grades signed off at the release bars; views rebuilt unchanged,123.8 / 13.8,0.0,12.8,0,0,2230.6,release-03.rst
