@@ -302,6 +302,33 @@ final-check-slvt:
 	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=$(FINAL_NETLIST)
 
 # ------------------------------------------------------------------------------
+# Change of function: patched copy of the sources
+# ------------------------------------------------------------------------------
+
+# The frozen base keeps its sources. The patches in eco/ are applied in
+# order to a copy of them, and the paths in the copy's design description
+# are then moved to the copied files, because the sign-off command reads
+# them from the project's root.
+ECO_DIR     := build/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := rtl tb model tests/cases doc/interface.rst design.json
+
+.PHONY: eco-source
+eco-source: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: $(ECO_PATCHES) $(shell find $(ECO_SOURCES) -type f) scripts/eco_design.py
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/doc $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	cp doc/interface.rst $(ECO_SRC)/doc/
+	cp design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(ECO_SRC) $@
+
+# ------------------------------------------------------------------------------
 # CI
 # ------------------------------------------------------------------------------
 

@@ -1,0 +1,74 @@
+# ==============================================================================
+# huffman_packer_1200_eco.toml: sign-off of the no-gain ECO, 1.2 GHz grade
+# ==============================================================================
+
+include = ["signoff/huffman_packer_1200.limits.toml", "signoff/packer_eco_common.toml"]
+design  = "build/eco/src/design.json"
+
+[vars]
+power_corner = "TT"
+
+# ------------------------------------------------------------------------------
+# Patched views
+# ------------------------------------------------------------------------------
+
+# Equivalence proves the routed ECO netlist against the synthesized patched
+# copy, and the RTL check against the patched copy itself.
+[files]
+synth = "build/eco/synth/huffman_packer.v"
+def   = "build/eco/flow/14_final.def"
+gds   = "build/eco/flow/huffman_packer.gds"
+
+# ------------------------------------------------------------------------------
+# Frozen base
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "build/flow/14_final.def"
+keep   = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7"]
+reason = """A metal-only change: every base cell, fill and tap keeps its master and \
+place. M5 to M7 and their vias are held, because they carry the clock trunks, \
+the M5, M6 and M7 supply straps with their SRAM grids and every feed point. \
+The change connects spares within about 20 um of the logic it joins, which \
+M1 to M4 reach."""
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 60
+
+# ------------------------------------------------------------------------------
+# Workload
+# ------------------------------------------------------------------------------
+
+[power]
+corner   = "$power_corner"
+workload = "test=workload +period_ns=0.833"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func_1200.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift_1200.sdc"]
