@@ -240,3 +240,41 @@ The failing case of the first review's finding 1 names a 124-bit beat made
 of eleven 11-bit codes and one 1-bit code, which is 122 bits. The testbench
 makes each beat of a given size from codes whose lengths differ by one at
 most, so its 124-bit beat holds four 11-bit and eight 10-bit codes.
+
+5. Review of the no-gain change
+===============================
+
+Release 1.2 sends a page of 32641 to 32768 bits raw and flags it in header
+bit 37 (``no_gain``), which the output stream decodes from the page length
+that it already holds. The change was reviewed by working cases through the
+specification and the output stream: no-gain pages back to back and with
+the output stalled, a no-gain page that is also forced raw or has an invalid
+code, the header read in the cycle after its issue, and 8 lanes. The design
+held in each of them, and the finding below is in the specification and the
+tests. Section numbers in this table refer to "Huffman Literal Packer:
+Interface".
+
+.. list-table:: Review of the no-gain change
+   :header-rows: 1
+   :widths: 4 38 8 34 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The overflow run sends a page of 32768 bits and one of 32760 bits
+       (from a table with a 0-bit code), and expects each as a header and
+       256 payload words. The changed design sends both as a header alone,
+       so the unchanged testbench fails at the first header. The
+       specification still said that a 32768-bit page is not raw and that
+       a packet has up to 257 entries. It gave no figure for the pages
+       taken with the output stalled, which for pages in the no-gain range
+       rises from two to five once they are raw.
+     - Serious
+     - Header bit 37 and the rule (sections 5.2, 5.3 and 5.5), at most 256
+       entries (section 3.3) and five raw pages with the output stalled
+       (section 5.4). The model and the cases take the rule, and the
+       testbench checks every header against it.
+     - ``+test=overflow +then=no_gain``
