@@ -36,7 +36,8 @@ $(eval $(call layout_stage,4_pin_place,pin_place,3_macro_place,Pins Scan))
 $(eval $(call layout_stage,5_power_grid,power_grid,4_pin_place,Taps Macro))
 $(eval $(call layout_stage,6_global_place,global_place,5_power_grid,Placement,$(LAYOUT_SDC)))
 $(eval $(call layout_stage,7_scan_stitch,scan_stitch,6_global_place,Scan))
-$(eval $(call layout_stage,8_placed,repair,7_scan_stitch,Placement,$(LAYOUT_SDC)))
+$(eval $(call layout_stage,7_spares,spares,7_scan_stitch,Spares,$(LAYOUT_SDC)))
+$(eval $(call layout_stage,8_placed,repair,7_spares,Placement,$(LAYOUT_SDC)))
 
 .PHONY: floorplan global-place place
 floorplan: $(LAYOUT_DIR)/5_power_grid.def
