@@ -19,6 +19,8 @@ LAYOUT_DIR     := build/flow
 LAYOUT_NETLIST ?= build/synth/huffman_packer.v
 LAYOUT_SDC     ?= constraints/func_1200.sdc
 STAMP_DIR      := build/flow/stamps
+ECO_DIR        := build/eco
+ECO_SRC        := $(ECO_DIR)/src
 
 CI_TARGETS :=
 
@@ -99,7 +101,15 @@ doc/layout/placement.png: $(LAYOUT_DIR)/8_placed.def flow/picture.tcl
 	convert $(LAYOUT_DIR)/placement.png -resize 75% -colors 8 -strip PNG8:$@
 	test -s $@
 
-CI_TARGETS += check-floorplan early
+# An untied spare input must fail the check.
+.PHONY: check-floorplan-bad
+check-floorplan-bad: $(LAYOUT_DIR)/8_placed.def $(LAYOUT_NETLIST) scripts/check_floorplan.tcl
+	@mkdir -p build/checks/floorplan
+	python3 tests/cases/check_floorplan/untie_spare.py $< build/checks/floorplan/untied.def
+	$(call checks_expect_fail,check-floorplan-bad,env CHECK_DEF=build/checks/floorplan/untied.def \
+	    CHECK_NETLIST=$(LAYOUT_NETLIST) STACK_DIR=$(STACK_DIR) openroad -exit scripts/check_floorplan.tcl,spare input spare_00_nand2_0/A is not on spare_00_low)
+
+CI_TARGETS += check-floorplan check-floorplan-bad early
 
 # ------------------------------------------------------------------------------
 # Clock tree, routing, ECO and hand-off views
@@ -309,8 +319,6 @@ final-check-slvt:
 # order to a copy of them, and the paths in the copy's design description
 # are then moved to the copied files, because the sign-off command reads
 # them from the project's root.
-ECO_DIR     := build/eco
-ECO_SRC     := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := rtl tb model tests/cases doc/interface.rst design.json
 

@@ -42,6 +42,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "port buffers: inserted by hand on [llength $unbuffered] inputs: $unbuffered"
+
 detailed_placement
 
 # ------------------------------------------------------------------------------
@@ -56,6 +57,18 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set iterm [$inst findITerm clk]
         lappend sram_pins $iterm [[$iterm getNet] getName]
+        $iterm disconnect
+    }
+}
+
+# Spare flip-flops take no part in shaping the tree either: they join the
+# nearest leaf once it stands, so that the tree is built for the design's
+# own registers alone.
+set spare_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [regexp {^DFF} [[$inst getMaster] getName]]} {
+        set iterm [$inst findITerm CLK]
+        lappend spare_clock_pins $iterm [$iterm getNet]
         $iterm disconnect
     }
 }
@@ -118,7 +131,8 @@ proc driver {net} {
 
 # A leaf buffer slows down under the load of an SRAM clock pin (25 fF), so
 # each SRAM gets a buffer of its own, fed $sram_clock_lead levels above the
-# feed of the nearest leaf buffer, or from the root buffer. The SRAMs are
+# feed of the nearest leaf buffer, or from the root buffer. A feed never
+# climbs to the port's own net, where its load would slow the whole tree. The SRAMs are
 # then clocked about 80 ps ahead of the registers at SS, which removes most
 # hold buffers at their inputs (55 ps of hold after the derate) and gives
 # the read the time that the address path does not need.
@@ -137,8 +151,12 @@ foreach {iterm old_net} $sram_pins {
         }
     }
     set feed [[[driver $best] findITerm A] getNet]
-    for {set level 0} {$level < $sram_clock_lead && [$feed getBTermCount] == 0} {incr level} {
-        set feed [[[driver $feed] findITerm A] getNet]
+    for {set level 0} {$level < $sram_clock_lead} {incr level} {
+        set above [[[driver $feed] findITerm A] getNet]
+        if {[$above getBTermCount] > 0} {
+            break
+        }
+        set feed $above
     }
     $iterm connect $feed
     set side [expr {[$sram getOrient] eq "MY" ? 1 : -1}]
@@ -149,6 +167,25 @@ foreach {iterm old_net} $sram_pins {
         [expr {$best_distance / double($dbu)}]]
 }
 close $report
+
+# ------------------------------------------------------------------------------
+# Spare flip-flops onto the nearest leaf
+# ------------------------------------------------------------------------------
+
+foreach {iterm old_net} $spare_clock_pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best {}
+    foreach net [leaf_nets [[lindex [$old_net getBTerms] 0] getName]] {
+        lassign [[driver $net] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq {} || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+}
+puts "clock tree: [expr {[llength $spare_clock_pins] / 2}] spare flip-flops on their nearest leaf"
 
 # ------------------------------------------------------------------------------
 # Clock gates of the input registers fed ahead
@@ -238,8 +275,12 @@ dict for {name gate} $input_gates {
     set iterm [$gate findITerm CLK]
     set old_net [$iterm getNet]
     set feed $old_net
-    for {set level 0} {$level < $input_gate_lead && [$feed getBTermCount] == 0} {incr level} {
-        set feed [[[driver $feed] findITerm A] getNet]
+    for {set level 0} {$level < $input_gate_lead} {incr level} {
+        set above [[[driver $feed] findITerm A] getNet]
+        if {[$above getBTermCount] > 0} {
+            break
+        }
+        set feed $above
     }
     $iterm disconnect
     $iterm connect $feed

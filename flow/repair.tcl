@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/load.tcl
 
-load_stage 7_scan_stitch
+load_stage 7_spares
 read_constraints
 
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer

@@ -116,6 +116,29 @@ set scan_en_fanout  32
 set scan_en_buffer  BUFx4_ASAP7_75t_R
 
 # ------------------------------------------------------------------------------
+# Spares
+# ------------------------------------------------------------------------------
+
+# Cells of one cluster, by master without its flavour suffix and count. The
+# AO22 with an inverter serves as a multiplexer, since the kit has none.
+set spare_mix {
+    NAND2x1  2    NOR2x1   2    INVx1    2    AND2x2   1
+    OR2x2    1    AND3x1   1    OR3x1    1    AND4x1   1
+    OR4x1    1    NAND3x1  1    NOR3x1   1    AOI21x1  1
+    OAI21x1  1    AO22x1   1    AOI22x1  1    XOR2x1   1
+    BUFx2    1    DFFHQNx1 1
+}
+set spare_tie          TIELOx1
+set spare_reach        18.0
+set spare_dense_groups {u_output.length* u_merge.* u_literal.*}
+# Clear box at each mouth of a gap between stacked SRAMs, in um beyond the
+# SRAM edge and beyond the gap
+set spare_mouth_depth  8.0
+set spare_mouth_height 4.0
+# Flavour by the worst setup slack in ps within reach, at SS and 833 ps
+set spare_vt_slack     {SL 100 L 250}
+
+# ------------------------------------------------------------------------------
 # Corners and modes
 # ------------------------------------------------------------------------------
 

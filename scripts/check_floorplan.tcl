@@ -544,11 +544,84 @@ foreach inst [$block getInsts] {
         if {![dict exists $enabled [$inst getName]]} {
             fault "scan flop [$inst getName] does not take scan_en"
         }
-    } elseif {[regexp {^DFF} $master] && ![regexp {(^|\.)stage1($|[^0-9A-Za-z_])} [$inst getName]]} {
+    } elseif {[regexp {^DFF} $master] && ![regexp {(^|\.)stage1($|[^0-9A-Za-z_])} [$inst getName]]
+              && ![string match spare_* [$inst getName]]} {
         fault "flop [$inst getName] has no scan"
     }
 }
 note "chains of $lengths flops, $scan_flops scan flops"
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Every spare has its inputs on its cluster's tie net and its outputs open,
+# a spare flip-flop is clocked and in no chain, and every register lies
+# within reach of a cluster.
+proc location {inst} {
+    set box [$inst getBBox]
+    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+set spares 0
+set clusters {}
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+        continue
+    }
+    incr cells
+    if {![regexp {^(spare_[0-9]+)_(.*)$} [$inst getName] -> cluster kind]} {
+        continue
+    }
+    if {$kind eq "tie"} {
+        dict set clusters $cluster [location $inst]
+        continue
+    }
+    incr spares
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        set pin [$inst getName]/[$mterm getName]
+        if {[$mterm getName] eq "CLK"} {
+            if {$net eq "NULL" || [$net getName] eq "${cluster}_low"} {
+                fault "spare flop $pin is not clocked"
+            }
+        } elseif {[$iterm isOutputSignal]} {
+            if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+                fault "spare output $pin drives [$net getName]"
+            }
+        } elseif {$net eq "NULL" || [$net getName] ne "${cluster}_low"} {
+            fault "spare input $pin is not on ${cluster}_low"
+        }
+    }
+}
+set share [expr {100.0 * $spares / $cells}]
+if {$share < 2.0 || $share > 4.0} {
+    fault [format "spares are %.1f%% of the cells, outside 2 to 4%%" $share]
+}
+set farthest 0.0
+foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+        continue
+    }
+    lassign [location $inst] x y
+    set nearest 1e9
+    dict for {cluster place} $clusters {
+        lassign $place cx cy
+        set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+    }
+    set farthest [expr {max($farthest, $nearest)}]
+}
+if {$farthest > $spare_reach + 2.0} {
+    fault [format "a register lies %.1f um from the nearest spare cluster" $farthest]
+}
+note [format "%d spares in %d clusters, %.1f%% of %d cells, every register within %.1f um of a cluster" \
+    $spares [dict size $clusters] $share $cells $farthest]
 
 if {$faults > 0} {
     puts "check_floorplan: $faults faults"
