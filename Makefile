@@ -337,6 +337,31 @@ $(ECO_SRC)/design.json: $(ECO_PATCHES) $(shell find $(ECO_SOURCES) -type f) scri
 	python3 scripts/eco_design.py $(ECO_SRC) $@
 
 # ------------------------------------------------------------------------------
+# Change of function: logic that changed, and the edited base against it
+# ------------------------------------------------------------------------------
+
+ECO_DIFF      = python3 scripts/eco_diff.py
+ECO_DIFF_LIBS = $(foreach vt,RVT LVT SLVT,--liberty '$(KIT_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_*.lib*')
+
+# Sinks whose next state differs between the base's synthesis and the
+# patched copy's: the logic that the spares must build.
+.PHONY: eco-diff eco-check-edit eco-check-edit-bad
+eco-diff: $(ECO_DIR)/changed.txt
+
+$(ECO_DIR)/changed.txt: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) scripts/eco_diff.py
+	$(ECO_DIFF) $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_DIFF_LIBS) | tee $@.new
+	mv $@.new $@
+
+# The edited base, spares aside, must agree with the patched synthesis in
+# every sink. The unedited base must not.
+eco-check-edit: $(ECO_DIR)/flow/1_edit.v $(ECO_SYNTH_NETLIST)
+	$(ECO_DIFF) $(ECO_SYNTH_NETLIST) $< --ignore 'spare_*' --expect-equal $(ECO_DIFF_LIBS)
+
+eco-check-edit-bad: $(FINAL_NETLIST) $(ECO_SYNTH_NETLIST)
+	$(call checks_expect_fail,eco-check-edit-bad,$(ECO_DIFF) $(ECO_SYNTH_NETLIST) $(FINAL_NETLIST) \
+	    --ignore 'spare_*' --expect-equal $(ECO_DIFF_LIBS),FAIL 5 sinks differ)
+
+# ------------------------------------------------------------------------------
 # CI
 # ------------------------------------------------------------------------------
 

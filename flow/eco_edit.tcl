@@ -1,0 +1,146 @@
+# ==============================================================================
+# eco_edit.tcl: spare-cell connections on the frozen routed base
+# ==============================================================================
+
+source [file dirname [info script]]/load.tcl
+
+read_libraries
+read_db $::env(ECO_BASE)
+
+set block [ord::get_db_block]
+set reports $build_dir/reports
+file mkdir $reports
+
+# ------------------------------------------------------------------------------
+# Edit commands
+# ------------------------------------------------------------------------------
+
+set touched [dict create]
+set spares_used [dict create]
+
+# A net by a pin of the base (INSTANCE/PIN), by its name, or new (eco_*).
+proc eco_net {reference} {
+    set block [ord::get_db_block]
+    if {[regexp {^(.+)/([A-Za-z0-9]+)$} $reference -> inst_name pin]} {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "eco: no instance $inst_name"
+        }
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} {
+            error "eco: $reference is on no net"
+        }
+        return $net
+    }
+    set net [$block findNet $reference]
+    if {$net ne "NULL"} {
+        return $net
+    }
+    if {![string match eco_* $reference]} {
+        error "eco: no net $reference in the base"
+    }
+    return [odb::dbNet_create $block $reference]
+}
+
+proc touch {net} {
+    dict set ::touched [$net getName] $net
+}
+
+proc eco_connect {inst_name pins} {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL" || ![string match spare_* $inst_name]} {
+        error "eco: $inst_name is no spare cell"
+    }
+    if {[dict exists $::spares_used $inst_name]} {
+        error "eco: spare $inst_name is used twice"
+    }
+    dict set ::spares_used $inst_name [[$inst getMaster] getName]
+
+    # Spares and their tie nets are held against repair in the base.
+    $inst setDoNotTouch 0
+    foreach {pin reference} $pins {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "eco: $inst_name has no pin $pin"
+        }
+        set net [eco_net $reference]
+        set old [$iterm getNet]
+        if {$old ne "NULL"} {
+            touch $old
+            $old setDoNotTouch 0
+            $iterm disconnect
+        }
+        $iterm connect $net
+        touch $net
+    }
+}
+
+# The driver pin moves to a new net, and the old net waits for a spare.
+proc eco_move_driver {pin new_name} {
+    if {![regexp {^(.+)/([A-Za-z0-9]+)$} $pin -> inst_name pin_name]} {
+        error "eco: $pin is not INSTANCE/PIN"
+    }
+    set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
+    if {![$iterm isOutputSignal]} {
+        error "eco: $pin is no output"
+    }
+    touch [$iterm getNet]
+    $iterm disconnect
+    set net [eco_net $new_name]
+    $iterm connect $net
+    touch $net
+}
+
+source $::env(ECO_EDITS)
+
+# ------------------------------------------------------------------------------
+# Checks of the edited netlist
+# ------------------------------------------------------------------------------
+
+# Every touched net has one driver and a load, unless it is a tie net that
+# lost all its loads.
+dict for {name net} $touched {
+    set drivers 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            incr drivers
+        } else {
+            incr loads
+        }
+    }
+    incr drivers [llength [$net getBTerms]]
+    if {$drivers != 1} {
+        error "eco: net $name has $drivers drivers"
+    }
+    if {$loads == 0 && ![string match spare_*_low $name]} {
+        error "eco: net $name has no load"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Wires of the touched nets
+# ------------------------------------------------------------------------------
+
+set list [open $build_dir/1_edit_nets.txt w]
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    puts $list $name
+}
+close $list
+
+set report [open $reports/1_edit.txt w]
+puts $report [format "%-24s %-24s" spare master]
+dict for {name master} $spares_used {
+    puts $report [format "%-24s %-24s" $name $master]
+}
+puts $report "spares_used     [dict size $spares_used]"
+puts $report "nets_touched    [dict size $touched]"
+close $report
+puts [exec cat $reports/1_edit.txt]
+
+save_stage 1_edit
+write_verilog -remove_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*} $build_dir/1_edit.v
