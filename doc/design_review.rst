@@ -241,7 +241,36 @@ of eleven 11-bit codes and one 1-bit code, which is 122 bits. The testbench
 makes each beat of a given size from codes whose lengths differ by one at
 most, so its 124-bit beat holds four 11-bit and eight 10-bit codes.
 
-5. Review of the no-gain change
+5. Review of the spare-cell plan
+================================
+
+The spare cells of section 13 of the plan were reviewed by working the
+change that the plan expects at the header logic through the first draft,
+which placed clusters by the cover of the registers alone.
+
+.. list-table:: Review of the spare-cell plan
+   :header-rows: 1
+   :widths: 4 38 8 34 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A decode of both 16-bit page lengths in the output stream's header
+       logic needs about 30 gates, four of them 4-input ANDs and four
+       3-input NORs. With clusters placed by the cover alone, the header
+       registers have one cluster within 18 um, which holds one AND4 and
+       one NOR3, so the change cannot be built in metal.
+     - Serious
+     - One more cluster at the mean place of the header registers, and of
+       the merge unit's and the literal input's, and a change may draw on
+       clusters up to about 30 um away, routed on M1 to M4 (sections 13.2
+       and 13.4).
+     - ECO run eco-01
+
+6. Review of the no-gain change
 ===============================
 
 Release 1.2 sends a page of 32641 to 32768 bits raw and flags it in header

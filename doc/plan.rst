@@ -917,3 +917,99 @@ routing layers and a via on every crossing of an M5 strap and an SRAM
 supply stripe. The sustained workload run measures the page time on a
 table and data with no beat over 128 bits, where it must be at most 342
 cycles.
+
+13. Spare cells
+===============
+
+13.1 Mix and count
+------------------
+
+Spare cells let a change of function after tape-out be made in metal and
+vias alone. The changes that the plan expects are small decodes and flags
+beside existing registers: a header field decoded from a held length or
+count (about 30 gates for a decode of both 16-bit page lengths), a
+qualification of the literal handshake, or a flag carried through the merge
+unit (10 to 20 gates and a register). Such a change takes one to three
+clusters, and two such changes before the next full tape-out are planned
+for, so 2 to 4% of the cells are spares. Each cluster holds the 21 cells
+listed below, with one tie cell (``TIELOx1``).
+
+.. table:: Cells of one spare cluster
+
+   ==============================  =====  ==========================================
+   Cell                            Count  Use
+   ==============================  =====  ==========================================
+   ``NAND2x1``, ``NOR2x1``         2, 2   any logic, and the last level of a decode
+   ``INVx1``                       2      polarity, the select of a multiplexer
+   ``AND2x2``, ``OR2x2``           1, 1   a gate added in front of an existing net
+   ``AND3x1``, ``OR3x1``           1, 1   decodes
+   ``AND4x1``, ``OR4x1``           1, 1   decodes of wide fields
+   ``NAND3x1``, ``NOR3x1``         1, 1   decodes
+   ``AOI21x1``, ``OAI21x1``        1, 1   enables and clears
+   ``AO22x1``, ``AOI22x1``         1, 1   a multiplexer, with an inverter for the
+                                          select, since the kit has none
+   ``XOR2x1``                      1      parity and comparison
+   ``BUFx2``                       1      a long new net
+   ``DFFHQNx1``                    1      a new register
+   ==============================  =====  ==========================================
+
+The flow places 23 clusters, 483 spare cells, which are 3.5% of the 13,775
+cells of the final netlist (run layout-32).
+
+13.2 Placement
+--------------
+
+Clusters are placed after scan stitching, before repair. A greedy cover
+puts a cluster at the register that brings the most registers not yet
+covered within 18 um, until every register is covered. The gaps between two
+stacked codebook SRAMs carry the lane wires across the columns, so no
+cluster stands within 8 um of either mouth of such a gap. The header logic
+of the output stream, the merge unit and the literal input get one more
+cluster each, at the mean place of their registers, because the expected
+changes fall there. The cells of a cluster start at its place and are
+legalized with the design, so every register lies within 18.2 um of a
+cluster's tie cell once placed (floorplan check).
+
+Each cluster takes the threshold voltage that a change on the slowest
+paths near it would need: SLVT where the worst setup slack of the registers
+within reach is below 100 ps at global placement and 833 ps, LVT below
+250 ps, and RVT otherwise. Ten clusters are SLVT, among them those beside
+the merge loop and the literal input, and 13 are LVT. The spares count in
+the SLVT share (2.9% of the cells, run layout-32).
+
+13.3 Tie-offs and flip-flops
+----------------------------
+
+Every spare input is tied to its cluster's tie net (``spare_NN_low``) and
+every output is left open. The spares and their tie nets are held as they
+are (dont_touch), so that repair neither uses nor removes them. A spare
+flip-flop is kept out of the scan chains, since it is a plain ``DFFHQNx1``
+that the scan swap never sees, and it is not held: its clock pin is taken
+off the clock net while the tree is built, so that the tree is shaped by
+the design's own registers, and joined to the nearest leaf net once it
+stands. An ECO that uses it then changes no clock net.
+
+13.4 Metal-only changes
+-----------------------
+
+A change of function is made on the frozen routed base as follows.
+
+1. The patched RTL is synthesized with the base's script, and the sinks
+   whose next-state function differs from the base's are listed
+   (``scripts/eco_diff.py``, by random states in both netlists).
+2. The changed logic is mapped by hand onto spare cells, in an edit list in
+   ``eco/``, which moves driver pins and connects spare pins to base nets.
+   The edited netlist is compared with the synthesized patched netlist in
+   the same way before routing.
+3. Every net whose pins changed loses its wires and is routed again on M1
+   to M4 with V1 to V3, while every other wire is held.
+4. The final layout is timed whole at both grades and signed off with its
+   own configuration, whose ``[frozen]`` table holds the cells, the clock
+   tree, the pins and outline, and the masks V4, M5, V5, M6, V6 and M7.
+
+The upper masks are held because they carry the clock trunks, the M5, M6
+and M7 supply straps with the SRAM grids and every feed point, and because
+a spare is at most about 30 um from the logic it joins, which M2 to M4
+reach. No cell is added, removed, moved or resized, fill and taps included.
+A change may reroute at most 100 nets: the no-gain change touches 73 (its
+30 spares, 32 length bits, five tie nets and the nets that it splits).

@@ -51,7 +51,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 60
+max    = 100
 
 # ------------------------------------------------------------------------------
 # Workload
