@@ -75,14 +75,14 @@ proc misses {} {
 # pin through which the worst setup path at SS has the most slack, and only
 # where that slack stays above the setup margin after the buffer's delay at
 # SS, taken as $hold_mend_setup_cost ps.
-proc mend_hold {margin file} {
+proc mend_hold {margin file {buffers 1}} {
     global hold_mend_buffer hold_mend_setup_cost setup_margin
     set report [open $file w]
     puts $report [format "%-44s %-44s %9s %9s" endpoint "buffered pin" hold_ps setup_ps]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set scenes [scene_names]
     set tried {}
-    for {set round 0} {$round < 50} {incr round} {
+    for {set round 0} {$buffers && $round < 50} {incr round} {
         set ends [find_timing_paths -path_delay min -scenes $scenes -group_path_count 1000 \
             -endpoint_path_count 1 -slack_max $margin]
         set chosen {}
@@ -250,7 +250,7 @@ if {$setup_before < 0 || $hold_before < $hold_margin || $limits_before > 0} {
         repair_timing -setup -setup_margin 0
     }
     repair_timing -hold -hold_margin $hold_margin
-    mend_hold $hold_margin $reports/13_hold_mends.txt
+    mend_hold $hold_mend_margin $reports/13_hold_mends.txt
 
     # Only new and resized cells may move while they are legalized.
     set unchanged {}
@@ -298,6 +298,15 @@ if {$setup_before < 0 || $hold_before < $hold_margin || $limits_before > 0} {
     connect_supplies
     check_supply_pins
     extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
+
+    # The new routes can take back some of the hold just repaired. Threshold
+    # voltage steps mend that without moving a cell or a wire, because the
+    # flavours of a cell share one footprint. They never take setup below
+    # its worst slack.
+    if {[sta::worst_slack -min] < $hold_mend_margin} {
+        set ::hold_mend_setup_floor [expr {max($hold_mend_setup_floor, [sta::worst_slack -max])}]
+        mend_hold $hold_mend_margin $reports/13_hold_mends_routed.txt 0
+    }
 }
 
 # ------------------------------------------------------------------------------

@@ -172,10 +172,12 @@ set port_hold_margin  7
 # Hold left short by repair is mended by a buffer at one load pin, where
 # setup keeps its margin after about this much delay at SS, or else by
 # cells of its shortest path set to a slower threshold voltage, where setup
-# through them keeps the floor (flow/eco.tcl).
+# through them keeps the floor (flow/eco.tcl). Mends aim 2 ps above the
+# repair margin, because the hold-bound input paths have setup to spare.
 set hold_mend_buffer      BUFx2_ASAP7_75t_R
 set hold_mend_setup_cost  30
 set hold_mend_setup_floor 5
+set hold_mend_margin      7
 
 # ------------------------------------------------------------------------------
 # Routing
