@@ -46,37 +46,37 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram*}]
 # clk: literal input, table load and packed output
 # ------------------------------------------------------------------------------
 
-# Port delays of clk count from the clock pin of
-# u_crossbar.gen_shift[7].shifted[74]$_DFF_P_. Its clock arrives 4.11 ps
-# (early) and 4.28 ps (late) after that of the register nearest the mean clock
-# arrival, within 0.07 ps at each of the corners SS, TT and FF. The port
-# delays below are moved by those times, the late one in maximum delays and
-# the early one in minimum delays, earlier at inputs and later at outputs.
-set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -max 608.72 [get_ports {lit_data* lit_valid}]
-set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -min -4.11 [get_ports {lit_data* lit_valid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -max 617.28 [get_ports lit_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -min 4.11 [get_ports lit_ready]
+# Port delays of clk count from the clock pin of spare_14_dffhqn_0. Its clock
+# arrives 8.11 ps (early) and 8.58 ps (late) after that of the register
+# nearest the mean clock arrival, within 0.35 ps at each of the corners SS, TT
+# and FF. The port delays below are moved by those times, the late one in
+# maximum delays and the early one in minimum delays, earlier at inputs and
+# later at outputs.
+set_input_delay -clock clk -reference_pin [get_pins spare_14_dffhqn_0/CLK] -max 604.42 [get_ports {lit_data* lit_valid}]
+set_input_delay -clock clk -reference_pin [get_pins spare_14_dffhqn_0/CLK] -min -8.11 [get_ports {lit_data* lit_valid}]
+set_output_delay -clock clk -reference_pin [get_pins spare_14_dffhqn_0/CLK] -max 621.58 [get_ports lit_ready]
+set_output_delay -clock clk -reference_pin [get_pins spare_14_dffhqn_0/CLK] -min 8.11 [get_ports lit_ready]
 
-set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -max 465.72 [get_ports {tbl_data* tbl_valid}]
-set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -min -4.11 [get_ports {tbl_data* tbl_valid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -max 474.28 [get_ports tbl_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -min 4.11 [get_ports tbl_ready]
+set_input_delay -clock clk -reference_pin [get_pins spare_14_dffhqn_0/CLK] -max 461.42 [get_ports {tbl_data* tbl_valid}]
+set_input_delay -clock clk -reference_pin [get_pins spare_14_dffhqn_0/CLK] -min -8.11 [get_ports {tbl_data* tbl_valid}]
+set_output_delay -clock clk -reference_pin [get_pins spare_14_dffhqn_0/CLK] -max 478.58 [get_ports tbl_ready]
+set_output_delay -clock clk -reference_pin [get_pins spare_14_dffhqn_0/CLK] -min 8.11 [get_ports tbl_ready]
 
-set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -max 420.72 [get_ports pk_tready]
-set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -min -4.11 [get_ports pk_tready]
-set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -max 429.28 [get_ports {pk_tdata* pk_tvalid pk_tlast}]
-set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -min 4.11 [get_ports {pk_tdata* pk_tvalid pk_tlast}]
+set_input_delay -clock clk -reference_pin [get_pins spare_14_dffhqn_0/CLK] -max 416.42 [get_ports pk_tready]
+set_input_delay -clock clk -reference_pin [get_pins spare_14_dffhqn_0/CLK] -min -8.11 [get_ports pk_tready]
+set_output_delay -clock clk -reference_pin [get_pins spare_14_dffhqn_0/CLK] -max 433.58 [get_ports {pk_tdata* pk_tvalid pk_tlast}]
+set_output_delay -clock clk -reference_pin [get_pins spare_14_dffhqn_0/CLK] -min 8.11 [get_ports {pk_tdata* pk_tvalid pk_tlast}]
 
 # ------------------------------------------------------------------------------
 # clk: reset, scan enable and chains 0 to 14
 # ------------------------------------------------------------------------------
 
-set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -max 412.22 [get_ports {rst_n scan_en}]
-set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -min -4.11 [get_ports {rst_n scan_en}]
-set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -max 412.22 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -min -4.11 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -max 420.78 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -min 4.11 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay -clock clk -reference_pin [get_pins spare_14_dffhqn_0/CLK] -max 407.92 [get_ports {rst_n scan_en}]
+set_input_delay -clock clk -reference_pin [get_pins spare_14_dffhqn_0/CLK] -min -8.11 [get_ports {rst_n scan_en}]
+set_input_delay -clock clk -reference_pin [get_pins spare_14_dffhqn_0/CLK] -max 407.92 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay -clock clk -reference_pin [get_pins spare_14_dffhqn_0/CLK] -min -8.11 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_output_delay -clock clk -reference_pin [get_pins spare_14_dffhqn_0/CLK] -max 425.08 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay -clock clk -reference_pin [get_pins spare_14_dffhqn_0/CLK] -min 8.11 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 
 # ------------------------------------------------------------------------------
 # ring_clk: configuration ring, its reset and chain 15

@@ -46,16 +46,16 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram*}]
 # clk: every core port and chains 0 to 14
 # ------------------------------------------------------------------------------
 
-# Port delays of clk count from the clock pin of
-# u_crossbar.gen_shift[7].shifted[74]$_DFF_P_. Its clock arrives 4.11 ps
-# (early) and 4.28 ps (late) after that of the register nearest the mean clock
-# arrival, within 0.07 ps at each of the corners SS, TT and FF. The port
-# delays below are moved by those times, the late one in maximum delays and
-# the early one in minimum delays, earlier at inputs and later at outputs.
-set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -max 4995.72 [get_ports {lit_data* lit_valid tbl_data* tbl_valid pk_tready rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -min -4.11 [get_ports {lit_data* lit_valid tbl_data* tbl_valid pk_tready rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -max 5004.28 [get_ports {lit_ready tbl_ready pk_tdata* pk_tvalid pk_tlast scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[7].shifted[74]$_DFF_P_/CLK}] -min 4.11 [get_ports {lit_ready tbl_ready pk_tdata* pk_tvalid pk_tlast scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+# Port delays of clk count from the clock pin of spare_14_dffhqn_0. Its clock
+# arrives 8.11 ps (early) and 8.58 ps (late) after that of the register
+# nearest the mean clock arrival, within 0.35 ps at each of the corners SS, TT
+# and FF. The port delays below are moved by those times, the late one in
+# maximum delays and the early one in minimum delays, earlier at inputs and
+# later at outputs.
+set_input_delay -clock clk -reference_pin [get_pins spare_14_dffhqn_0/CLK] -max 4991.42 [get_ports {lit_data* lit_valid tbl_data* tbl_valid pk_tready rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay -clock clk -reference_pin [get_pins spare_14_dffhqn_0/CLK] -min -8.11 [get_ports {lit_data* lit_valid tbl_data* tbl_valid pk_tready rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_output_delay -clock clk -reference_pin [get_pins spare_14_dffhqn_0/CLK] -max 5008.58 [get_ports {lit_ready tbl_ready pk_tdata* pk_tvalid pk_tlast scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay -clock clk -reference_pin [get_pins spare_14_dffhqn_0/CLK] -min 8.11 [get_ports {lit_ready tbl_ready pk_tdata* pk_tvalid pk_tlast scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 
 # ------------------------------------------------------------------------------
 # ring_clk: configuration ring, its reset and chain 15
