@@ -133,10 +133,14 @@ views: $(FINAL_GDS) $(VIEW_LIBS) $(VIEW_DIR)/huffman_packer.lef $(VIEW_DIR)/huff
 
 # The kit has no layout of the SRAMs, so they stay empty cells, black boxes
 # to the decks.
-$(FINAL_GDS): $(FINAL_DEF) flow/gds.py $(STACK_DIR)/asap7_m7.lyt
+define gds_merge
 	$(GDS_PYTHON) flow/gds.py --tech $(STACK_DIR)/asap7_m7.lyt --def $< \
 	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --cells ,$(GDS_CELLS)) \
 	    --allow-empty 'fakeram.*' --top huffman_packer $@
+endef
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py $(STACK_DIR)/asap7_m7.lyt
+	$(gds_merge)
 
 .PHONY: routed-picture
 routed-picture: doc/layout/routed.png
@@ -335,6 +339,25 @@ $(ECO_SRC)/design.json: $(ECO_PATCHES) $(shell find $(ECO_SOURCES) -type f) scri
 	for patch in $(ECO_PATCHES); do \
 	    patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
 	python3 scripts/eco_design.py $(ECO_SRC) $@
+
+# ------------------------------------------------------------------------------
+# Change of function: GDS and hand-off views of the ECO layout
+# ------------------------------------------------------------------------------
+
+ECO_FINAL_GDS := $(ECO_DIR)/flow/huffman_packer.gds
+
+.PHONY: eco-gds eco-views
+eco-gds: $(ECO_FINAL_GDS)
+
+$(ECO_FINAL_GDS): $(ECO_DIR)/flow/14_final.def flow/gds.py $(STACK_DIR)/asap7_m7.lyt
+	$(gds_merge)
+
+# The views of the ECO layout come from the base's rules, run on the ECO's
+# folder with its final database taken as built. The ECO's own rules are
+# moved aside in that run, since they name the same files.
+eco-views: $(ECO_DIR)/flow/14_final.def $(ECO_FINAL_GDS)
+	$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_DIR)/flow ECO_DIR=$(ECO_DIR)/aside \
+	    -o $(ECO_DIR)/flow/14_final.odb -o $(ECO_DIR)/flow/14_final.def -o $(ECO_FINAL_GDS) views
 
 # ------------------------------------------------------------------------------
 # Change of function: logic that changed, and the edited base against it

@@ -1001,15 +1001,26 @@ A change of function is made on the frozen routed base as follows.
    ``eco/``, which moves driver pins and connects spare pins to base nets.
    The edited netlist is compared with the synthesized patched netlist in
    the same way before routing.
-3. Every net whose pins changed loses its wires and is routed again on M1
-   to M4 with V1 to V3, while every other wire is held.
+3. A net that only gains loads keeps its wires and gets a branch. A net
+   that loses a pin, and every new net, is routed anew. Every other net is
+   held as special wires in a scratch session, and only the changed nets'
+   entries are spliced back into the DEF, which must otherwise stay byte for
+   byte as edited. Kept nets with wire above M4 are routed in a first pass,
+   whose top layer leaves that wire in place, and the rest after them on M2
+   to M4. The routed nets carry the clock trunks' spacing rule during the
+   route, because the router keeps that rule only from regular wires.
 4. The final layout is timed whole at both grades and signed off with its
    own configuration, whose ``[frozen]`` table holds the cells, the clock
-   tree, the pins and outline, and the masks V4, M5, V5, M6, V6 and M7.
+   tree, the pins and outline, and the masks V5, M6, V6 and M7.
 
-The upper masks are held because they carry the clock trunks, the M5, M6
-and M7 supply straps with the SRAM grids and every feed point, and because
-a spare is at most about 30 um from the logic it joins, which M2 to M4
-reach. No cell is added, removed, moved or resized, fill and taps included.
-A change may reroute at most 100 nets: the no-gain change touches 73 (its
-30 spares, 32 length bits, five tie nets and the nets that it splits).
+The held masks carry the upper clock trunks, the M6 and M7 supply straps
+with every feed point and the crossings over the page buffers. M5 and V4
+may change, because the net of header bit 37 in the no-gain change has a
+jog on them in the base, and a net whose driver moves is routed anew. Three
+length bits of the first page buffer reach M6 and M7 on their way to the
+scan chain, so they feed only the nearest cluster, and a buffer or an
+inverter pair there copies two of them to the cluster 28 um away. No cell
+is added, removed, moved or resized, fill and taps included. A change may
+reroute at most 100 nets: the no-gain change touches 76 (33 spares, 32
+length bits, four handshake and select bits, five tie nets and the nets
+that it splits).

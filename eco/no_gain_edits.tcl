@@ -11,14 +11,33 @@
 # ------------------------------------------------------------------------------
 
 # no_gain = L15' & L[14:7] all 1 & L[6:0] not 0  |  L15 & L[14:7] all 0 & L[6:0] all 0
-proc no_gain_decode {buffer near far} {
+proc no_gain_decode {buffer near far {copied {}}} {
     for {set bit 0} {$bit < 16} {incr bit} {
         set a$bit "u_output.length${buffer}\[$bit\]\$_DFF_P_/QN"
     }
     set n eco_length${buffer}
 
+    # Bits whose nets climb to M6 and M7 for the scan chain reach the far
+    # cluster through a copy made beside them, so that their own nets gain
+    # only a short branch.
+    foreach {bit cells} $copied {
+        set copy ${n}_bit${bit}
+        if {[llength $cells] == 1} {
+            eco_connect [lindex $cells 0] [list A [set a$bit] Y $copy]
+        } else {
+            eco_connect [lindex $cells 0] [list A [set a$bit] Y ${copy}_n]
+            eco_connect [lindex $cells 1] [list A ${copy}_n Y $copy]
+        }
+        set far_a$bit $copy
+    }
+    for {set bit 7} {$bit < 16} {incr bit} {
+        if {![info exists far_a$bit]} {
+            set far_a$bit [set a$bit]
+        }
+    }
+
     # low bits all 0, and its complement
-    eco_connect ${near}_and4_0  [list A $a3 B $a4 C $a5 D $a6 Y ${n}_low_high]
+    eco_connect ${near}_and4_0  [list A $a6 B $a5 C $a4 D $a3 Y ${n}_low_high]
     eco_connect ${near}_and3_0  [list A $a0 B $a1 C $a2 Y ${n}_low_low]
     eco_connect ${near}_nand2_0 [list A ${n}_low_high B ${n}_low_low Y ${n}_low_nonzero]
 
@@ -29,15 +48,15 @@ proc no_gain_decode {buffer near far} {
     eco_connect ${near}_nand3_0 [list A $a15 B ${n}_ones C ${n}_low_nonzero Y ${n}_below_n]
 
     # 32768 exactly
-    eco_connect ${far}_and4_0   [list A $a11 B $a12 C $a13 D $a14 Y ${n}_upper_all]
-    eco_connect ${far}_and3_0   [list A $a8 B $a9 C $a10 Y ${n}_middle_all]
-    eco_connect ${far}_nand3_0  [list A ${n}_upper_all B ${n}_middle_all C $a7 Y ${n}_zeros_n]
-    eco_connect ${far}_or3_0    [list A $a15 B ${n}_zeros_n C ${n}_low_nonzero Y ${n}_exact_n]
+    eco_connect ${far}_and4_0   [list A $far_a11 B $far_a12 C $far_a13 D $far_a14 Y ${n}_upper_all]
+    eco_connect ${far}_and3_0   [list A $far_a8 B $far_a9 C $far_a10 Y ${n}_middle_all]
+    eco_connect ${far}_nand3_0  [list A ${n}_upper_all B ${n}_middle_all C $far_a7 Y ${n}_zeros_n]
+    eco_connect ${far}_or3_0    [list A $far_a15 B ${n}_zeros_n C ${n}_low_nonzero Y ${n}_exact_n]
 
     eco_connect ${near}_nand2_1 [list A ${n}_below_n B ${n}_exact_n Y ${n}_no_gain]
 }
 
-no_gain_decode 0 spare_20 spare_02
+no_gain_decode 0 spare_20 spare_02 {7 {spare_20_inv_0 spare_20_inv_1} 13 spare_20_buf_0}
 no_gain_decode 1 spare_06 spare_00
 
 # ------------------------------------------------------------------------------

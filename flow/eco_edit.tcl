@@ -16,6 +16,7 @@ file mkdir $reports
 # ------------------------------------------------------------------------------
 
 set touched [dict create]
+set cut [dict create]
 set spares_used [dict create]
 
 # A net by a pin of the base (INSTANCE/PIN), by its name, or new (eco_*).
@@ -46,6 +47,13 @@ proc touch {net} {
     dict set ::touched [$net getName] $net
 }
 
+# A net that loses a pin is cut: its old wires would reach a pin that is
+# no longer its own.
+proc cut {net} {
+    touch $net
+    dict set ::cut [$net getName] 1
+}
+
 proc eco_connect {inst_name pins} {
     set inst [[ord::get_db_block] findInst $inst_name]
     if {$inst eq "NULL" || ![string match spare_* $inst_name]} {
@@ -66,7 +74,7 @@ proc eco_connect {inst_name pins} {
         set net [eco_net $reference]
         set old [$iterm getNet]
         if {$old ne "NULL"} {
-            touch $old
+            cut $old
             $old setDoNotTouch 0
             $iterm disconnect
         }
@@ -84,7 +92,7 @@ proc eco_move_driver {pin new_name} {
     if {![$iterm isOutputSignal]} {
         error "eco: $pin is no output"
     }
-    touch [$iterm getNet]
+    cut [$iterm getNet]
     $iterm disconnect
     set net [eco_net $new_name]
     $iterm connect $net
@@ -122,15 +130,49 @@ dict for {name net} $touched {
 # Wires of the touched nets
 # ------------------------------------------------------------------------------
 
-set list [open $build_dir/1_edit_nets.txt w]
+# A base net that only gains loads keeps its wires, and the route adds a
+# branch to them. Every other touched net is routed anew. A kept net with
+# wire above the ECO's top layer is routed in a first pass of its own, with
+# a top layer high enough to leave its wire in place.
+proc highest_level {wire} {
+    set highest 0
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {![$shape isVia]} {
+            set highest [expr {max($highest, [[$shape getTechLayer] getRoutingLevel])}]
+        }
+    }
+    return $highest
+}
+
+set top_level [[[[ord::get_db] getTech] findLayer $eco_max_layer] getRoutingLevel]
+set all [open $build_dir/1_edit_nets.txt w]
+set high [open $build_dir/1_edit_high.txt w]
+set rest [open $build_dir/1_edit_rest.txt w]
+set kept [open $build_dir/1_edit_rest_kept.txt w]
+set branched 0
+set high_count 0
 dict for {name net} $touched {
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    puts $all $name
+    if {$wire ne "NULL" && ![dict exists $cut $name]} {
+        incr branched
+        if {[highest_level $wire] > $top_level} {
+            puts $high $name
+            incr high_count
+            continue
+        }
+        puts $kept $name
+    } elseif {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
-    puts $list $name
+    puts $rest $name
 }
-close $list
+foreach stream [list $all $high $rest $kept] {
+    close $stream
+}
 
 set report [open $reports/1_edit.txt w]
 puts $report [format "%-24s %-24s" spare master]
@@ -139,6 +181,8 @@ dict for {name master} $spares_used {
 }
 puts $report "spares_used     [dict size $spares_used]"
 puts $report "nets_touched    [dict size $touched]"
+puts $report "nets_branched   $branched"
+puts $report "nets_first_pass $high_count"
 close $report
 puts [exec cat $reports/1_edit.txt]
 

@@ -187,3 +187,12 @@ set route_layer_adjust {M2 0.5 M3 0.3 M4 0.3 M5 0.25 M6 0.25 M7 0.25}
 set route_setup_floor  -15
 set route_seed         1
 set filler_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ------------------------------------------------------------------------------
+# ECO routing
+# ------------------------------------------------------------------------------
+
+# A metal-only ECO routes only its changed nets, below the masks that the
+# ECO's sign-off holds.
+set eco_min_layer   M2
+set eco_max_layer   M4

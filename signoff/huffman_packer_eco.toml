@@ -26,12 +26,13 @@ gds   = "build/eco/flow/huffman_packer.gds"
 [frozen]
 start  = "build/flow/14_final.def"
 keep   = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7"]
+layers = ["V5", "M6", "V6", "M7"]
 reason = """A metal-only change: every base cell, fill and tap keeps its master and \
-place. M5 to M7 and their vias are held, because they carry the clock trunks, \
-the M5, M6 and M7 supply straps with their SRAM grids and every feed point. \
-The change connects spares within about 20 um of the logic it joins, which \
-M1 to M4 reach."""
+place. V5, M6, V6 and M7 are held, because they carry the upper clock trunks, \
+the M6 and M7 supply straps with every feed point, and the crossings over the \
+page buffers. M1 to M5 with V1 to V4 may change: the new wires run on M2 to M4, \
+and the net that takes header bit 37 has a V4 and M5 jog in the base, which its \
+new route drops."""
 
 [[goal]]
 figure = "cells_added"
