@@ -5,7 +5,7 @@
 PYTHON    ?= python3
 SIM_BUILD ?= build/tb
 
-.PHONY: cases sim sim-verilator lanes8 latency mutant-lanes8
+.PHONY: cases sim sim-verilator lanes8 latency eco-latency mutant-lanes8
 
 # ------------------------------------------------------------------------------
 # Cases from the reference model
@@ -34,6 +34,10 @@ lanes8:
 
 latency:
 	tools/sim/run_latency.sh $(SIM_BUILD)/latency
+
+# The same measurement on the patched copy of the ECO
+eco-latency: $(ECO_SRC)/design.json
+	tools/sim/run_latency.sh $(SIM_BUILD)/eco_latency 9 $(ECO_SRC)/rtl
 
 # ------------------------------------------------------------------------------
 # Surviving rotate mutant at 8 lanes
