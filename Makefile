@@ -260,7 +260,12 @@ FUNCTION_CHECKS  ?= lock,design,bench,mutants,coverage
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function
 
-CI_TARGETS := signoff-function lanes8 latency $(CI_TARGETS) equivalence-layout
+# The patched copy of the ECO keeps the function checks' bars.
+.PHONY: eco-function
+eco-function: $(ECO_SRC)/design.json
+	signoff run signoff/huffman_packer_eco.toml --only $(FUNCTION_CHECKS) --out build/signoff/eco_function
+
+CI_TARGETS := signoff-function lanes8 latency $(CI_TARGETS) equivalence-layout eco-function eco-latency
 
 # ------------------------------------------------------------------------------
 # Sign-off of the routed layout
@@ -271,14 +276,15 @@ CI_TARGETS := signoff-function lanes8 latency $(CI_TARGETS) equivalence-layout
 # grades: huffman_packer at 1.06 GHz and huffman_packer_1200 at 1.2 GHz.
 # Every step runs even when one fails.
 FINAL_NETLIST  := $(LAYOUT_DIR)/huffman_packer.v
-SIGNOFF_GRADES := huffman_packer huffman_packer_1200
+SIGNOFF_GRADES := huffman_packer huffman_packer_1200 huffman_packer_eco huffman_packer_1200_eco
 SIGNOFF_RUNS   := $(foreach grade,$(SIGNOFF_GRADES),signoff-layout-$(grade) signoff-drop-$(grade)-SS signoff-drop-$(grade)-FF)
-SIGNOFF_JOBS   ?= 3
+SIGNOFF_JOBS   ?= 4
 SIGNOFF_STEPS  := signoff-runs final-check-scan final-check-reset final-check-layers final-check-slvt \
-                  check-outline check-views latency
+                  check-outline check-views latency eco-check-edit eco-final-check-scan eco-final-check-reset \
+                  eco-final-check-layers eco-final-check-slvt eco-check-views eco-latency
 
 .PHONY: signoff signoff-runs signoff-layout final-check-scan final-check-reset final-check-layers final-check-slvt
-signoff: views
+signoff: views eco-views eco-synth
 	bash scripts/ci.sh $(SIGNOFF_STEPS)
 
 # The sign-off runs of both grades, three at a time, each with its own
@@ -314,6 +320,25 @@ final-check-layers:
 
 final-check-slvt:
 	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=$(FINAL_NETLIST)
+
+# The same checks on the ECO layout
+ECO_FINAL_NETLIST := $(ECO_DIR)/flow/huffman_packer.v
+
+.PHONY: eco-final-check-scan eco-final-check-reset eco-final-check-layers eco-final-check-slvt eco-check-views
+eco-final-check-scan:
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_DIR)/flow/14_final.def
+
+eco-final-check-reset:
+	$(MAKE) --no-print-directory check-reset RESET_NETLIST=$(ECO_FINAL_NETLIST)
+
+eco-final-check-layers:
+	$(MAKE) --no-print-directory check-layers LAYERS_GDS=$(ECO_DIR)/flow/huffman_packer.gds
+
+eco-final-check-slvt:
+	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=$(ECO_FINAL_NETLIST)
+
+eco-check-views:
+	$(MAKE) --no-print-directory check-views VIEWS_DIR=$(ECO_DIR)/flow/views
 
 # ------------------------------------------------------------------------------
 # Change of function: patched copy of the sources
@@ -358,6 +383,12 @@ $(ECO_FINAL_GDS): $(ECO_DIR)/flow/14_final.def flow/gds.py $(STACK_DIR)/asap7_m7
 eco-views: $(ECO_DIR)/flow/14_final.def $(ECO_FINAL_GDS)
 	$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_DIR)/flow ECO_DIR=$(ECO_DIR)/aside \
 	    -o $(ECO_DIR)/flow/14_final.odb -o $(ECO_DIR)/flow/14_final.def -o $(ECO_FINAL_GDS) views
+
+# The ECO's small views are committed under views/eco/ by this target alone.
+.PHONY: eco-views-commit
+eco-views-commit:
+	mkdir -p views/eco
+	cp $(addprefix $(ECO_DIR)/flow/views/,$(VIEW_COMMITTED)) views/eco/
 
 # ------------------------------------------------------------------------------
 # Change of function: logic that changed, and the edited base against it

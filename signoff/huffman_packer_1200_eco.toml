@@ -20,6 +20,26 @@ def   = "build/eco/flow/14_final.def"
 gds   = "build/eco/flow/huffman_packer.gds"
 
 # ------------------------------------------------------------------------------
+# Hand-off views of the ECO layout, committed copies against those just built
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/eco/huffman_packer.lef"
+built     = "build/eco/flow/views/huffman_packer.lef"
+
+[[rebuilt]]
+committed = "views/eco/huffman_packer_*.lib"
+built     = "build/eco/flow/views/huffman_packer_*.lib"
+
+[[rebuilt]]
+committed = "views/eco/func_1200.sdc"
+built     = "build/eco/flow/views/func_1200.sdc"
+
+[[rebuilt]]
+committed = "views/eco/shift_1200.sdc"
+built     = "build/eco/flow/views/shift_1200.sdc"
+
+# ------------------------------------------------------------------------------
 # Frozen base
 # ------------------------------------------------------------------------------
 
