@@ -384,6 +384,17 @@ eco-views: $(ECO_DIR)/flow/14_final.def $(ECO_FINAL_GDS)
 	$(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_DIR)/flow ECO_DIR=$(ECO_DIR)/aside \
 	    -o $(ECO_DIR)/flow/14_final.odb -o $(ECO_DIR)/flow/14_final.def -o $(ECO_FINAL_GDS) views
 
+# Picture of the ECO layout, the layout of release 1.2
+.PHONY: eco-routed-picture
+eco-routed-picture: doc/layout/routed_eco.png
+
+doc/layout/routed_eco.png: $(ECO_DIR)/flow/14_final.def flow/routed_picture.tcl
+	mkdir -p $(@D) $(ECO_DIR)/flow/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(ECO_DIR)/flow/routed.png PICTURE_WIDTH=900 \
+	    STACK_DIR=$(STACK_DIR) openroad -exit flow/routed_picture.tcl > $(ECO_DIR)/flow/logs/routed_picture.log 2>&1
+	convert $(ECO_DIR)/flow/routed.png -resize 75% -colors 16 -strip PNG8:$@
+	test -s $@
+
 # The ECO's small views are committed under views/eco/ by this target alone.
 .PHONY: eco-views-commit
 eco-views-commit:

@@ -671,3 +671,40 @@ runs.
 At 1.2 GHz the block leaves the parent only 1.5 mV of VDD drop at SS
 between the chip supply and the feed points, which a parent grid must be
 built for. The grid of the block is that of the 1.06 GHz grade.
+
+13. Release 1.2
+===============
+
+Release 1.2 is the layout of release 1.1 with spare cells in its base
+layers ("Huffman Literal Packer: Design Plan", section 13), and one change
+of function made on them in metal and vias alone: a page of 32,641 to
+32,768 bits is sent raw and flagged in header bit 37 ("Huffman Literal
+Packer: Interface" as patched in ``eco/``). The pins, their order and
+layers, the outline, the clock tree and every cell's place are those of
+the base, so a parent floorplanned for release 1.1 takes release 1.2 with
+new views alone. The figures of the sections above were measured on
+release 1.1 (run layout-31) and were not renewed for release 1.2. Its own
+figures are in the README and in runs release-04 and release-05.
+
+The views of release 1.2 are listed below. They are written by the same
+rules as those of section 10, on the ECO layout, and the ECO's sign-off
+configurations hold them equal to what ``make eco-views`` builds.
+
+.. table:: Views of release 1.2
+
+   ======================================  ==============================================
+   File                                    Content
+   ======================================  ==============================================
+   ``views/eco/huffman_packer.lef``        abstract of the ECO layout
+   ``views/eco/huffman_packer_ss.lib``,    timing models at SS, TT and FF
+   ``_tt.lib``, ``_ff.lib``
+   ``views/eco/func.sdc``, ``shift.sdc``   hand-off constraints of the 1.06 GHz grade
+   ``views/eco/func_1200.sdc``,            hand-off constraints of the 1.2 GHz grade
+   ``shift_1200.sdc``
+   ======================================  ==============================================
+
+The port delays of the release 1.2 SDC count from the clock pin of
+``u_output.entry2[71]``, the register nearest the mean clock arrival of
+the ECO layout. Those of the base count from ``spare_14_dffhqn_0``, a spare
+flip-flop, which hangs on a leaf of the clock tree like any register, so
+the rule that picks the register nearest the mean takes it too.

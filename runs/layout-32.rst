@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ===============================================================
-Runs layout-32 to layout-44: Spare Cells in the Base Layers
+Runs layout-32 to layout-45: Spare Cells in the Base Layers
 ===============================================================
 
 The base of release 1.2 is the layout of release 1.1 with 23 clusters of
@@ -97,13 +97,13 @@ are listed below.
 
 Layout-44 passes every check of the sign-off command at both grades but
 ``rebuilt``, whose committed views were then renewed. Its figures against
-release 1.1 are listed below, with the same layout routed with seed 2 to
-show the router's spread.
+release 1.1 are listed below, with the same flow routed with seed 2
+(layout-45) to show the router's spread.
 
 .. table:: Base against release 1.1 (ps; power in mW at TT)
 
    ==========================  ===========  ===========  ==============
-   Figure                      release-03   layout-44    seed 2
+   Figure                      release-03   layout-44    layout-45
    ==========================  ===========  ===========  ==============
    setup at SS, 833 ps         13.8         15.1         12.7
    setup at SS, 943 ps         123.8        125.1        122.7

@@ -40,3 +40,23 @@ layout-30,faster endpoint register in the mends,8.5,0.0,9.1,0,0,,layout-31.rst
 layout-31,own RVT clock buffer for the literal handshake registers: both grades pass sign-off,13.8,0.0,12.8,0,0,2230.6,layout-31.rst
 views-04,hand-off views of layout-31 timed alone at both grades: within 0.08 ps of sign-off,123.70,0.0,12.76,,,,layout-31.rst
 release-03,release 1.1 (commit 866f3c3): make signoff SIGNOFF_RELEASE=1 from a clean checkout: both grades signed off at the release bars; views rebuilt unchanged,123.8 / 13.8,0.0,12.8,0,0,2230.6,release-03.rst
+layout-32,spare clusters: two overflowing gcell edges at the mouth of a codebook gap,,,,2,,,layout-32.rst
+layout-33,gap mouths kept clear: tree 50 ps later and 12 ports without a buffer; sign-off electrical fails,8.1,0.0,6.0,0,0,2266.9,layout-32.rst
+layout-34,port buffers held against repair: rejected,2.2,0.0,6.2,0,0,2270.5,layout-32.rst
+layout-35,clock feeds stop below the port net,-0.1,-0.1,0.3,0,0,2303.8,layout-32.rst
+layout-36,spare flip-flops off the tree while it is built; port buffers held,5.3,0.0,4.8,0,0,,layout-32.rst
+layout-37,port buffers free again: every port keeps its buffer,12.7,0.0,10.6,0,0,2257.0,layout-32.rst
+layout-38,layout-37 routed with seed 2,15.0,0.0,10.8,0,0,,layout-32.rst
+layout-39,extra cluster at the farthest register of each group: the tree stage stops,,,,,,,layout-32.rst
+layout-40,inputs' hold margin 9 ps in every stage: rejected,7.7,0.0,12.8,0,0,,layout-32.rst
+layout-41,inputs' hold margin 9 ps at the last repair alone: rejected,2.3,0.0,12.8,0,0,,layout-32.rst
+layout-42,threshold-voltage mend after the new routes to 5 ps,12.7,0.0,11.2,0,0,,layout-32.rst
+layout-43,the same to 7 ps,12.7,0.0,11.5,0,0,,layout-32.rst
+layout-44,mend to 7 ps before and after the new routes: base of release 1.2,15.1,0.0,11.5,0,0,2257.1,layout-32.rst
+layout-45,layout-44's flow routed with seed 2,12.7,0.0,11.5,0,0,,layout-32.rst
+eco-01,no-gain ECO: 73 changed nets routed anew on M2-M4; five would lose M5+ wire,,,,0,0,2257.1,eco-01.rst
+eco-02,kept nets with branches and top M7: three places inside the trunks' spacing,,,,0,0,2257.1,eco-01.rst
+eco-03,two route passes and two copied bits: two places inside the trunks' spacing,,,,0,0,2257.1,eco-01.rst
+eco-04,routed nets carry the trunks' rule: one place,,,,0,0,2257.1,eco-01.rst
+eco-05,AND4 pins in the other order: clean,12.5,0.0,5.3,0,0,2257.1,eco-01.rst
+eco-06,ECO sign-off at 833 ps: all but the record pass; frozen 10 of 10,12.7,0.0,11.5,0,0,2257.1,eco-01.rst
