@@ -196,12 +196,7 @@ dict for {name net} $routed {
         continue
     }
     foreach shape [wire_shapes $wire] {
-        if {[lindex $shape 0] eq "via"} {
-            set label [[lindex $shape 1] getName]
-        } else {
-            set label [[lindex $shape 1] getName]
-        }
-        dict incr layer_counts $label
+        dict incr layer_counts [[lindex $shape 1] getName]
     }
 }
 
