@@ -27,3 +27,31 @@ huffman_packer_1200,setup_slack_ns,0.01377
 huffman_packer_1200,synth_cells,11704
 huffman_packer_1200,timed_endpoints,15194
 huffman_packer_1200,wire_length_um,138743
+huffman_packer_1200_eco,bench_page_cycles,342
+huffman_packer_1200_eco,cell_area_um2,2257.06
+huffman_packer_1200_eco,core_area_um2,19106.1
+huffman_packer_1200_eco,die_area_um2,19844.4
+huffman_packer_1200_eco,excepted_endpoints,28
+huffman_packer_1200_eco,exceptions,16
+huffman_packer_1200_eco,hold_slack_ns,0.011496
+huffman_packer_1200_eco,max_delays_ns,32.499
+huffman_packer_1200_eco,period_ns,0.833
+huffman_packer_1200_eco,power_mw,82.5351
+huffman_packer_1200_eco,setup_slack_ns,0.012668
+huffman_packer_1200_eco,synth_cells,11722
+huffman_packer_1200_eco,timed_endpoints,15194
+huffman_packer_1200_eco,wire_length_um,140187
+huffman_packer_eco,bench_page_cycles,342
+huffman_packer_eco,cell_area_um2,2257.06
+huffman_packer_eco,core_area_um2,19106.1
+huffman_packer_eco,die_area_um2,19844.4
+huffman_packer_eco,excepted_endpoints,28
+huffman_packer_eco,exceptions,16
+huffman_packer_eco,hold_slack_ns,0.011496
+huffman_packer_eco,max_delays_ns,32.829
+huffman_packer_eco,period_ns,0.943
+huffman_packer_eco,power_mw,73.1166
+huffman_packer_eco,setup_slack_ns,0.122668
+huffman_packer_eco,synth_cells,11722
+huffman_packer_eco,timed_endpoints,15194
+huffman_packer_eco,wire_length_um,140187
