@@ -1011,12 +1011,12 @@ A change of function is made on the frozen routed base as follows.
    route, because the router keeps that rule only from regular wires.
 4. The final layout is timed whole at both grades and signed off with its
    own configuration, whose ``[frozen]`` table holds the cells, the clock
-   tree, the pins and outline, and the masks V0, M1, V5, M6, V6 and M7.
+   tree, the pins and outline, and the masks V0, V5, M6, V6 and M7.
 
-V0 and M1 carry the cells' own wiring and the rails, and the new wires reach
-pins from M2 through V1. The upper held masks carry the upper clock trunks,
-the M6 and M7 supply straps with every feed point and the crossings over the
-page buffers. M5 and V4 may change, because the net of header bit 37 in the no-gain change has a
+V0 belongs to the cells. The new wires reach pins through V1, whose pads
+lie on M1, so M1 changes with them. The upper held masks carry the upper
+clock trunks, the M6 and M7 supply straps with every feed point and the
+crossings over the page buffers. M5 and V4 may change, because the net of header bit 37 in the no-gain change has a
 jog on them in the base, and a net whose driver moves is routed anew. Three
 length bits of the first page buffer reach M6 and M7 on their way to the
 scan chain, so they feed only the nearest cluster, and a buffer or an

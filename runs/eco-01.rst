@@ -83,10 +83,11 @@ inside the trunks' spacing, no open and no antenna. The route check fails
 as it must on a shortened held wire, a missing pin via, a short and a wire
 beside a trunk (``make check-eco-route-bad``).
 
-The route changes eight masks, V1 to V4 and M2 to M5. V4 and M5 lose the
-jog of ``_04793_`` and gain the branches of the first pass (9 vias and 6
-segments). V0, M1, V5, M6, V6 and M7 are held, which the sign-off
-command's frozen check confirms.
+The route changes nine masks, M1 to M5 and V1 to V4. M1 changes only by
+the pads of the new V1 vias on the pins. V4 and M5 lose the jog of
+``_04793_`` and gain the branches of the first pass (9 vias and 6
+segments). V0, V5, M6, V6 and M7 are held, which the sign-off command's
+frozen check confirms.
 
 .. table:: ECO routes
 
@@ -108,8 +109,11 @@ The ECO configuration of the 1.2 GHz grade passed every check but the
 record, which the configuration did not yet have, in its first whole run.
 Its frozen check passed all ten items: no cell added, removed, resized or
 moved, the clock tree, ports, pins, pin order, outline and base layers
-kept, and V5, M6, V6 and M7 unchanged. V0 and M1 were added to the held
-masks after this run, since the route had left them unchanged. Equivalence proved the routed ECO
+kept, and V5, M6, V6 and M7 unchanged. V0 and M1 were then added to the
+held masks, as the route had drawn no M1 wire. The first release run failed
+the frozen check on M1 with 72 changes, the pads of new V1 vias such as
+``_00260_ (VIA12 new at 110.889 25.191)``, so M1 was taken out again and V0
+alone stayed added. Equivalence proved the routed ECO
 netlist against the synthesized patched RTL, and the RTL check matched it
 against the patched copy. The figures are listed below against the base.
 

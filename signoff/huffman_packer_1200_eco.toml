@@ -46,14 +46,14 @@ built     = "build/eco/flow/views/shift_1200.sdc"
 [frozen]
 start  = "build/flow/14_final.def"
 keep   = ["ports", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["V0", "M1", "V5", "M6", "V6", "M7"]
+layers = ["V0", "V5", "M6", "V6", "M7"]
 reason = """A metal-only change: every base cell, fill and tap keeps its master and \
-place. V0 and M1 are held, because they carry the cells' own wiring and the \
-rails, and pins are reached from M2 through V1. V5, M6, V6 and M7 are held, \
+place. V0 is held, because it belongs to the cells. V5, M6, V6 and M7 are held, \
 because they carry the upper clock trunks, the M6 and M7 supply straps with \
-every feed point, and the crossings over the page buffers. V1 to V4 and M2 to \
-M5 may change: the new wires run on M2 to M4, and the net that takes header \
-bit 37 has a V4 and M5 jog in the base, which its new route drops."""
+every feed point, and the crossings over the page buffers. M1 to M5 with V1 to \
+V4 may change: the new wires run on M2 to M4 and reach pins through V1, whose \
+pads lie on M1, and the net that takes header bit 37 has a V4 and M5 jog in \
+the base, which its new route drops."""
 
 [[goal]]
 figure = "cells_added"
