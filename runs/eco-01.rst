@@ -37,16 +37,16 @@ with an OR2. The spares used are listed below.
 
 .. table:: Spare cells used
 
-   ===========  ========  =====  =================================================
-   Cluster      Distance  Cells  Use
-   ===========  ========  =====  =================================================
-   ``spare_20``  beside   13     length0 decode, next-packet mux and AND2, copies
-                                 of two length bits
-   ``spare_06``  8 um     12     length1 decode, flight mux and header flag
-   ``spare_02``  28 um    4      length0 = 32,768 term
-   ``spare_00``  29 um    4      length1 = 32,768 term
-   ``spare_03``  11 um    1      OR2 of bit 37 beside the output queue
-   ===========  ========  =====  =================================================
+   ============  ========  =====  =================================================
+   Cluster       Distance  Cells  Use
+   ============  ========  =====  =================================================
+   ``spare_20``  beside    13     length0 decode, next-packet mux and AND2, copies
+                                  of two length bits
+   ``spare_06``  8 um      11     length1 decode, flight mux and header flag
+   ``spare_02``  28 um     4      length0 = 32,768 term
+   ``spare_00``  29 um     4      length1 = 32,768 term
+   ``spare_03``  11 um     1      OR2 of bit 37 beside the output queue
+   ============  ========  =====  =================================================
 
 Before routing, the edited netlist agreed with the patched synthesis in
 all 4,141 sinks over the same random states (``make eco-check-edit``),
