@@ -684,7 +684,7 @@ layers, the outline, the clock tree and every cell's place are those of
 the base, so a parent floorplanned for release 1.1 takes release 1.2 with
 new views alone. The figures of the sections above were measured on
 release 1.1 (run layout-31) and were not renewed for release 1.2. Its own
-figures are in the README and in runs release-04 and release-05.
+figures are in the README and in runs release-04 and release-06.
 
 The views of release 1.2 are listed below. They are written by the same
 rules as those of section 10, on the ECO layout, and the ECO's sign-off

@@ -30,8 +30,8 @@ checks.
 
 The clone lay outside the folder that holds the locked limits, so the lock
 check had nothing to compare there and was not applicable. It passed in
-the project's own folder in every other run of this work, and in run
-release-05. The rebuilt views equal the committed ones, which the rebuilt
+the runs made in the project's own folder, and in runs release-05 and
+release-06. The rebuilt views equal the committed ones, which the rebuilt
 check compared. The figures are listed below against release 1.1 (run
 release-03).
 

@@ -12,7 +12,7 @@ Huffman Literal Packer: Routed Layout
 This page describes the layout of release 1.1 (run layout-31). The layout
 of release 1.2, the same floorplan with spare cells and the no-gain ECO,
 is pictured in ``routed_eco.png``, and its figures and sign-off lines are
-in the README and in runs release-04 and release-05.
+in the README and in runs release-04 and release-06.
 
 The picture shows the final layout from ``make views``, with its signal
 wires on M2 to M7 and without the supply straps and fillers. The read bits
