@@ -62,3 +62,4 @@ eco-05,AND4 pins in the other order: clean,12.5,0.0,5.3,0,0,2257.1,eco-01.rst
 eco-06,ECO sign-off at 833 ps: all but the record pass; frozen 10 of 10,12.7,0.0,11.5,0,0,2257.1,eco-01.rst
 release-04,base of release 1.2 (commit 033cc56): make signoff SIGNOFF_RELEASE=1 from a clean checkout: both grades signed off,125.1 / 15.1,0.0,11.5,0,0,2257.1,release-04.rst
 release-05,release 1.2 first run (commit 610c9af): base signed off; ECO failed frozen on M1 (pads of 72 new V1 vias),122.7 / 12.7,0.0,11.5,0,0,2257.1,release-05.rst
+release-06,release 1.2 (commit be6a92d): make signoff SIGNOFF_RELEASE=1 from a clean checkout: base and ECO of both grades signed off; views rebuilt unchanged,122.7 / 12.7,0.0,11.5,0,0,2257.1,release-06.rst
