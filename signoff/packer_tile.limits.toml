@@ -9,6 +9,9 @@ kit  = "asap7"
 [limits]
 ir_drop_pct = 3          # per rail, static
 
+# No macro power is given here: the packer counts with the power of its own
+# run of this grade, its SRAMs included.
+
 # ------------------------------------------------------------------------------
 # Reduced metal stack: M8, M9 and their vias removed
 # ------------------------------------------------------------------------------
@@ -16,14 +19,6 @@ ir_drop_pct = 3          # per rail, static
 [routing]
 top_layer        = "M7"
 top_supply_layer = "M7"
-
-# ------------------------------------------------------------------------------
-# SRAM power at full rate of this grade, for the drop analysis
-# ------------------------------------------------------------------------------
-
-# The specification's SRAM power at full rate, 1.06 GHz
-[power]
-macro_mw = { fakeram7_256x32 = 1.50, fakeram_256x128 = 3.00 }
 
 # ------------------------------------------------------------------------------
 # Clocks: those of the packer
