@@ -17,12 +17,12 @@ layout_env = FLOW_BUILD=$(LAYOUT_DIR) STACK_DIR=$(STACK_DIR) \
 # script, the settings sections that it reads, its inputs or the previous
 # stage's DEF change in content.
 define layout_stage
-$(LAYOUT_DIR)/$(1).odb: $(call content,flow/$(2).tcl flow/load.tcl $(if $(3),$(LAYOUT_DIR)/$(3).def) $(5)) \
+$(LAYOUT_DIR)/$(1).odb: $(call content,$(FLOW_SRC)/$(2).tcl $(FLOW_SRC)/load.tcl $(if $(3),$(LAYOUT_DIR)/$(3).def) $(5)) \
         $(call settings,Kit $(4)) $(STACK_DIR)/check.txt
 	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
 	@rm -f $(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def
 	@echo "layout: $(1)"
-	@$(layout_env) $(LAYOUT_RUN) flow/$(2).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
+	@$(layout_env) $(LAYOUT_RUN) $(FLOW_SRC)/$(2).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
 	    || { grep -E "ERROR|^Error" $(LAYOUT_DIR)/logs/$(1).log | head -n 20; exit 1; }
 	@test -f $(LAYOUT_DIR)/$(1).def
 
@@ -53,7 +53,7 @@ CI_TARGETS += place
 LAYOUT_HOOK  := tools/layout_hook.tcl
 LAYOUT_MODES := constraints/func_1200.sdc constraints/shift_1200.sdc
 ECO_SIGNOFF  ?= $(LAYOUT_DIR)/so_timing
-ROUTED_INPUTS = flow/corners.tcl $(LAYOUT_MODES) $(LAYOUT_HOOK)
+ROUTED_INPUTS = $(FLOW_SRC)/corners.tcl $(LAYOUT_MODES) $(LAYOUT_HOOK)
 
 layout_env += LAYOUT_HOOK=$(LAYOUT_HOOK) ECO_SIGNOFF=$(ECO_SIGNOFF)
 
@@ -78,11 +78,11 @@ VIEW_LIBS    := $(patsubst %,$(VIEW_DIR)/huffman_packer_%.lib,$(VIEW_CORNERS))
 # threads, so that they can be written beside other runs.
 VIEW_RUN = $(LAYPNR) -threads 4 -no_splash -exit
 
-$(VIEW_DIR)/huffman_packer_%.lib: $(LAYOUT_DIR)/14_final.odb $(VIEW_DIR)/huffman_packer.spef $(VIEW_DIR)/func.sdc flow/views.tcl
+$(VIEW_DIR)/huffman_packer_%.lib: $(LAYOUT_DIR)/14_final.odb $(VIEW_DIR)/huffman_packer.spef $(VIEW_DIR)/func.sdc $(FLOW_SRC)/views.tcl
 	@mkdir -p $(VIEW_DIR) $(LAYOUT_DIR)/logs
 	@echo "layout: views $*"
 	@$(layout_env) VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_DIR=$(VIEW_DIR) SDC=$(VIEW_DIR)/func.sdc \
-	    $(VIEW_RUN) flow/views.tcl > $(LAYOUT_DIR)/logs/views_$*.log 2>&1 \
+	    $(VIEW_RUN) $(FLOW_SRC)/views.tcl > $(LAYOUT_DIR)/logs/views_$*.log 2>&1 \
 	    || { grep -E "ERROR|^Error" $(LAYOUT_DIR)/logs/views_$*.log | head -n 20; exit 1; }
 	@test -s $@
 
