@@ -16,6 +16,7 @@ all: place
 KIT_DIR        := $(FLOW_HOME)/platforms/asap7
 STACK_DIR      := build/stack
 LAYOUT_DIR     := build/flow
+FLOW_SRC       ?= flow
 LAYOUT_NETLIST ?= build/synth/huffman_packer.v
 LAYOUT_SDC     ?= constraints/func_1200.sdc
 STAMP_DIR      := build/flow/stamps
@@ -37,11 +38,11 @@ $(STAMP_DIR)/%.sum: % FORCE
 	@sum=$$(sha256sum $< | cut -d ' ' -f 1); \
 	    [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] || echo $$sum > $@
 
-# A settings stamp holds one titled section of flow/settings.tcl, so a
-# stage reruns only when the settings that it reads change.
+# A settings stamp holds one titled section of the flow's settings.tcl, so
+# a stage reruns only when the settings that it reads change.
 settings = $(patsubst %,$(STAMP_DIR)/settings/%.txt,$(1))
 
-$(STAMP_DIR)/settings/%.txt: flow/settings.tcl FORCE
+$(STAMP_DIR)/settings/%.txt: $(FLOW_SRC)/settings.tcl FORCE
 	@mkdir -p $(@D)
 	@awk -v want=$* '/^# -+$$/ { ruler = 1; next } \
 	    ruler && /^# [A-Z]/ { section = $$2 } { ruler = 0 } section == want' $< > $@.new
@@ -84,8 +85,9 @@ check-floorplan: $(LAYOUT_DIR)/check_floorplan.txt
 early: $(LAYOUT_DIR)/early/report.json
 layout-picture: doc/layout/placement.png
 
-$(LAYOUT_DIR)/check_floorplan.txt: $(LAYOUT_DIR)/8_placed.def $(LAYOUT_NETLIST) scripts/check_floorplan.tcl flow/settings.tcl
-	CHECK_DEF=$< CHECK_NETLIST=$(LAYOUT_NETLIST) STACK_DIR=$(STACK_DIR) \
+$(LAYOUT_DIR)/check_floorplan.txt: $(LAYOUT_DIR)/8_placed.def $(LAYOUT_NETLIST) scripts/check_floorplan.tcl \
+        $(FLOW_SRC)/settings.tcl
+	CHECK_DEF=$< CHECK_NETLIST=$(LAYOUT_NETLIST) STACK_DIR=$(STACK_DIR) CHECK_SETTINGS=$(FLOW_SRC)/settings.tcl \
 	    openroad -exit scripts/check_floorplan.tcl > $@.log 2>&1 || { grep check_floorplan $@.log; exit 1; }
 	grep check_floorplan $@.log | tee $@
 
@@ -416,6 +418,87 @@ $(ECO_SRC)/design.json: $(ECO_PATCHES) $(shell find $(ECO_SOURCES) -type f) scri
 	for patch in $(ECO_PATCHES); do \
 	    patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
 	python3 scripts/eco_design.py $(ECO_SRC) $@
+
+# ------------------------------------------------------------------------------
+# Eight-lane derivative: patched copy of the sources
+# ------------------------------------------------------------------------------
+
+# The derivative is built from a copy of the sources and the flow, with the
+# ECO's patches applied first and then its own in l8/. Each hunk of its own
+# patches must match its file exactly once before it is applied.
+L8_DIR      := build/l8
+L8_SRC      := $(L8_DIR)/src
+L8_PATCHES  := $(sort $(wildcard l8/*.patch))
+L8_SOURCES  := $(ECO_SOURCES) flow
+
+.PHONY: l8-source
+l8-source: $(L8_SRC)/design.json
+
+$(L8_SRC)/design.json: $(ECO_PATCHES) $(L8_PATCHES) $(shell find $(L8_SOURCES) -type f) scripts/eco_design.py \
+        scripts/patch_once.py
+	rm -rf $(L8_SRC)
+	mkdir -p $(L8_SRC)/doc $(L8_SRC)/tests
+	cp -r rtl tb model flow $(L8_SRC)/
+	cp -r tests/cases $(L8_SRC)/tests/
+	cp doc/interface.rst $(L8_SRC)/doc/
+	cp design.json $(L8_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(L8_SRC) < $$patch || exit 1; done
+	for patch in $(L8_PATCHES); do \
+	    python3 scripts/patch_once.py $$patch $(L8_SRC) > /dev/null || exit 1; \
+	    patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(L8_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(L8_SRC) $@
+
+# A hunk whose old text stands twice in its file, and one whose text is
+# missing, must each stop the copy.
+.PHONY: l8-patch-bad
+l8-patch-bad: $(ECO_SRC)/design.json
+	$(call checks_expect_fail,l8-patch-bad-twice,python3 scripts/patch_once.py tests/cases/patch_once/twice.patch \
+	    $(ECO_SRC),the old text matches 2 times)
+	$(call checks_expect_fail,l8-patch-bad-missing,python3 scripts/patch_once.py tests/cases/patch_once/missing.patch \
+	    $(ECO_SRC),the old text matches 0 times)
+
+# ------------------------------------------------------------------------------
+# Eight-lane derivative: synthesis, layout and checks
+# ------------------------------------------------------------------------------
+
+# The packer's own rules run on the derivative's folders, with its copy of
+# the RTL and of the flow. The ECO's rules are moved aside in those runs,
+# since they name the same files.
+L8_CONFIG   := signoff/huffman_packer_l8.toml
+L8_NETLIST  := $(L8_DIR)/synth/huffman_packer.v
+L8_LAYOUT   := $(L8_DIR)/flow
+L8_MAKE      = $(MAKE) --no-print-directory LAYOUT_DIR=$(L8_LAYOUT) STAMP_DIR=$(L8_LAYOUT)/stamps \
+                   FLOW_SRC=$(L8_SRC)/flow SYNTH_DIR=$(L8_DIR)/synth LAYOUT_NETLIST=$(L8_NETLIST) \
+                   RTL_FILES="$(sort $(wildcard $(L8_SRC)/rtl/*.v))" ECO_DIR=$(L8_DIR)/aside \
+                   CHECKS_DIR=$(L8_DIR)/checks
+
+.PHONY: l8-synth l8-place l8-check-floorplan l8-early l8-equivalence l8-equivalence-layout l8-final l8-function
+l8-synth: $(L8_SRC)/design.json
+	$(L8_MAKE) synth
+
+l8-place: l8-synth
+	$(L8_MAKE) place
+
+l8-check-floorplan: l8-place
+	$(L8_MAKE) check-floorplan
+
+l8-early: l8-place
+	signoff run $(L8_CONFIG) --early $(L8_LAYOUT)/8_placed.def --out $(L8_LAYOUT)/early
+
+l8-equivalence: l8-synth
+	$(L8_MAKE) eqcheck EQ_NETLIST=$(L8_NETLIST) EQ_NAME=l8_synth
+
+l8-equivalence-layout: l8-place
+	$(L8_MAKE) eqcheck EQ_NETLIST=$(L8_LAYOUT)/8_placed.v EQ_NAME=l8_layout EQ_IGNORED="TAPCELL* FILLER* DECAP*"
+
+l8-final: l8-place
+	$(L8_MAKE) final
+
+# The function checks of the copy: its bench at eight lanes, its mutants and
+# its coverage
+l8-function: $(L8_SRC)/design.json
+	signoff run $(L8_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/l8_function
 
 # ------------------------------------------------------------------------------
 # Change of function: GDS and hand-off views of the ECO layout

@@ -2,9 +2,14 @@
 # check_floorplan.tcl: placed design against floorplan and scan targets
 # ==============================================================================
 #
-# CHECK_DEF=DEF CHECK_NETLIST=V STACK_DIR=DIR openroad -exit scripts/check_floorplan.tcl
+# CHECK_DEF=DEF CHECK_NETLIST=V STACK_DIR=DIR [CHECK_SETTINGS=TCL] openroad -exit scripts/check_floorplan.tcl
 
-source [file dirname [info script]]/../flow/settings.tcl
+# The settings of the level's own flow, the packer's by default
+if {[info exists ::env(CHECK_SETTINGS)]} {
+    source $::env(CHECK_SETTINGS)
+} else {
+    source [file dirname [info script]]/../flow/settings.tcl
+}
 
 set faults 0
 proc fault {text} {

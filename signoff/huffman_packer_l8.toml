@@ -1,0 +1,94 @@
+# ==============================================================================
+# huffman_packer_l8.toml: sign-off of the eight-lane derivative
+# ==============================================================================
+
+include = "signoff/huffman_packer_l8.limits.toml"
+design  = "build/l8/src/design.json"
+
+# The static drop is judged at the typical corner in the whole run, and at
+# SS and FF by runs of the drop check alone.
+[vars]
+power_corner = "TT"
+
+# ------------------------------------------------------------------------------
+# Built views
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/l8/synth/huffman_packer.v"
+def   = "build/l8/flow/14_final.def"
+gds   = "build/l8/flow/huffman_packer.gds"
+
+# ------------------------------------------------------------------------------
+# Derived stack and the cells in use
+# ------------------------------------------------------------------------------
+
+[platform]
+lef = ["build/stack/asap7_tech_m7.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+gds = ["$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds",
+       "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds",
+       "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds"]
+
+# ------------------------------------------------------------------------------
+# Power: the workload run, and the M7 feed points of the grid
+# ------------------------------------------------------------------------------
+
+[power]
+corner      = "$power_corner"
+workload    = "test=workload"
+sources.VDD = []
+sources.VSS = []
+
+# ------------------------------------------------------------------------------
+# Memories
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Scan, inserted in the layout
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins, each synchronized by two flip-flops in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.request", "u_ring.acknowledge"]
+reason = "request and acknowledge of the ring-to-core setting handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.shadow"]
+reason = "the shadow setting is held while the request is open and copied once the synchronized request rises"
