@@ -496,9 +496,15 @@ l8-final: l8-place
 	$(L8_MAKE) final
 
 # The function checks of the copy: its bench at eight lanes, its mutants and
-# its coverage
+# its coverage. CI runs the bench alone.
 l8-function: $(L8_SRC)/design.json
 	signoff run $(L8_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/l8_function
+
+.PHONY: l8-bench
+l8-bench: $(L8_SRC)/design.json
+	signoff run $(L8_CONFIG) --only lock,design,bench --out build/signoff/l8_bench
+
+CI_TARGETS += l8-patch-bad l8-bench l8-check-floorplan l8-early l8-equivalence-layout
 
 # ------------------------------------------------------------------------------
 # Change of function: GDS and hand-off views of the ECO layout
