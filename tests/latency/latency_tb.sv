@@ -58,6 +58,7 @@ module latency_tb;
   logic [127:0] literal_mem [0:PAGES*256-1];
   logic [31:0]  table_mem   [0:255];
   int           limit = 9;
+  string        case_dir = "tests/cases/doubles/";
 
   initial forever #0.471 clk = ~clk;
   initial forever #5.0 ring_clk = ~ring_clk;
@@ -114,8 +115,20 @@ module latency_tb;
     page = 0;
     beat = 0;
     void'($value$plusargs("latency_limit=%d", limit));
-    $readmemh("tests/cases/doubles/literals.hex", literal_mem);
-    $readmemh("tests/cases/doubles/tables.hex", table_mem);
+    void'($value$plusargs("case_dir=%s", case_dir));
+    if ($bits(dut.lit_data) != 8 * LANES) begin
+      $display("LATENCY FAIL: the device's lit_data has %0d bits, the bench's %0d (%0d lanes)",
+               $bits(dut.lit_data), 8 * LANES, LANES);
+      $error("lane count");
+      $finish;
+    end
+    $readmemh({case_dir, "literals.hex"}, literal_mem);
+    $readmemh({case_dir, "tables.hex"}, table_mem);
+    if ($isunknown(literal_mem[PAGES*256-1]) || $isunknown(table_mem[255])) begin
+      $display("LATENCY FAIL: cannot read the case in %s", case_dir);
+      $error("case");
+      $finish;
+    end
 
     repeat (40) @(negedge clk);
     rst_n      = 1'b1;

@@ -6,6 +6,8 @@
 
 module reset_tb;
 
+    parameter int LANES = 12;
+
     localparam real CORE_HALF_NS = 0.4715;
     localparam real RING_HALF_NS = 5.0;
     localparam real RING_START_NS = 3.1;
@@ -18,7 +20,7 @@ module reset_tb;
     localparam int RESET_RING_CYCLES = 8;
     localparam int QUIET_CORE_CYCLES = 2000;
     localparam int TABLE_WORDS = 256;
-    localparam int PAGE_BEATS = 342;
+    localparam int PAGE_BEATS = (4096 + LANES - 1) / LANES;
     localparam int PACKET_WORDS = 33;
     localparam int WAIT_CORE_CYCLES = 4000;
     localparam int REPORTED = 8;
@@ -31,7 +33,7 @@ module reset_tb;
     reg          ring_clk = 1'b0;
     reg          rst_n = 1'b0;
     reg          ring_rst_n = 1'b0;
-    reg  [95:0]  lit_data = '0;
+    reg  [8*LANES-1:0] lit_data = '0;
     reg          lit_valid = 1'b0;
     reg  [31:0]  tbl_data = '0;
     reg          tbl_valid = 1'b0;
@@ -171,7 +173,7 @@ module reset_tb;
         while (beat < PAGE_BEATS) begin
             @(negedge clk);
             lit_valid = 1'b1;
-            lit_data = {12{8'(beat)}};
+            lit_data = {LANES{8'(beat)}};
             @(posedge clk);
             if (lit_ready === 1'b1)
                 beat++;
@@ -198,6 +200,12 @@ module reset_tb;
     int waited;
 
     initial begin
+        if ($bits(dut.lit_data) != 8 * LANES) begin
+            $display("reset FAIL: the device's lit_data has %0d bits, the bench's %0d (%0d lanes)",
+                     $bits(dut.lit_data), 8 * LANES, LANES);
+            $finish;
+        end
+
         // Registers start unknown, so the outputs are unknown before any edge.
         #(CORE_HALF_NS / 2);
         initially_known = !$isunknown(lit_ready) + !$isunknown(tbl_ready) + !$isunknown(pk_tvalid)
@@ -233,8 +241,8 @@ module reset_tb;
             $display("reset FAIL: the page after reset gave %0d words%s, not a packet of %0d",
                      packet_words, packet_done ? "" : " without pk_tlast", PACKET_WORDS);
         else
-            $display("reset PASS: lit_ready, tbl_ready and pk_tvalid known in %0d core cycles and ring_so in %0d ring cycles, from reset through %0d quiet core cycles, a table load and one page; pk_tlast known in all %0d cycles with pk_tvalid high",
-                     core_samples, ring_samples, QUIET_CORE_CYCLES, last_samples);
+            $display("reset PASS: lit_ready, tbl_ready and pk_tvalid known in %0d core cycles and ring_so in %0d ring cycles, from reset through %0d quiet core cycles, a table load and one page of %0d beats; pk_tlast known in all %0d cycles with pk_tvalid high",
+                     core_samples, ring_samples, QUIET_CORE_CYCLES, PAGE_BEATS, last_samples);
         $finish;
     end
 

@@ -11,6 +11,8 @@
 
 module scan_tb;
 
+    parameter int LANES = 12;
+
     localparam int  CHAINS = 16;
     localparam int  RING_CHAIN = 15;
     localparam real HALF_NS = 5.0;
@@ -36,7 +38,7 @@ module scan_tb;
     `SCAN_TOP dut (
         .clk         (clk),
         .rst_n       (1'b1),
-        .lit_data    (96'd0),
+        .lit_data    ({8*LANES{1'b0}}),
         .lit_valid   (1'b0),
         .lit_ready   (lit_ready),
         .tbl_data    (32'd0),
@@ -74,6 +76,11 @@ module scan_tb;
         int chain_inversions;
         int found = 0;
 
+        if ($bits(dut.lit_data) != 8 * LANES) begin
+            $display("scan FAIL: the device's lit_data has %0d bits, the bench's %0d (%0d lanes)",
+                     $bits(dut.lit_data), 8 * LANES, LANES);
+            $finish;
+        end
         if (!$value$plusargs("chains=%s", path)) begin
             $display("scan FAIL: no +chains=FILE");
             $finish;
