@@ -10,11 +10,21 @@ CHECKS_KIT     ?= $(FLOW_HOME)/platforms/asap7
 CHECKS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
 CHECKS_TIMEOUT ?= 900
 
-LAYERS_GDS    ?= build/flow/huffman_packer.gds
-SLVT_NETLIST  ?= build/synth/huffman_packer.v
-OUTLINE_DEF   ?= build/flow/1_floorplan.def
+# Level under check: lane count, RTL, design description, cases and layout.
+# The packer's are the defaults, and a derivative names its own.
+LEVEL_LANES  ?= 12
+LEVEL_RTL    ?= rtl
+LEVEL_DESIGN ?= design.json
+LEVEL_CASES  ?= tests/cases
+
+# A bench run at this lane count on the level's design must stop.
+LEVEL_OTHER_LANES = $(if $(filter 8,$(LEVEL_LANES)),12,8)
+
+LAYERS_GDS    ?= $(LAYOUT_DIR)/huffman_packer.gds
+SLVT_NETLIST  ?= $(LAYOUT_NETLIST)
+OUTLINE_DEF   ?= $(LAYOUT_DIR)/1_floorplan.def
 RESET_NETLIST ?=
-SCAN_NETLIST  ?= build/flow/8_placed.def
+SCAN_NETLIST  ?= $(LAYOUT_DIR)/8_placed.def
 
 .PHONY: checks checks-bad
 checks: check-layers check-slvt check-outline check-views check-reset check-scan
@@ -154,25 +164,29 @@ $(CHECKS_MODELS)/fakeram%.v: $(CHECKS_KIT)/verilog/fakeram%.v
 # Four-state reset simulation
 # ------------------------------------------------------------------------------
 
-RESET_CHECK_DESIGN = $(if $(RESET_NETLIST),netlist $(RESET_NETLIST),rtl rtl)
+RESET_CHECK_DESIGN = $(if $(RESET_NETLIST),netlist $(RESET_NETLIST),rtl $(LEVEL_RTL))
+reset_check        = env POPPY=$(POPPY) LANES=$(1) tools/checks/reset.sh
+RESET_CHECK        = $(call reset_check,$(LEVEL_LANES))
 
 .PHONY: check-reset check-reset-bad
 check-reset: checks-models
-	$(call checks_run,reset,env POPPY=$(POPPY) tools/checks/reset.sh $(CHECKS_DIR)/reset $(CHECKS_MODELS) $(RESET_CHECK_DESIGN))
+	$(call checks_run,reset,$(RESET_CHECK) $(CHECKS_DIR)/reset $(CHECKS_MODELS) $(RESET_CHECK_DESIGN))
 
-# Copies of the RTL, one without the early clear of lit_ready and one
-# without the ring register's reset
+# Copies of the level's RTL, one without the early clear of lit_ready and
+# one without the ring register's reset, then the bench at the other lane
+# count
 check-reset-bad: checks-models
 	rm -rf $(CHECKS_DIR)/reset_bad
 	mkdir -p $(CHECKS_DIR)/reset_bad/ready $(CHECKS_DIR)/reset_bad/ring
-	cp rtl/*.v $(CHECKS_DIR)/reset_bad/ready
-	cp rtl/*.v $(CHECKS_DIR)/reset_bad/ring
+	cp $(LEVEL_RTL)/*.v $(CHECKS_DIR)/reset_bad/ready
+	cp $(LEVEL_RTL)/*.v $(CHECKS_DIR)/reset_bad/ring
 	perl -0 -i -pe 's/if \(port_reset\)\s*ready_q <= 1.b0;\s*else\s*//' $(CHECKS_DIR)/reset_bad/ready/literal_input.v
 	perl -0 -i -pe 's/if \(ring_reset\)\s*ring <= 3.d0;\s*else //' $(CHECKS_DIR)/reset_bad/ring/config_ring.v
-	! cmp -s rtl/literal_input.v $(CHECKS_DIR)/reset_bad/ready/literal_input.v
-	! cmp -s rtl/config_ring.v $(CHECKS_DIR)/reset_bad/ring/config_ring.v
-	$(call checks_expect_fail,check-reset-bad-ready,env POPPY=$(POPPY) tools/checks/reset.sh $(CHECKS_DIR)/reset_bad/ready_run $(CHECKS_MODELS) rtl $(CHECKS_DIR)/reset_bad/ready,lit_ready is x)
-	$(call checks_expect_fail,check-reset-bad-ring,env POPPY=$(POPPY) tools/checks/reset.sh $(CHECKS_DIR)/reset_bad/ring_run $(CHECKS_MODELS) rtl $(CHECKS_DIR)/reset_bad/ring,ring_so is x)
+	! cmp -s $(LEVEL_RTL)/literal_input.v $(CHECKS_DIR)/reset_bad/ready/literal_input.v
+	! cmp -s $(LEVEL_RTL)/config_ring.v $(CHECKS_DIR)/reset_bad/ring/config_ring.v
+	$(call checks_expect_fail,check-reset-bad-ready,$(RESET_CHECK) $(CHECKS_DIR)/reset_bad/ready_run $(CHECKS_MODELS) rtl $(CHECKS_DIR)/reset_bad/ready,lit_ready is x)
+	$(call checks_expect_fail,check-reset-bad-ring,$(RESET_CHECK) $(CHECKS_DIR)/reset_bad/ring_run $(CHECKS_MODELS) rtl $(CHECKS_DIR)/reset_bad/ring,ring_so is x)
+	$(call checks_expect_fail,check-reset-bad-lanes,$(call reset_check,$(LEVEL_OTHER_LANES)) $(CHECKS_DIR)/reset_bad/lanes_run $(CHECKS_MODELS) rtl $(LEVEL_RTL),lit_data has [0-9]+ bits)
 
 # ------------------------------------------------------------------------------
 # Scan shift simulation
@@ -180,6 +194,8 @@ check-reset-bad: checks-models
 
 SCAN_CHECK_DIR     = $(CHECKS_DIR)/scan
 SCAN_CHECK_NETLIST = $(if $(filter %.def,$(SCAN_NETLIST)),$(SCAN_CHECK_DIR)/netlist.v,$(SCAN_NETLIST))
+scan_check         = env POPPY=$(POPPY) LANES=$(1) tools/checks/scan.sh
+SCAN_CHECK         = $(call scan_check,$(LEVEL_LANES))
 
 # A layout DEF is written out as a netlist first.
 define scan_netlist
@@ -195,15 +211,17 @@ endef
 check-scan: $(SCAN_NETLIST) checks-models
 	$(scan_netlist)
 	$(call checks_run,scan,python3 tests/scan/trace_chains.py $(SCAN_CHECK_NETLIST) $(SCAN_CHECK_DIR)/chains.txt)
-	$(call checks_run,scan,env POPPY=$(POPPY) tools/checks/scan.sh $(SCAN_CHECK_DIR)/sim $(CHECKS_MODELS) $(SCAN_CHECK_NETLIST) $(SCAN_CHECK_DIR)/chains.txt $(SCAN_NETLIST))
+	$(call checks_run,scan,$(SCAN_CHECK) $(SCAN_CHECK_DIR)/sim $(CHECKS_MODELS) $(SCAN_CHECK_NETLIST) $(SCAN_CHECK_DIR)/chains.txt $(SCAN_NETLIST))
 
 # A copy of the netlist with the scan enable of one flop tied low, so that
-# the chain traces but does not shift
+# the chain traces but does not shift, then the whole netlist under the bench
+# at the other lane count
 check-scan-bad: $(SCAN_NETLIST) checks-models
 	$(scan_netlist)
 	python3 tests/cases/check_scan/tie_enable.py $(SCAN_CHECK_NETLIST) $(SCAN_CHECK_DIR)/bad/netlist.v
 	python3 tests/scan/trace_chains.py $(SCAN_CHECK_DIR)/bad/netlist.v $(SCAN_CHECK_DIR)/bad/chains.txt
-	$(call checks_expect_fail,check-scan-bad,env POPPY=$(POPPY) tools/checks/scan.sh $(SCAN_CHECK_DIR)/bad/sim $(CHECKS_MODELS) $(SCAN_CHECK_DIR)/bad/netlist.v $(SCAN_CHECK_DIR)/bad/chains.txt,chains wrong)
+	$(call checks_expect_fail,check-scan-bad,$(SCAN_CHECK) $(SCAN_CHECK_DIR)/bad/sim $(CHECKS_MODELS) $(SCAN_CHECK_DIR)/bad/netlist.v $(SCAN_CHECK_DIR)/bad/chains.txt,chains wrong)
+	$(call checks_expect_fail,check-scan-bad-lanes,$(call scan_check,$(LEVEL_OTHER_LANES)) $(SCAN_CHECK_DIR)/bad/lanes_sim $(CHECKS_MODELS) $(SCAN_CHECK_NETLIST) $(SCAN_CHECK_DIR)/bad/chains.txt,lit_data has [0-9]+ bits)
 
 # ------------------------------------------------------------------------------
 # Scan shift simulation through the tile

@@ -5,7 +5,7 @@
 PYTHON    ?= python3
 SIM_BUILD ?= build/tb
 
-.PHONY: cases sim sim-verilator lanes8 latency eco-latency mutant-lanes8
+.PHONY: cases sim sim-verilator lanes8 latency eco-latency latency-bad mutant-lanes8
 
 # ------------------------------------------------------------------------------
 # Cases from the reference model
@@ -32,12 +32,25 @@ lanes8:
 	tests/lanes8/lanes8_rtl.sh $(SIM_BUILD)/lanes8/rtl
 	tools/sim/run_bench.sh poppy $(SIM_BUILD)/lanes8 --rtl-dir $(SIM_BUILD)/lanes8/rtl --lanes 8
 
+# The level's lane count, RTL, design description and cases (see checks.mk)
 latency:
-	tools/sim/run_latency.sh $(SIM_BUILD)/latency
+	tools/sim/run_latency.sh $(SIM_BUILD)/latency --lanes $(LEVEL_LANES) --rtl-dir $(LEVEL_RTL) \
+	    --design $(LEVEL_DESIGN) --cases $(LEVEL_CASES)
 
 # The same measurement on the patched copy of the ECO
 eco-latency: $(ECO_SRC)/design.json
-	tools/sim/run_latency.sh $(SIM_BUILD)/eco_latency 9 $(ECO_SRC)/rtl
+	tools/sim/run_latency.sh $(SIM_BUILD)/eco_latency --rtl-dir $(ECO_SRC)/rtl --design $(ECO_SRC)/design.json \
+	    --cases $(ECO_SRC)/tests/cases
+
+# The bench at the other lane count must stop on the port width, and a limit
+# of 5 cycles, below the shortest path to the accumulator, must fail.
+LATENCY_BAD   = $(SIM_BUILD)/latency_bad
+latency_level = tools/sim/run_latency.sh $(LATENCY_BAD)/$(1) --rtl-dir $(LEVEL_RTL) --design $(LEVEL_DESIGN) \
+    --cases $(LEVEL_CASES) $(2)
+
+latency-bad:
+	$(call checks_expect_fail,latency-bad-lanes,$(call latency_level,lanes,--lanes $(LEVEL_OTHER_LANES)),lit_data has [0-9]+ bits)
+	$(call checks_expect_fail,latency-bad-limit,$(call latency_level,limit,--lanes $(LEVEL_LANES) --limit 5),max [0-9]+ cycles. limit 5)
 
 # ------------------------------------------------------------------------------
 # Surviving rotate mutant at 8 lanes
@@ -55,4 +68,4 @@ mutant-lanes8:
 	! cmp -s rtl/merge_unit.v $(MUTANT_LANES8_DIR)/rtl/merge_unit.v
 	$(call checks_expect_fail,mutant-lanes8,$(MUTANT_LANES8_BENCH),slot 3[01] word [0-9]+: bits above the packed length)
 
-CI_TARGETS += mutant-lanes8
+CI_TARGETS += latency-bad mutant-lanes8

@@ -3,15 +3,17 @@
 # reset.sh: four-state reset simulation of the RTL or a netlist
 # ==============================================================================
 # Usage: reset.sh OUT MODELS rtl RTL_DIR | netlist NETLIST
+# A level of another lane count names it in LANES.
 
 set -u
 out=$1
 models=$2
 kind=$3
 design=$4
+lanes=${LANES:-12}
 mkdir -p "$out"
-label="RTL in $design"
-[ "$kind" = netlist ] && label="netlist $design"
+label="RTL in $design, $lanes lanes"
+[ "$kind" = netlist ] && label="netlist $design, $lanes lanes"
 
 # File list
 case $kind in
@@ -38,8 +40,8 @@ tests/reset/reset_tb.sv
 LIST
 
 # Simulation from an unknown start
-timeout 900 ${POPPY:-poppy} sim -f "$out/files.f" --top reset_tb --timescale 1ns/1ps -nospecify \
-    --threads 1 --build-threads 3 --seed 1 > "$out/sim.log" 2>&1
+timeout 900 ${POPPY:-poppy} sim -f "$out/files.f" --top reset_tb -G LANES="$lanes" --timescale 1ns/1ps \
+    -nospecify --threads 1 --build-threads 3 --seed 1 > "$out/sim.log" 2>&1
 status=$?
 grep '^reset: ' "$out/sim.log" | head -n 8
 result=$(grep -E '^reset (PASS|FAIL)' "$out/sim.log" | tail -n 1)

@@ -3,7 +3,8 @@
 # scan.sh: scan shift simulation of a stitched netlist
 # ==============================================================================
 # Usage: scan.sh OUT MODELS NETLIST CHAINS [SOURCE]
-# A parent names its top in SCAN_TOP and its blocks' netlists in SCAN_BLOCKS.
+# A parent names its top in SCAN_TOP and its blocks' netlists in SCAN_BLOCKS,
+# and a level of another lane count names it in LANES.
 
 set -u
 out=$1
@@ -13,6 +14,8 @@ chains=$4
 source=${5:-$netlist}
 top=${SCAN_TOP:-huffman_packer}
 blocks=${SCAN_BLOCKS:-}
+lanes=${LANES:-12}
+label="$source, $lanes lanes"
 mkdir -p "$out"
 for file in "$netlist" "$chains" $blocks; do
     test -f "$file" || { echo "scan FAIL: no file $file"; exit 1; }
@@ -31,18 +34,18 @@ done
     echo "tests/scan/scan_tb.sv"
 } > "$out/files.f"
 
-timeout 900 ${POPPY:-poppy} sim -f "$out/files.f" --top scan_tb -D SCAN_TOP="$top" --timescale 1ns/1ps -nospecify \
-    --threads 1 --build-threads 3 --seed 1 +chains="$chains" > "$out/sim.log" 2>&1
+timeout 900 ${POPPY:-poppy} sim -f "$out/files.f" --top scan_tb -D SCAN_TOP="$top" -G LANES="$lanes" \
+    --timescale 1ns/1ps -nospecify --threads 1 --build-threads 3 --seed 1 +chains="$chains" > "$out/sim.log" 2>&1
 status=$?
 grep '^scan: ' "$out/sim.log" | head -n 8
 result=$(grep -E '^scan (PASS|FAIL)' "$out/sim.log" | tail -n 1)
 if [ $status -eq 124 ]; then
-    echo "scan FAIL: the simulator timed out after 900 s ($source, $out/sim.log)"
+    echo "scan FAIL: the simulator timed out after 900 s ($label, $out/sim.log)"
     exit 1
 elif [ $status -ne 0 ] || [ -z "$result" ]; then
     tail -n 5 "$out/sim.log"
-    echo "scan FAIL: the simulator ended with status $status and ${result:-no result} ($source, $out/sim.log)"
+    echo "scan FAIL: the simulator ended with status $status and ${result:-no result} ($label, $out/sim.log)"
     exit 1
 fi
-echo "$result ($source)"
+echo "$result ($label)"
 [ "${result#scan PASS}" != "$result" ]

@@ -2,11 +2,12 @@
 # ==============================================================================
 # prepare.sh: memory models and file list for a testbench build
 # ==============================================================================
-# Usage: prepare.sh OUT [RTL_DIR]
+# Usage: prepare.sh OUT [RTL_DIR [DESIGN_JSON]]
 
 set -eu
 out=$1
 rtl_dir=${2:-rtl}
+design=${3:-design.json}
 mkdir -p "$out/models"
 
 # Memory models without the OR on write
@@ -19,12 +20,13 @@ for macro in fakeram7_256x32 fakeram_256x128; do
     fi
 done
 
-# RTL in the order of design.json, then models and bench
-python3 - "$rtl_dir" > "$out/files.f" <<'PY'
+# RTL in the order of the design description, then models and bench
+python3 - "$rtl_dir" "$design" > "$out/files.f" <<'PY'
 import json, os, sys
-rtl_dir = sys.argv[1]
-for name in json.load(open("design.json"))["files"]:
-    print(os.path.join(rtl_dir, os.path.relpath(name, "rtl")))
+rtl_dir, design = sys.argv[1:3]
+listed_dir = os.path.join(os.path.dirname(design), "rtl")
+for name in json.load(open(design))["files"]:
+    print(os.path.join(rtl_dir, os.path.relpath(name, listed_dir)))
 PY
 cat >> "$out/files.f" <<LIST
 $out/models/fakeram7_256x32.v
