@@ -495,6 +495,52 @@ l8-equivalence-layout: l8-place
 l8-final: l8-place
 	$(L8_MAKE) final
 
+# The packer's own checks at eight lanes, on the copy's RTL, design
+# description and cases and on the derivative's layout files
+L8_FINAL_DEF     := $(L8_LAYOUT)/14_final.def
+L8_FINAL_NETLIST := $(L8_LAYOUT)/huffman_packer.v
+L8_FINAL_GDS     := $(L8_LAYOUT)/huffman_packer.gds
+L8_FLOORPLAN_DEF := $(L8_LAYOUT)/1_floorplan.def
+L8_CHECK_MAKE     = $(L8_MAKE) LEVEL_LANES=8 LEVEL_RTL=$(L8_SRC)/rtl LEVEL_DESIGN=$(L8_SRC)/design.json \
+                        LEVEL_CASES=$(L8_SRC)/tests/cases SIM_BUILD=$(L8_DIR)/tb
+L8_CHECK_STEPS   := l8-latency l8-latency-bad l8-check-reset l8-check-reset-bad l8-check-scan l8-check-scan-bad \
+                    l8-check-slvt l8-check-layers l8-check-outline
+
+.PHONY: l8-checks $(L8_CHECK_STEPS)
+l8-checks:
+	bash scripts/ci.sh $(L8_CHECK_STEPS)
+
+l8-latency: $(L8_SRC)/design.json
+	$(L8_CHECK_MAKE) latency
+
+l8-latency-bad: $(L8_SRC)/design.json
+	$(L8_CHECK_MAKE) latency-bad
+
+l8-check-reset: $(L8_SRC)/design.json
+	$(L8_CHECK_MAKE) check-reset RESET_NETLIST=$(L8_FINAL_NETLIST)
+
+# The faults are planted in the copy's own RTL, because the derivative's
+# patches may change the literal input and the ring.
+l8-check-reset-bad: $(L8_SRC)/design.json
+	$(L8_CHECK_MAKE) check-reset-bad
+
+l8-check-scan: $(L8_SRC)/design.json
+	$(L8_CHECK_MAKE) check-scan SCAN_NETLIST=$(L8_FINAL_DEF)
+
+l8-check-scan-bad: $(L8_SRC)/design.json
+	$(L8_CHECK_MAKE) check-scan-bad SCAN_NETLIST=$(L8_FINAL_DEF)
+
+l8-check-slvt: $(L8_SRC)/design.json
+	$(L8_CHECK_MAKE) check-slvt SLVT_NETLIST=$(L8_FINAL_NETLIST)
+
+l8-check-layers: $(L8_SRC)/design.json
+	$(L8_CHECK_MAKE) check-layers LAYERS_GDS=$(L8_FINAL_GDS)
+
+l8-check-outline: $(L8_SRC)/design.json
+	$(L8_CHECK_MAKE) check-outline OUTLINE_DEF=$(L8_FLOORPLAN_DEF)
+
+CI_TARGETS += l8-latency l8-latency-bad l8-check-reset-bad
+
 # The function checks of the copy: its bench at eight lanes, its mutants and
 # its coverage. CI runs the bench alone.
 l8-function: $(L8_SRC)/design.json
