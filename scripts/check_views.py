@@ -5,9 +5,11 @@
 #
 # python3 scripts/check_views.py --lef LEF --liberty SS=LIB --liberty TT=LIB --liberty FF=LIB
 #     [--clk-period PS] [--rtl rtl/huffman_packer.v] [--interface doc/interface.rst] [--tech KIT_TECH_LEF]
+#     [--lanes 12] [--die 172.53 115.02]
 #
 # The clk period is that of the 1.06 GHz grade unless --clk-period names
 # another grade's (833 ps at 1.2 GHz); the port budgets are the same in both.
+# The lane count and die are the packer's unless a level gives its own.
 
 import argparse
 import os
@@ -16,6 +18,9 @@ import sys
 
 DIE = (172.53, 115.02)
 DIE_TOLERANCE = 0.0005
+LANES = 12
+LANE_BUS = "lit_data"
+LANE_BITS = 8
 TOP_LAYER = "M7"
 SUPPLY_USES = {"POWER", "GROUND"}
 
@@ -77,7 +82,17 @@ def read_rtl_ports(path):
             ports[f"{name}[{bit}]"] = (direction, name)
     if not ports:
         raise Unreadable(f"no ports in {path}")
-    return ports
+    return ports, parameters
+
+
+# The top's LANES default and the width of the literal bus must both be
+# those of the level.
+def check_lanes(path, parameters, ports, lanes, faults):
+    if parameters.get("LANES") != lanes:
+        faults.append(f"RTL {path} sets LANES to {parameters.get('LANES', 'nothing')}, not {lanes}")
+    bits = sum(1 for _, bus in ports.values() if bus == LANE_BUS)
+    if bits != LANE_BITS * lanes:
+        faults.append(f"RTL {LANE_BUS} has {bits} bits, not the {LANE_BITS * lanes} of {lanes} lanes")
 
 
 def evaluate(expression, parameters, path):
@@ -182,10 +197,10 @@ def edge_of(box, size):
     return touched
 
 
-def check_lef(path, ports, interface, layers, faults):
+def check_lef(path, die, ports, interface, layers, faults):
     size, pins, obstructions = read_lef(path)
-    if any(abs(got - want) > DIE_TOLERANCE for got, want in zip(size, DIE)):
-        faults.append(f"LEF size {size[0]:g} x {size[1]:g} um, not {DIE[0]:g} x {DIE[1]:g}")
+    if any(abs(got - want) > DIE_TOLERANCE for got, want in zip(size, die)):
+        faults.append(f"LEF size {size[0]:g} x {size[1]:g} um, not {die[0]:g} x {die[1]:g}")
 
     allowed = set(layers[:layers.index(TOP_LAYER) + 1])
     for name, (direction, use, shapes) in sorted(pins.items()):
@@ -462,10 +477,15 @@ def main():
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--tech", default=os.path.join(os.environ.get("FLOW_HOME", ""),
                                                        "platforms/asap7/lef/asap7_tech_1x_201209.lef"))
+    parser.add_argument("--lanes", type=int, default=LANES)
+    parser.add_argument("--die", type=float, nargs=2, default=DIE, metavar=("WIDTH", "HEIGHT"))
     args = parser.parse_args()
 
     if args.clk_period <= 0:
         print(f"views FAIL: clk period {args.clk_period:g} ps is not positive")
+        return 1
+    if args.lanes <= 0 or min(args.die) <= 0:
+        print(f"views FAIL: --lanes {args.lanes} and --die {args.die[0]:g} {args.die[1]:g} must be positive")
         return 1
     PERIODS["clk"] = args.clk_period
 
@@ -483,7 +503,8 @@ def main():
     faults = []
     summaries = []
     try:
-        ports = read_rtl_ports(args.rtl)
+        ports, parameters = read_rtl_ports(args.rtl)
+        check_lanes(args.rtl, parameters, ports, args.lanes, faults)
         interface = read_interface(args.interface)
         for base in sorted({bus or name for name, (_, bus) in ports.items()} - set(interface)):
             raise Unreadable(f"port {base} of the RTL is not in the table of {args.interface}")
@@ -492,7 +513,7 @@ def main():
                 raise Unreadable(f"{args.interface} gives {bus or name} as {interface[bus or name][1]}, "
                                  f"the RTL as {direction}")
         layers = read_layer_order(args.tech)
-        summaries.append(check_lef(args.lef, ports, interface, layers, faults))
+        summaries.append(check_lef(args.lef, args.die, ports, interface, layers, faults))
         for corner, path in corners.items():
             summaries.append(check_liberty(corner, path, ports, interface, faults))
     except (OSError, Unreadable) as error:

@@ -4,22 +4,23 @@
 # ==============================================================================
 #
 # python3 tests/cases/check_views/make_views.py OUT_DIR
-#     [--damage edge|m8|hold|budget|budget1200|scan_en|join|open]
+#     [--damage edge|m8|hold|budget|budget1200|scan_en|join|open] [--lanes 12] [--die 172.53 115.02]
 
 import argparse
 import os
 
-WIDTH = 172.53
-HEIGHT = 115.02
+DIE = (172.53, 115.02)
+LANES = 12
 
 # Supply straps on M7 end this far inside the outline at top and bottom.
 STRAP_END = 1.071
 STRAP_WIDTH = 0.544
 STRAPS = (("VDD", "POWER", 20.0), ("VSS", "GROUND", 30.0))
 
-# Port groups of the packer: name, width, edge, direction, clock
+# Port groups of the packer: name, width (None for eight bits a lane), edge,
+# direction, clock
 PORTS = [
-    ("lit_data", 96, "west", "input", "clk"),
+    ("lit_data", None, "west", "input", "clk"),
     ("lit_valid", 0, "west", "input", "clk"),
     ("lit_ready", 0, "west", "output", "clk"),
     ("tbl_data", 32, "west", "input", "clk"),
@@ -43,8 +44,10 @@ PORTS = [
 ]
 
 
-def bits():
+def bits(lanes):
     for name, width, edge, direction, clock in PORTS:
+        if width is None:
+            width = 8 * lanes
         names = [f"{name}[{bit}]" for bit in range(width)] if width else [name]
         for bit_name in names:
             chain_15 = name.startswith("scan_") and bit_name.endswith("[15]")
@@ -55,47 +58,49 @@ def bits():
 # LEF
 # ------------------------------------------------------------------------------
 
-def pin_box(edge, index):
+def pin_box(edge, index, die):
+    width, height = die
     offset = 1.0 + 0.216 * index
     if edge == "west":
         return "M4", (0, offset, 0.084, offset + 0.024)
     if edge == "east":
-        return "M4", (WIDTH - 0.084, offset, WIDTH, offset + 0.024)
+        return "M4", (width - 0.084, offset, width, offset + 0.024)
     if edge == "south":
         return "M5", (offset, 0, offset + 0.024, 0.084)
-    return "M5", (offset, HEIGHT - 0.084, offset + 0.024, HEIGHT)
+    return "M5", (offset, height - 0.084, offset + 0.024, height)
 
 
-def write_lef(path, damage):
+def write_lef(path, damage, lanes, die):
+    width, height = die
     lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', "", "MACRO huffman_packer",
-             "  CLASS BLOCK ;", "  FOREIGN huffman_packer 0 0 ;", f"  SIZE {WIDTH} BY {HEIGHT} ;"]
+             "  CLASS BLOCK ;", "  FOREIGN huffman_packer 0 0 ;", f"  SIZE {width} BY {height} ;"]
     counts = {}
-    for name, edge, direction, _ in bits():
+    for name, edge, direction, _ in bits(lanes):
         if damage == "edge" and name == "pk_tdata[0]":
             edge = "west"
         index = counts.get(edge, 0)
         counts[edge] = index + 1
-        layer, box = pin_box(edge, index)
+        layer, box = pin_box(edge, index, die)
         lines += [f"  PIN {name}", f"    DIRECTION {direction.upper()} ;", "    USE SIGNAL ;", "    PORT",
                   f"      LAYER {layer} ;", "        RECT  {:g} {:g} {:g} {:g} ;".format(*box), "    END",
                   f"  END {name}"]
     for name, use, x in STRAPS:
         lines += [f"  PIN {name}", "    DIRECTION INOUT ;", f"    USE {use} ;", "    PORT", "      LAYER M7 ;",
-                  f"        RECT  {x:g} {STRAP_END:g} {x + STRAP_WIDTH:g} {HEIGHT - STRAP_END:g} ;", "    END",
+                  f"        RECT  {x:g} {STRAP_END:g} {x + STRAP_WIDTH:g} {height - STRAP_END:g} ;", "    END",
                   f"  END {name}"]
     lines.append("  OBS")
     for layer in ("M1", "M2", "M3", "M4", "M5", "M6"):
-        lines += [f"    LAYER {layer} ;", f"     RECT  0 0 {WIDTH} {HEIGHT} ;"]
+        lines += [f"    LAYER {layer} ;", f"     RECT  0 0 {width} {height} ;"]
     lines.append("    LAYER M7 ;")
     if damage == "join":
-        lines.append(f"     RECT  0 0 {WIDTH} {HEIGHT} ;")
+        lines.append(f"     RECT  0 0 {width} {height} ;")
     else:
         # Columns between the straps, each kept 0.072 um clear of them; the
         # open damage leaves out the last column.
-        edges = [0.0] + [value for _, _, x in STRAPS for value in (x - 0.072, x + STRAP_WIDTH + 0.072)] + [WIDTH]
+        edges = [0.0] + [value for _, _, x in STRAPS for value in (x - 0.072, x + STRAP_WIDTH + 0.072)] + [width]
         for index, (left, right) in enumerate(zip(edges, edges[1:])):
-            if index % 2 == 0 and not (damage == "open" and right == WIDTH):
-                lines.append(f"     RECT  {left:g} 0 {right:g} {HEIGHT} ;")
+            if index % 2 == 0 and not (damage == "open" and right == width):
+                lines.append(f"     RECT  {left:g} 0 {right:g} {height} ;")
     if damage == "m8":
         lines += ["    LAYER M8 ;", "     RECT  10 10 20 20 ;"]
     lines += ["  END", "END huffman_packer", "END LIBRARY"]
@@ -119,10 +124,10 @@ def arc(clock, kind, value, constraint=True):
     return lines + ["      }"]
 
 
-def write_liberty(path, corner, damage):
+def write_liberty(path, corner, damage, lanes):
     lines = [f"library (huffman_packer_{corner.lower()}) {{", "  delay_model : table_lookup;", '  time_unit : "1ps";',
              "  capacitive_load_unit (1,fF);", '  cell ("huffman_packer") {']
-    for name, _, direction, clock in bits():
+    for name, _, direction, clock in bits(lanes):
         lines += [f'    pin("{name}") {{', f"      direction : {direction};"]
         if name == "scan_en":
             for scan_clock in ("clk", "ring_clk"):
@@ -152,12 +157,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out_dir")
     parser.add_argument("--damage", choices=["edge", "m8", "hold", "budget", "budget1200", "scan_en", "join", "open"])
+    parser.add_argument("--lanes", type=int, default=LANES)
+    parser.add_argument("--die", type=float, nargs=2, default=DIE, metavar=("WIDTH", "HEIGHT"))
     args = parser.parse_args()
 
     os.makedirs(args.out_dir, exist_ok=True)
-    write_lef(os.path.join(args.out_dir, "huffman_packer.lef"), args.damage)
+    write_lef(os.path.join(args.out_dir, "huffman_packer.lef"), args.damage, args.lanes, args.die)
     for corner in ("SS", "TT", "FF"):
-        write_liberty(os.path.join(args.out_dir, f"huffman_packer_{corner.lower()}.lib"), corner, args.damage)
+        write_liberty(os.path.join(args.out_dir, f"huffman_packer_{corner.lower()}.lib"), corner, args.damage,
+                      args.lanes)
 
 
 if __name__ == "__main__":
