@@ -100,22 +100,32 @@ check-outline-bad:
 
 VIEWS_DIR ?= build/flow/views
 
+# Level of the views, the packer's unless a level gives its own
+VIEWS_RTL       ?= rtl/huffman_packer.v
+VIEWS_INTERFACE ?= doc/interface.rst
+VIEWS_LANES     ?= 12
+VIEWS_DIE       ?= 172.53 115.02
+VIEWS_SIZE       = --lanes $(VIEWS_LANES) --die $(VIEWS_DIE)
+
 # views_check DIR PERIOD: the views in DIR against the clk period of a grade
 # in ps, 943 at 1.06 GHz and 833 at 1.2 GHz.
 views_check = python3 scripts/check_views.py --lef $(1)/huffman_packer.lef \
-    $(foreach corner,ss tt ff,--liberty $(corner)=$(1)/huffman_packer_$(corner).lib) --clk-period $(2)
+    $(foreach corner,ss tt ff,--liberty $(corner)=$(1)/huffman_packer_$(corner).lib) --clk-period $(2) \
+    --rtl $(VIEWS_RTL) --interface $(VIEWS_INTERFACE) $(VIEWS_SIZE)
 
 .PHONY: check-views check-views-bad
 check-views:
 	$(call checks_run,views,$(call views_check,$(VIEWS_DIR),943))
 	$(call checks_run,views,$(call views_check,$(VIEWS_DIR),833))
 
-# Small generated views, whole and with one fault each
+# Small generated views at the level's lane count and die, whole and with
+# one fault each
 check-views-bad:
 	@rm -rf $(CHECKS_DIR)/views
 	@for damage in edge m8 hold budget budget1200 scan_en join open; do \
-	    python3 tests/cases/check_views/make_views.py $(CHECKS_DIR)/views/$$damage --damage $$damage || exit 1; done
-	@python3 tests/cases/check_views/make_views.py $(CHECKS_DIR)/views/whole
+	    python3 tests/cases/check_views/make_views.py $(CHECKS_DIR)/views/$$damage --damage $$damage $(VIEWS_SIZE) \
+	    || exit 1; done
+	@python3 tests/cases/check_views/make_views.py $(CHECKS_DIR)/views/whole $(VIEWS_SIZE)
 	$(call checks_run,views,$(call views_check,$(CHECKS_DIR)/views/whole,943))
 	$(call checks_run,views,$(call views_check,$(CHECKS_DIR)/views/whole,833))
 	$(call checks_expect_fail,check-views-bad-edge,$(call views_check,$(CHECKS_DIR)/views/edge,943),pk_tdata\[0\] .* off the east edge)
