@@ -105,6 +105,7 @@ VIEWS_RTL       ?= rtl/huffman_packer.v
 VIEWS_INTERFACE ?= doc/interface.rst
 VIEWS_LANES     ?= 12
 VIEWS_DIE       ?= 172.53 115.02
+VIEWS_PERIODS   ?= 943 833
 VIEWS_SIZE       = --lanes $(VIEWS_LANES) --die $(VIEWS_DIE)
 
 # views_check DIR PERIOD: the views in DIR against the clk period of a grade
@@ -113,10 +114,16 @@ views_check = python3 scripts/check_views.py --lef $(1)/huffman_packer.lef \
     $(foreach corner,ss tt ff,--liberty $(corner)=$(1)/huffman_packer_$(corner).lib) --clk-period $(2) \
     --rtl $(VIEWS_RTL) --interface $(VIEWS_INTERFACE) $(VIEWS_SIZE)
 
+# One check of VIEWS_DIR a grade of the level
+define views_grade
+$(call checks_run,views,$(call views_check,$(VIEWS_DIR),$(1)))
+
+endef
+
 .PHONY: check-views check-views-bad
 check-views:
-	$(call checks_run,views,$(call views_check,$(VIEWS_DIR),943))
-	$(call checks_run,views,$(call views_check,$(VIEWS_DIR),833))
+	@test -n "$(strip $(VIEWS_PERIODS))" || { echo "views FAIL: VIEWS_PERIODS names no grade"; exit 1; }
+	$(foreach period,$(VIEWS_PERIODS),$(call views_grade,$(period)))
 
 # Small generated views at the level's lane count and die, whole and with
 # one fault each
