@@ -621,9 +621,13 @@ eco-check-edit-bad: $(FINAL_NETLIST) $(ECO_SYNTH_NETLIST)
 # as it lies in build/signoff: the sign-off runs of both ECO grades and their
 # drop runs at SS and FF. Each timing session is loaded twice, as signed off
 # and without the modelled port drivers, as the timing models are written.
+# Another level names its own grades, runs, layout, hand-off SDC and notes.
 INTEGRATION_RUN      ?= release-06
 INTEGRATION_DIR      := build/integration
+INTEGRATION_RUNS     := build/signoff
 INTEGRATION_GRADES   := huffman_packer_eco huffman_packer_1200_eco
+INTEGRATION_LAYOUT   := $(ECO_DIR)/flow/14_final.def
+INTEGRATION_NOTES    := doc/integration.rst
 INTEGRATION_CORNERS  := SS TT FF
 INTEGRATION_TIMING   := $(foreach grade,$(INTEGRATION_GRADES),$(foreach session,signoff model,\
                             $(foreach corner,$(INTEGRATION_CORNERS),$(INTEGRATION_DIR)/timing/$(grade)-$(session)-$(corner).tsv)))
@@ -634,38 +638,43 @@ INTEGRATION_SDC      := $(ECO_DIR)/flow/views/func.sdc $(ECO_DIR)/flow/views/fun
 .PHONY: integration-notes
 integration-notes: $(INTEGRATION_TIMING) $(INTEGRATION_FEEDS) $(INTEGRATION_SDC) scripts/integration_tables.py
 	python3 scripts/integration_tables.py --run $(INTEGRATION_RUN) --timing $(INTEGRATION_TIMING) \
-	    --feeds $(INTEGRATION_FEEDS) --reference $(INTEGRATION_SDC) --notes doc/integration.rst
+	    --feeds $(INTEGRATION_FEEDS) --reference $(INTEGRATION_SDC) --notes $(INTEGRATION_NOTES) \
+	    --layout $(INTEGRATION_LAYOUT)
 
 # Timing stems are the session and the corner, as in model-SS. The drop at TT
 # is that of the whole sign-off run, the others those of the drop runs.
 define integration_grade
-$(INTEGRATION_DIR)/timing/$(1)-%.tsv: build/signoff/$(1)/report.json scripts/integration_figures.tcl \
+$(INTEGRATION_DIR)/timing/$(1)-%.tsv: $(INTEGRATION_RUNS)/$(1)/report.json scripts/integration_figures.tcl \
         scripts/signoff_session.tcl
 	@mkdir -p $$(@D)
-	FIGURES_RUN=build/signoff/$(1) FIGURES_SESSION=$$(word 1,$$(subst -, ,$$*)) \
+	FIGURES_RUN=$(INTEGRATION_RUNS)/$(1) FIGURES_SESSION=$$(word 1,$$(subst -, ,$$*)) \
 	    FIGURES_CORNER=$$(word 2,$$(subst -, ,$$*)) FIGURES_OUT=$$@ \
 	    openroad -no_splash -threads 1 -exit scripts/integration_figures.tcl > $$(@:.tsv=.log) 2>&1 \
 	    || { tail -n 3 $$(@:.tsv=.log); exit 1; }
 
-$(INTEGRATION_DIR)/feeds/$(1)-TT.tsv: build/signoff/$(1)/report.json signoff/$(1).toml scripts/feed_currents.py
+$(INTEGRATION_DIR)/feeds/$(1)-TT.tsv: $(INTEGRATION_RUNS)/$(1)/report.json signoff/$(1).toml scripts/feed_currents.py
 	@mkdir -p $$(@D)
-	python3 scripts/feed_currents.py build/signoff/$(1) signoff/$(1).toml --out $$@
+	python3 scripts/feed_currents.py $(INTEGRATION_RUNS)/$(1) signoff/$(1).toml --out $$@
 
-$(INTEGRATION_DIR)/feeds/$(1)-%.tsv: build/signoff/drop_$(1)-%/report.json signoff/$(1).toml scripts/feed_currents.py
+$(INTEGRATION_DIR)/feeds/$(1)-%.tsv: $(INTEGRATION_RUNS)/drop_$(1)-%/report.json signoff/$(1).toml scripts/feed_currents.py
 	@mkdir -p $$(@D)
-	python3 scripts/feed_currents.py build/signoff/drop_$(1)-$$* signoff/$(1).toml --out $$@
+	python3 scripts/feed_currents.py $(INTEGRATION_RUNS)/drop_$(1)-$$* signoff/$(1).toml --out $$@
 endef
 
 $(foreach grade,$(INTEGRATION_GRADES),$(eval $(call integration_grade,$(grade))))
 
 # Damaged copies of the figures, the notes and the runs must each stop the
-# notes, for the reason planted in them.
-INTEGRATION_BAD    := $(INTEGRATION_DIR)/bad
-INTEGRATION_FIRST  := $(firstword $(INTEGRATION_GRADES))
-integration_tables  = python3 scripts/integration_tables.py --run $(INTEGRATION_RUN) --timing $(1) \
-                          --feeds $(2) --reference $(INTEGRATION_SDC) --notes $(3)
-integration_report  = python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); $(1); \
-                          json.dump(report, open(sys.argv[2], "w"))'
+# notes, for the reason planted in them, and so must the layout of another
+# level, which the runs did not judge.
+INTEGRATION_BAD     := $(INTEGRATION_DIR)/bad
+INTEGRATION_FIRST   := $(firstword $(INTEGRATION_GRADES))
+INTEGRATION_FOREIGN := $(L8_LAYOUT)/14_final.def
+INTEGRATION_DROP    := $(INTEGRATION_RUNS)/drop_$(INTEGRATION_FIRST)-SS
+integration_tables   = python3 scripts/integration_tables.py --run $(INTEGRATION_RUN) --timing $(1) \
+                           --feeds $(2) --reference $(INTEGRATION_SDC) --notes $(3) \
+                           --layout $(or $(4),$(INTEGRATION_LAYOUT))
+integration_report   = python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); $(1); \
+                           json.dump(report, open(sys.argv[2], "w"))'
 
 .PHONY: integration-notes-bad
 integration-notes-bad: $(INTEGRATION_TIMING) $(INTEGRATION_FEEDS) $(INTEGRATION_SDC)
@@ -676,26 +685,29 @@ integration-notes-bad: $(INTEGRATION_TIMING) $(INTEGRATION_FEEDS) $(INTEGRATION_
 	awk -F '\t' -v OFS='\t' '$$1 == "clk.mean" { $$2 += 1 } 1' $(INTEGRATION_DIR)/timing/$(INTEGRATION_FIRST)-signoff-SS.tsv \
 	    > $(INTEGRATION_BAD)/timing/$(INTEGRATION_FIRST)-signoff-SS.tsv
 	$(call checks_expect_fail,integration-bad-arrival,$(call integration_tables,$(INTEGRATION_TIMING:$(INTEGRATION_DIR)/%=$(INTEGRATION_BAD)/%) \
-	    ,$(INTEGRATION_FEEDS),doc/integration.rst),clk mean .* the run judged)
-	grep -v -x -E '.. (begin|end) figures drop' doc/integration.rst > $(INTEGRATION_BAD)/integration.rst
+	    ,$(INTEGRATION_FEEDS),$(INTEGRATION_NOTES)),clk mean .* the run judged)
+	grep -v -x -E '.. (begin|end) figures drop' $(INTEGRATION_NOTES) > $(INTEGRATION_BAD)/integration.rst
 	$(call checks_expect_fail,integration-bad-place,$(call integration_tables,$(INTEGRATION_TIMING),$(INTEGRATION_FEEDS) \
 	    ,$(INTEGRATION_BAD)/integration.rst),has no place for the figures drop)
-	$(call integration_report,report["inputs"]["$(ECO_DIR)/flow/14_final.def"] = "0" * 64) \
-	    build/signoff/drop_$(INTEGRATION_FIRST)-SS/report.json $(INTEGRATION_BAD)/layout/report.json
+	$(call integration_report,report["inputs"]["$(INTEGRATION_LAYOUT)"] = "0" * 64) \
+	    $(INTEGRATION_DROP)/report.json $(INTEGRATION_BAD)/layout/report.json
 	sed 's|^run\t.*|run\t$(INTEGRATION_BAD)/layout|' $(INTEGRATION_DIR)/feeds/$(INTEGRATION_FIRST)-SS.tsv \
 	    > $(INTEGRATION_BAD)/layout.tsv
 	$(call checks_expect_fail,integration-bad-layout,$(call integration_tables,$(INTEGRATION_TIMING) \
 	    ,$(filter-out %/$(INTEGRATION_FIRST)-SS.tsv,$(INTEGRATION_FEEDS)) $(INTEGRATION_BAD)/layout.tsv \
-	    ,doc/integration.rst),the runs judged different layouts)
+	    ,$(INTEGRATION_NOTES)),the runs judged different layouts)
+	cp $(INTEGRATION_NOTES) $(INTEGRATION_BAD)/foreign.rst
+	$(call checks_expect_fail,integration-bad-foreign,$(call integration_tables,$(INTEGRATION_TIMING),$(INTEGRATION_FEEDS) \
+	    ,$(INTEGRATION_BAD)/foreign.rst,$(INTEGRATION_FOREIGN)),gives no checksum of $(INTEGRATION_FOREIGN))
 	$(call integration_report,report["checks"]["ir"]["items"][0]["status"] = "fail") \
-	    build/signoff/drop_$(INTEGRATION_FIRST)-SS/report.json $(INTEGRATION_BAD)/drop/report.json
-	ln -s $(abspath $(addprefix build/signoff/drop_$(INTEGRATION_FIRST)-SS/,power ir)) $(INTEGRATION_BAD)/drop/
+	    $(INTEGRATION_DROP)/report.json $(INTEGRATION_BAD)/drop/report.json
+	ln -s $(abspath $(addprefix $(INTEGRATION_DROP)/,power ir)) $(INTEGRATION_BAD)/drop/
 	$(call checks_expect_fail,integration-bad-drop,python3 scripts/feed_currents.py $(INTEGRATION_BAD)/drop \
 	    signoff/$(INTEGRATION_FIRST).toml --out $(INTEGRATION_BAD)/drop.tsv,the drop of VDD did not pass)
 	cp constraints/func.sdc $(INTEGRATION_BAD)/root/constraints/
 	echo 'set_load 20 [all_outputs]' >> $(INTEGRATION_BAD)/root/constraints/func.sdc
 	$(call checks_expect_fail,integration-bad-sdc,sh -c 'cd $(INTEGRATION_BAD)/root && \
-	    FIGURES_RUN=$(abspath build/signoff/$(INTEGRATION_FIRST)) FIGURES_CORNER=SS FIGURES_SESSION=signoff \
+	    FIGURES_RUN=$(abspath $(INTEGRATION_RUNS)/$(INTEGRATION_FIRST)) FIGURES_CORNER=SS FIGURES_SESSION=signoff \
 	    FIGURES_OUT=figures.tsv openroad -no_splash -threads 1 -exit $(abspath scripts/integration_figures.tcl)' \
 	    ,constraints/func.sdc differs)
 

@@ -4,7 +4,8 @@
 # ==============================================================================
 #
 # python3 scripts/integration_tables.py --run release-06 --timing TSV ... \
-#     --feeds TSV ... --reference SDC ... --notes doc/integration.rst
+#     --feeds TSV ... --reference SDC ... --notes doc/integration.rst \
+#     [--layout build/eco/flow/14_final.def]
 
 import argparse
 import hashlib
@@ -127,7 +128,8 @@ class Report:
 class Release:
     """Every figure file of the run, by grade, session and corner."""
 
-    def __init__(self, timing_paths, feed_paths):
+    def __init__(self, timing_paths, feed_paths, layout):
+        self.layout_path = layout
         self.reports = {}
         self.timing = {}
         self.feeds = {}
@@ -185,7 +187,7 @@ class Release:
     # --------------------------------------------------------------------------
 
     def check(self):
-        layouts = {run: report.input(LAYOUT) for run, report in self.reports.items()}
+        layouts = {run: report.input(self.layout_path) for run, report in self.reports.items()}
         if len(set(layouts.values())) != 1:
             raise Failure("the runs judged different layouts: "
                           + ", ".join(f"{run} {checksum[:12]}" for run, checksum in sorted(layouts.items())))
@@ -563,9 +565,10 @@ def main():
     parser.add_argument("--feeds", nargs="+", required=True)
     parser.add_argument("--reference", nargs="+", required=True)
     parser.add_argument("--notes", required=True)
+    parser.add_argument("--layout", default=LAYOUT)
     arguments = parser.parse_args()
 
-    release = Release(arguments.timing, arguments.feeds)
+    release = Release(arguments.timing, arguments.feeds, arguments.layout)
     run = arguments.run
     blocks = {
         "sources": sources_block(release, run),
