@@ -553,6 +553,52 @@ l8-bench: $(L8_SRC)/design.json
 CI_TARGETS += l8-patch-bad l8-bench l8-check-floorplan l8-early l8-equivalence-layout
 
 # ------------------------------------------------------------------------------
+# Eight-lane derivative: hand-off views and their check
+# ------------------------------------------------------------------------------
+
+# The views of the derivative come from the packer's rules, run on its
+# folder with its final database taken as built.
+.PHONY: l8-views l8-check-views l8-check-views-bad
+l8-views: l8-final $(L8_SRC)/design.json
+	$(L8_MAKE) -o $(L8_LAYOUT)/14_final.odb -o $(L8_LAYOUT)/14_final.def -o $(L8_LAYOUT)/huffman_packer.gds views
+
+# The views are held to the die that the derivative's floorplan derives
+# from its netlist (core 150.66 x 100.44 um), to the copy's top and port
+# table at eight lanes, and to its one grade.
+L8_DIE        := 153.90 102.60
+L8_VIEW_LEVEL := VIEWS_RTL=$(L8_SRC)/rtl/huffman_packer.v VIEWS_INTERFACE=$(L8_SRC)/doc/interface.rst \
+                 VIEWS_LANES=8 VIEWS_DIE="$(L8_DIE)" VIEWS_PERIODS=943 CHECKS_DIR=$(L8_DIR)/checks
+
+l8-check-views: $(L8_SRC)/design.json
+	$(MAKE) --no-print-directory check-views VIEWS_DIR=$(L8_LAYOUT)/views $(L8_VIEW_LEVEL)
+
+# The damaged views of the packer, drawn at eight lanes on the derivative's
+# die, must each fail the derivative's check. Views of either level must
+# fail the other's check on their size and literal pins, and the frozen top
+# must fail at eight lanes.
+L8_VIEW_PACKER := $(L8_DIR)/checks/views_packer
+L8_VIEW_WHOLE  := $(L8_DIR)/checks/views/whole
+l8_views_check  = $(MAKE) --no-print-directory check-views VIEWS_DIR=$(1) $(2)
+
+l8-check-views-bad: CHECKS_DIR := $(L8_DIR)/checks
+l8-check-views-bad: $(L8_SRC)/design.json
+	$(MAKE) --no-print-directory check-views-bad $(L8_VIEW_LEVEL)
+	@rm -rf $(L8_VIEW_PACKER)
+	@python3 tests/cases/check_views/make_views.py $(L8_VIEW_PACKER)
+	$(call checks_expect_fail,l8-check-views-bad-packer-size,$(call l8_views_check,$(L8_VIEW_PACKER),$(L8_VIEW_LEVEL)) \
+	    ,LEF size 172.53 x 115.02 um, not )
+	$(call checks_expect_fail,l8-check-views-bad-packer-pins,$(call l8_views_check,$(L8_VIEW_PACKER),$(L8_VIEW_LEVEL)) \
+	    ,LEF pin lit_data\[95\] is not a port of the RTL)
+	$(call checks_expect_fail,l8-check-views-bad-derivative-size,$(call l8_views_check,$(L8_VIEW_WHOLE)) \
+	    ,LEF size [0-9.]+ x [0-9.]+ um, not 172.53 x 115.02)
+	$(call checks_expect_fail,l8-check-views-bad-derivative-pins,$(call l8_views_check,$(L8_VIEW_WHOLE)) \
+	    ,LEF has no pin lit_data\[95\])
+	$(call checks_expect_fail,l8-check-views-bad-top,$(call l8_views_check,$(L8_VIEW_WHOLE),$(L8_VIEW_LEVEL) \
+	    VIEWS_RTL=rtl/huffman_packer.v),RTL rtl/huffman_packer.v sets LANES to 12, not 8)
+
+CI_TARGETS += l8-check-views-bad
+
+# ------------------------------------------------------------------------------
 # Change of function: GDS and hand-off views of the ECO layout
 # ------------------------------------------------------------------------------
 
