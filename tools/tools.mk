@@ -53,6 +53,10 @@ EQ_VT_LIBS = $(foreach vt,RVT LVT SLVT, \
     $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
 EQ_LIBS = $(EQ_VT_LIBS) $(ASAP7_LIB)/fakeram7_256x32.lib $(ASAP7_LIB)/fakeram_256x128.lib
 
+# The verdict line of a proof that found a difference, for the checks that
+# must fail on a changed design
+EQ_DIFFERENT := Verdict: NOT-EQUIVALENT
+
 eq_comma := ,
 eq_quoted = $(subst ' ','$(eq_comma) ',$(patsubst %,'%',$(strip $(1))))
 
