@@ -599,6 +599,64 @@ l8-check-views-bad: $(L8_SRC)/design.json
 CI_TARGETS += l8-check-views-bad
 
 # ------------------------------------------------------------------------------
+# Eight-lane derivative: the beat-width patch at twelve lanes
+# ------------------------------------------------------------------------------
+
+# The beat-width patch builds the skid queue and the busy cycle only where a
+# segment can pass 128 bits, so at twelve lanes it must change nothing. It is
+# applied alone to a copy of the ECO's RTL, the ECO's synthesized netlist is
+# proved equal to that copy, and the copy's own synthesis must keep every
+# flip-flop of the ECO's netlist under its name. The proof leaves registers
+# free, so it cannot see a name.
+L8_WIDTH_PATCH := l8/20_beat_width.patch
+L8_WIDTH_DIR   := $(L8_DIR)/width12
+L8_WIDTH_BAD   := $(L8_DIR)/width12_bad
+
+# l8_width_rtl DIR: the RTL files of the copy in DIR
+l8_width_rtl = $(patsubst rtl/%,$(1)/rtl/%,$(RTL_FILES))
+
+# l8_width_proof DIR NAME: the ECO's netlist against the RTL of the copy in
+# DIR, guided by the stages of the ECO's synthesis
+l8_width_proof = $(MAKE) --no-print-directory -o $(ECO_SYNTH_NETLIST) eqcheck SYNTH_DIR=$(ECO_SYNTH_DIR) \
+    EQ_NETLIST=$(ECO_SYNTH_NETLIST) EQ_NAME=$(2) RTL_FILES="$(call l8_width_rtl,$(1))" ECO_DIR=$(L8_DIR)/aside
+
+# l8_width_synth DIR: the copy in DIR synthesized by the packer's rule
+l8_width_synth = $(MAKE) --no-print-directory synth SYNTH_DIR=$(1)/synth RTL_FILES="$(call l8_width_rtl,$(1))" \
+    ECO_DIR=$(L8_DIR)/aside
+
+$(L8_WIDTH_DIR)/patched.txt: $(ECO_SRC)/design.json $(L8_WIDTH_PATCH) scripts/patch_once.py
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(ECO_SRC)/rtl $(@D)/
+	python3 scripts/patch_once.py $(L8_WIDTH_PATCH) $(@D) > $@.new
+	patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(@D) < $(L8_WIDTH_PATCH)
+	mv $@.new $@
+
+.PHONY: l8-beat-width-12 l8-beat-width-12-bad
+l8-beat-width-12: $(L8_WIDTH_DIR)/patched.txt $(ECO_SYNTH_NETLIST)
+	$(call l8_width_proof,$(L8_WIDTH_DIR),l8_width12)
+	$(call l8_width_synth,$(L8_WIDTH_DIR))
+	python3 scripts/pair_registers.py $(ECO_SYNTH_NETLIST) $(L8_WIDTH_DIR)/synth/$(TOP).v
+
+# Two copies that must fail: one with a bit inverted in the ready gap, which
+# the proof must find, and one with a register renamed, which the proof
+# passes and the pairing must find.
+l8-beat-width-12-bad: $(L8_WIDTH_DIR)/patched.txt $(ECO_SYNTH_NETLIST)
+	rm -rf $(L8_WIDTH_BAD)
+	mkdir -p $(L8_WIDTH_BAD)/inverted $(L8_WIDTH_BAD)/renamed
+	cp -r $(L8_WIDTH_DIR)/rtl $(L8_WIDTH_BAD)/inverted/
+	cp -r $(L8_WIDTH_DIR)/rtl $(L8_WIDTH_BAD)/renamed/
+	perl -0 -i -pe 's/a4_valid & a4_crossings\[1\]/a4_valid & ~a4_crossings[1]/' $(L8_WIDTH_BAD)/inverted/rtl/shift_crossbar.v
+	perl -0 -i -pe 's/\bbusy_word\b/busy_index/g' $(L8_WIDTH_BAD)/renamed/rtl/merge_unit.v
+	! cmp -s $(L8_WIDTH_DIR)/rtl/shift_crossbar.v $(L8_WIDTH_BAD)/inverted/rtl/shift_crossbar.v
+	! cmp -s $(L8_WIDTH_DIR)/rtl/merge_unit.v $(L8_WIDTH_BAD)/renamed/rtl/merge_unit.v
+	$(call checks_expect_fail,l8-beat-width-12-bad-inverted,$(call l8_width_proof,$(L8_WIDTH_BAD)/inverted,l8_width12_inverted) \
+	    ,$(EQ_DIFFERENT))
+	$(call l8_width_synth,$(L8_WIDTH_BAD)/renamed) > $(L8_WIDTH_BAD)/renamed/synth.txt
+	$(call checks_expect_fail,l8-beat-width-12-bad-renamed,python3 scripts/pair_registers.py $(ECO_SYNTH_NETLIST) \
+	    $(L8_WIDTH_BAD)/renamed/synth/$(TOP).v,9 flip-flops of .* have no partner by name)
+
+# ------------------------------------------------------------------------------
 # Change of function: GDS and hand-off views of the ECO layout
 # ------------------------------------------------------------------------------
 
