@@ -17,6 +17,7 @@ KIT_DIR        := $(FLOW_HOME)/platforms/asap7
 STACK_DIR      := build/stack
 LAYOUT_DIR     := build/flow
 FLOW_SRC       ?= flow
+comma          := ,
 LAYOUT_NETLIST ?= build/synth/huffman_packer.v
 LAYOUT_SDC     ?= constraints/func_1200.sdc
 STAMP_DIR      := build/flow/stamps
@@ -85,9 +86,13 @@ check-floorplan: $(LAYOUT_DIR)/check_floorplan.txt
 early: $(LAYOUT_DIR)/early/report.json
 layout-picture: doc/layout/placement.png
 
+# Spares may take at most this share of the placed cells, in percent
+SPARE_SHARE_MAX ?= 4
+
 $(LAYOUT_DIR)/check_floorplan.txt: $(LAYOUT_DIR)/8_placed.def $(LAYOUT_NETLIST) scripts/check_floorplan.tcl \
         $(FLOW_SRC)/settings.tcl
 	CHECK_DEF=$< CHECK_NETLIST=$(LAYOUT_NETLIST) STACK_DIR=$(STACK_DIR) CHECK_SETTINGS=$(FLOW_SRC)/settings.tcl \
+	    CHECK_SPARE_SHARE_MAX=$(SPARE_SHARE_MAX) \
 	    openroad -exit scripts/check_floorplan.tcl > $@.log 2>&1 || { grep check_floorplan $@.log; exit 1; }
 	grep check_floorplan $@.log | tee $@
 
@@ -480,8 +485,20 @@ l8-synth: $(L8_SRC)/design.json
 l8-place: l8-synth
 	$(L8_MAKE) place
 
+# The spare stage covers every register within the packer's reach, which
+# takes 20 clusters in the derivative's core, so spares are a larger share
+# of its fewer cells (plan, section 15.6). Held to the packer's 4%, its
+# placed design must fail.
+L8_SPARE_SHARE_MAX := 5
+
 l8-check-floorplan: l8-place
-	$(L8_MAKE) check-floorplan
+	$(L8_MAKE) check-floorplan SPARE_SHARE_MAX=$(L8_SPARE_SHARE_MAX)
+
+.PHONY: l8-check-floorplan-bad
+l8-check-floorplan-bad: l8-place
+	$(call checks_expect_fail,l8-check-floorplan-bad,env CHECK_DEF=$(L8_LAYOUT)/8_placed.def CHECK_NETLIST=$(L8_NETLIST) \
+	    STACK_DIR=$(STACK_DIR) CHECK_SETTINGS=$(L8_SRC)/flow/settings.tcl CHECK_SPARE_SHARE_MAX=4 \
+	    openroad -exit scripts/check_floorplan.tcl,spares are [0-9.]+% of the cells$(comma) outside 2 to 4%)
 
 l8-early: l8-place
 	signoff run $(L8_CONFIG) --early $(L8_LAYOUT)/8_placed.def --out $(L8_LAYOUT)/early
@@ -550,7 +567,7 @@ l8-function: $(L8_SRC)/design.json
 l8-bench: $(L8_SRC)/design.json
 	signoff run $(L8_CONFIG) --only lock,design,bench --out build/signoff/l8_bench
 
-CI_TARGETS += l8-patch-bad l8-bench l8-check-floorplan l8-early l8-equivalence-layout
+CI_TARGETS += l8-patch-bad l8-bench l8-check-floorplan l8-check-floorplan-bad l8-early l8-equivalence-layout
 
 # ------------------------------------------------------------------------------
 # Eight-lane derivative: hand-off views and their check
@@ -562,10 +579,10 @@ CI_TARGETS += l8-patch-bad l8-bench l8-check-floorplan l8-early l8-equivalence-l
 l8-views: l8-final $(L8_SRC)/design.json
 	$(L8_MAKE) -o $(L8_LAYOUT)/14_final.odb -o $(L8_LAYOUT)/14_final.def -o $(L8_LAYOUT)/huffman_packer.gds views
 
-# The views are held to the die that the derivative's floorplan derives
-# from its netlist (core 150.66 x 100.44 um), to the copy's top and port
-# table at eight lanes, and to its one grade.
-L8_DIE        := 153.90 102.60
+# The views are held to the die that the derivative's outline fixes (core
+# 149.04 x 99.36 um), to the copy's top and port table at eight lanes, and
+# to its one grade.
+L8_DIE        := 152.28 101.52
 L8_VIEW_LEVEL := VIEWS_RTL=$(L8_SRC)/rtl/huffman_packer.v VIEWS_INTERFACE=$(L8_SRC)/doc/interface.rst \
                  VIEWS_LANES=8 VIEWS_DIE="$(L8_DIE)" VIEWS_PERIODS=943 CHECKS_DIR=$(L8_DIR)/checks
 

@@ -605,9 +605,14 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# The level's upper bound on the share of spares, 4% by default
+set share_max 4.0
+if {[info exists ::env(CHECK_SPARE_SHARE_MAX)]} {
+    set share_max $::env(CHECK_SPARE_SHARE_MAX)
+}
 set share [expr {100.0 * $spares / $cells}]
-if {$share < 2.0 || $share > 4.0} {
-    fault [format "spares are %.1f%% of the cells, outside 2 to 4%%" $share]
+if {$share < 2.0 || $share > $share_max} {
+    fault [format "spares are %.1f%% of the cells, outside 2 to %g%%" $share $share_max]
 }
 set farthest 0.0
 foreach inst [$block getInsts] {

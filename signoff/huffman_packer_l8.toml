@@ -36,11 +36,22 @@ gds = ["$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds",
 # Power: the workload run, and the M7 feed points of the grid
 # ------------------------------------------------------------------------------
 
+# The 20 feed points of each rail, as the grid stage lists them for the
+# derivative's core in reports/5_feed_points.txt
+
 [power]
 corner      = "$power_corner"
 workload    = "test=workload"
-sources.VDD = []
-sources.VSS = []
+sources.VDD = [["M7", 16.208, 5.760], ["M7", 16.208, 35.760], ["M7", 16.208, 65.760], ["M7", 16.208, 95.760],
+               ["M7", 46.160, 5.760], ["M7", 46.160, 35.760], ["M7", 46.160, 65.760], ["M7", 46.160, 95.760],
+               ["M7", 76.112, 5.760], ["M7", 76.112, 35.760], ["M7", 76.112, 65.760], ["M7", 76.112, 95.760],
+               ["M7", 106.064, 5.760], ["M7", 106.064, 35.760], ["M7", 106.064, 65.760], ["M7", 106.064, 95.760],
+               ["M7", 136.016, 5.760], ["M7", 136.016, 35.760], ["M7", 136.016, 65.760], ["M7", 136.016, 95.760]]
+sources.VSS = [["M7", 23.696, 5.760], ["M7", 23.696, 35.760], ["M7", 23.696, 65.760], ["M7", 23.696, 95.760],
+               ["M7", 53.648, 5.760], ["M7", 53.648, 35.760], ["M7", 53.648, 65.760], ["M7", 53.648, 95.760],
+               ["M7", 83.600, 5.760], ["M7", 83.600, 35.760], ["M7", 83.600, 65.760], ["M7", 83.600, 95.760],
+               ["M7", 113.552, 5.760], ["M7", 113.552, 35.760], ["M7", 113.552, 65.760], ["M7", 113.552, 95.760],
+               ["M7", 143.504, 5.760], ["M7", 143.504, 35.760], ["M7", 143.504, 65.760], ["M7", 143.504, 95.760]]
 
 # ------------------------------------------------------------------------------
 # Memories
