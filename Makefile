@@ -331,7 +331,7 @@ SIGNOFF_STEPS  := signoff-runs final-check-scan final-check-reset final-check-la
                   tile-levels-bad tile-flat tile-flat-bad
 
 .PHONY: signoff signoff-runs signoff-layout final-check-scan final-check-reset final-check-layers final-check-slvt
-signoff: views eco-views eco-synth tile-source tile-gds
+signoff: views eco-views eco-synth tile-source tile-gds l8-views
 	bash scripts/ci.sh $(SIGNOFF_STEPS)
 
 # The tile's runs read the ECO run of their grade, which empties its folder
@@ -523,6 +523,16 @@ L8_CHECK_MAKE     = $(L8_MAKE) LEVEL_LANES=8 LEVEL_RTL=$(L8_SRC)/rtl LEVEL_DESIG
 L8_CHECK_STEPS   := l8-latency l8-latency-bad l8-check-reset l8-check-reset-bad l8-check-scan l8-check-scan-bad \
                     l8-check-slvt l8-check-layers l8-check-outline
 
+# The release run signs off release 1.3 and then runs the derivative's
+# first pass: its whole sign-off run without the release bars, its drop
+# runs at SS and FF, and its own checks.
+SIGNOFF_RUNS  += signoff-layout-huffman_packer_l8 signoff-drop-huffman_packer_l8-SS signoff-drop-huffman_packer_l8-FF
+SIGNOFF_STEPS += l8-check-floorplan l8-check-floorplan-bad $(L8_CHECK_STEPS) l8-check-views l8-check-views-bad \
+                 l8-beat-width-12 l8-beat-width-12-bad
+
+signoff-layout-huffman_packer_l8:
+	signoff run $(L8_CONFIG) --out build/signoff/huffman_packer_l8
+
 .PHONY: l8-checks $(L8_CHECK_STEPS)
 l8-checks:
 	bash scripts/ci.sh $(L8_CHECK_STEPS)
@@ -572,6 +582,17 @@ CI_TARGETS += l8-patch-bad l8-bench l8-check-floorplan l8-check-floorplan-bad l8
 # ------------------------------------------------------------------------------
 # Eight-lane derivative: hand-off views and their check
 # ------------------------------------------------------------------------------
+
+# Picture of the derivative's routed layout
+.PHONY: l8-routed-picture
+l8-routed-picture: doc/layout/routed_l8.png
+
+doc/layout/routed_l8.png: $(L8_LAYOUT)/14_final.def flow/routed_picture.tcl
+	mkdir -p $(@D) $(L8_LAYOUT)/logs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(L8_LAYOUT)/routed.png PICTURE_WIDTH=900 \
+	    STACK_DIR=$(STACK_DIR) openroad -exit flow/routed_picture.tcl > $(L8_LAYOUT)/logs/routed_picture.log 2>&1
+	convert $(L8_LAYOUT)/routed.png -resize 75% -colors 16 -strip PNG8:$@
+	test -s $@
 
 # The views of the derivative come from the packer's rules, run on its
 # folder with its final database taken as built.
