@@ -592,8 +592,8 @@ over the core. The core size follows from the cell area ``Ac``::
    width     = sqrt(1.5 x core area)
    height    = width / 1.5
 
-The height is rounded up to a whole number of row pairs (0.54 um) and the
-width is 1.5 times the height. The plan's estimate of about 6,500 um2 of
+The height is rounded to the nearest whole number of row pairs (0.54 um),
+and the width is 1.5 times the height in whole sites. The plan's estimate of about 6,500 um2 of
 cells (48,000 cells) gave a core of about 210 um by 140 um. The first
 synthesis (run synth-01) gave 1,783.8 um2 of cells, so the core is
 169.29 um by 112.86 um (19,106 um2) inside a die of 172.53 um by 115.02 um,
@@ -1214,3 +1214,175 @@ pessimistic, at every group of block pins. The other own checks are the
 layer check on the tile's GDS, the scan shift through every chain (section
 14.6) and the drop of the tile and the block on each rail, each within 3%
 (``make tile-check-drop``).
+
+15. Eight-lane derivative
+=========================
+
+15.1 Design
+-----------
+
+The level ``huffman_packer_l8`` is the packer with eight lanes, the lowest
+lane count that the specification accepts, for a lower-cost engine. Its
+function is that of release 1.2, with the no-gain rule, and it is signed
+off at 943 ps with the packer's clocks, modes, port budgets, drop limit and
+SRAM powers. It is a new layout, not a change of the released one, so it
+has no frozen base. The frozen sources, flow and layouts of releases 1.0 to
+1.3 are not edited. Make copies the sources and the flow into
+``build/l8/src``, applies the ECO's patches (``eco/``) and then the
+derivative's own (``l8/``), and builds the copy. Before each patch of
+``l8/`` is applied, every one of its hunks must match its file exactly
+once.
+
+The patches of the derivative are listed below.
+
+.. table:: Patches of the derivative
+
+   =========================  ==================================================================
+   Patch                      Change
+   =========================  ==================================================================
+   ``10_lanes.patch``         ``LANES`` = 8 by default in the top and in the testbench, the
+                              testbench's case folder in the copy, 512 cycles claimed a page
+   ``20_beat_width.patch``    the logic that only a beat of more than 128 bits uses is
+                              generated only where ``11 x LANES`` exceeds 128
+   ``50_outline.patch``       the core size of section 15.4 in the copied flow settings
+   ``60_clock_tree.patch``    the clock-tree stage reads a leaf net's name before the net is
+                              destroyed (section 15.5)
+   =========================  ==================================================================
+
+15.2 What changes with eight lanes
+----------------------------------
+
+The differences from release 1.2 are listed below.
+
+.. table:: Eight lanes against twelve
+
+   ==================================  ===================================  ===================================
+   Item                                12 lanes (release 1.2)               8 lanes
+   ==================================  ===================================  ===================================
+   ``lit_data``                        96 bits                              64 bits
+   codebook SRAMs                      12                                   8
+   page buffers                        2                                    2
+   macro area                          7,022.4 um2                          5,617.9 um2
+   segment after the crossbar          132 bits                             88 bits
+   beat that completes both halves     possible, one busy cycle             never, the fill reaches at most
+                                                                            ``127 + 88 = 215``
+   skid queue, busy cycle, ready gap   built                                not built
+   cycles for a 4 KB page              342                                  512
+   latency, acceptance to accumulator  at most 8 cycles                     6 cycles
+   synthesized cells                   11,722                               8,073
+   synthesized flip-flops              3,329                                2,289
+   clock gates                         21                                   19
+   ==================================  ===================================  ===================================
+
+The ports other than ``lit_data``, the pipeline, the ring, the modes, the
+resets and the scan chains (15 on ``clk`` and one on ``ring_clk``) are
+those of the packer. The last beat of a page has
+``((4096 - 1) mod 8) + 1 = 8`` valid lanes.
+
+The beat-width patch removes the two skid entries with their clock gates,
+the count and head select of the queue, the busy flag with its half and
+word registers and the busy write selects, the top bit of the crossing
+count and the ready gap of the literal input. The registers keep their
+declarations outside the generate blocks, so that with 12 lanes the copy
+has the register names of release 1.2, and ``make l8-beat-width-12``
+proves the ECO's synthesized netlist equal to the ECO's RTL with only this
+patch applied, and pairs its 3,329 flip-flops by name. Only the instances
+of the two queue clock gates gain the name of their generate block there.
+Synthesis also drops the top bit of each accumulator half, which only the
+busy write read.
+
+15.3 Size
+---------
+
+The plan estimated about 8,500 cells at eight lanes: the crossbar scales
+with the square of the lane count, the lane logic with the lane count, and
+the rotate and the output stage not at all, and about 270 skid and busy
+flip-flops go. The first synthesis of the patched copy gave 8,073 cells,
+2,289 of them flip-flops, with 1,226.4 um2 of cell area, 5% below the
+estimate. Without the beat-width patch it gave 8,832 cells and 2,563
+flip-flops. The locked limits plan 17,000 cells, twice the estimate, and
+the size check allows 1.5 times that, so synthesis may give at most
+25,500 cells.
+
+15.4 Outline
+------------
+
+The outline follows the formula of section 9.1 with the derivative's cell
+and macro area::
+
+   core area = (1,226.4 + 5,617.9 um2) / 0.46 = 14,879 um2
+   height    = sqrt(14,879 / 1.5) = 99.59 um, rounded to 184 row pairs = 99.36 um
+   width     = 1.5 x 99.36 = 149.04 um, in whole sites
+
+The core is 149.04 um by 99.36 um (14,808.6 um2), inside a die of
+152.28 um by 101.52 um, and the starting utilization is 46.22%. The
+outline is fixed at this size by the derivative's settings patch, and the
+floorplan check holds the placed core to it.
+
+15.5 Floorplan
+--------------
+
+A column of three codebook SRAMs needs 130 um of core height, so the
+99.36 um core takes columns of two (``2 x 42 + 2 = 86 um``). The eight
+SRAMs stand in four columns in two facing pairs at the west edge, with the
+lane logic and the input registers in the 14.04 um channel of each pair.
+The regions are listed below from west to east, in core coordinates.
+
+.. table:: Regions of the derivative
+
+   ===================  ===============  ============================================================
+   Region               x (um)           Contents
+   ===================  ===============  ============================================================
+   first pair           0 to 30.8        lanes 0, 1, 4 and 5, with the input registers and the lane
+                                         logic in their 14.04 um channel, within 20 um of the pins
+   second pair          31.9 to 62.6     lanes 2, 3, 6 and 7 with their channel, 1.08 um east of the
+                                         first pair
+   middle               62.6 to 97.2     prefix sum, crossbar and merge unit, 34.6 um between the
+                                         SRAMs
+   page buffers         97.2 to 135.0    the two page buffers with a blocked gap of 4.34 um, pins
+                                         facing west
+   east strip           135.0 to 149.0   the output stage, 14.06 um
+   ===================  ===============  ============================================================
+
+The SRAM columns leave 6.70 um of rows north and south of them, and the
+page buffers 7.70 um and 7.66 um. These rows run the full width of the core
+and receive taps. Gaps narrower than a logic channel between macros and
+beside them toward the west edge are blocked, seven in all. The west edge
+holds 100 pins on M4 (``lit_data``, ``tbl_data`` and their handshakes) in
+99.36 um, and the east edge the 131 output pins. The middle region is half
+as wide as the packer's, and the 8-level rotate and eight 7-level lane
+shifts need about ``8 x 127 + 2 x 255 = 1,526`` vertical wires across an
+east-west cut. Global routing of the first full pass used 5.2% of M5, 8.4%
+of M7 and 10.5% of all layers, with no overflow.
+
+The page buffers still block M1 to M4 and carry the same crossings on M6
+as in the packer, about 280 tracks of the 1,312 in their 84 um band, with
+21 tracks for each M6 strap pair of the grid. Global routing used 16.4% of
+the M6 tracks left by the grid, and its tightest area, at 89% of what
+detailed routing can fill, lies over the eastern page buffer.
+
+The flow settings differ from the packer's in the core size alone. The
+clock-tree stage needed one mend, applied to the copy: it moves the clock
+gates of the input registers up the tree, and destroys a leaf whose only
+load was such a gate, after which it read the destroyed net's name. At
+eight lanes the gate of the literal input register is alone on its leaf,
+which the packer's tree never gave.
+
+15.6 Power grid, feed points and spare cells
+--------------------------------------------
+
+The grid keeps the structure, layers, widths and pitches of section 10.
+The feed points follow the outline: ``ceil(149.04 / 30) = 5`` columns and
+``ceil(99.36 / 30) = 4`` rows of each rail, 20 points a rail, on the rows
+y = 5.760, 35.760, 65.760 and 95.760 um of the die. The SRAM power added for
+the drop is ``8 x 1.5 + 2 x 3 = 18 mW``, on top of the SRAMs' own Liberty
+power.
+
+The spare-cell stage covers every register within 18 um of a cluster, as
+in the packer, and places 20 clusters (7 SLVT, 13 LVT), 420 spare cells.
+The cover follows the spread of the registers, not their number, and the
+core has 78% of the packer's area but 70% of its placed cells, so the
+spares are 4.6% of the 9,048 placed cells. The floorplan check holds the
+derivative's share to at most 5%, and ``make l8-check-floorplan-bad``
+shows that the packer's bound of 4% would fail it. The spares take about
+0.3% of the core area.
