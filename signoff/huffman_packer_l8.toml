@@ -47,11 +47,11 @@ sources.VDD = [["M7", 16.208, 5.760], ["M7", 16.208, 35.760], ["M7", 16.208, 65.
                ["M7", 76.112, 5.760], ["M7", 76.112, 35.760], ["M7", 76.112, 65.760], ["M7", 76.112, 95.760],
                ["M7", 106.064, 5.760], ["M7", 106.064, 35.760], ["M7", 106.064, 65.760], ["M7", 106.064, 95.760],
                ["M7", 136.016, 5.760], ["M7", 136.016, 35.760], ["M7", 136.016, 65.760], ["M7", 136.016, 95.760]]
-sources.VSS = [["M7", 23.696, 5.760], ["M7", 23.696, 35.760], ["M7", 23.696, 65.760], ["M7", 23.696, 95.760],
-               ["M7", 53.648, 5.760], ["M7", 53.648, 35.760], ["M7", 53.648, 65.760], ["M7", 53.648, 95.760],
-               ["M7", 83.600, 5.760], ["M7", 83.600, 35.760], ["M7", 83.600, 65.760], ["M7", 83.600, 95.760],
-               ["M7", 113.552, 5.760], ["M7", 113.552, 35.760], ["M7", 113.552, 65.760], ["M7", 113.552, 95.760],
-               ["M7", 143.504, 5.760], ["M7", 143.504, 35.760], ["M7", 143.504, 65.760], ["M7", 143.504, 95.760]]
+sources.VSS = [["M7", 8.720, 5.760], ["M7", 8.720, 35.760], ["M7", 8.720, 65.760], ["M7", 8.720, 95.760],
+               ["M7", 38.672, 5.760], ["M7", 38.672, 35.760], ["M7", 38.672, 65.760], ["M7", 38.672, 95.760],
+               ["M7", 68.624, 5.760], ["M7", 68.624, 35.760], ["M7", 68.624, 65.760], ["M7", 68.624, 95.760],
+               ["M7", 98.576, 5.760], ["M7", 98.576, 35.760], ["M7", 98.576, 65.760], ["M7", 98.576, 95.760],
+               ["M7", 128.528, 5.760], ["M7", 128.528, 35.760], ["M7", 128.528, 65.760], ["M7", 128.528, 95.760]]
 
 # ------------------------------------------------------------------------------
 # Memories
