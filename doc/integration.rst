@@ -886,12 +886,14 @@ not change.
    notes)
    ======================================  ==========================================  ==========================================
 
-The sign-off command does not run the drop at the tile. The limits give
-power figures for the SRAMs, which at the tile lie inside the block, and
-the command takes no feed point on the block's supply pins, so it could
-feed the block only from its strap ends (seen again with the command's
-version 1.6d in run release-08). A parent must keep the block's 24 feed
-points of each rail as sources. The tile's own grid and the block's
+The tile's power counts the block with the power of the block's own run
+of the grade, its SRAMs included, and passes at both grades (74.19 mW at
+943 ps and 83.74 mW at 833 ps). The sign-off command does not run the
+drop at the tile, because it takes no feed point on the block's supply
+pins (seen again with its version 1.6d). Fed at the tile's own points
+alone, it gives 32.3% at 943 ps and 36.5% at 833 ps at the block, whose
+straps are then fed only at their ends. A parent must keep the block's 24
+feed points of each rail as sources. The tile's own grid and the block's
 own drop are held within 3% each by the project's check.
 
 12.3 Figures

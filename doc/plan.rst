@@ -1244,9 +1244,15 @@ The patches of the derivative are listed below.
                               testbench's case folder in the copy, 512 cycles claimed a page
    ``20_beat_width.patch``    the logic that only a beat of more than 128 bits uses is
                               generated only where ``11 x LANES`` exceeds 128
+   ``30_cases.patch``         the copy's case generator records each case's lane count and
+                              writes a case of beats at every accumulator offset and of last
+                              beats at chosen page offsets, at eight lanes
+   ``40_bench.patch``         the copy's testbench checks what eight lanes allow (section 15.7)
    ``50_outline.patch``       the core size of section 15.4 in the copied flow settings
    ``60_clock_tree.patch``    the clock-tree stage reads a leaf net's name before the net is
                               destroyed (section 15.5)
+   ``70_feed_points.patch``   the grid stage takes each rail's feed columns from the west edge
+                              (section 15.6)
    =========================  ==================================================================
 
 15.2 What changes with eight lanes
@@ -1376,7 +1382,19 @@ The feed points follow the outline: ``ceil(149.04 / 30) = 5`` columns and
 ``ceil(99.36 / 30) = 4`` rows of each rail, 20 points a rail, on the rows
 y = 5.760, 35.760, 65.760 and 95.760 um of the die. The SRAM power added for
 the drop is ``8 x 1.5 + 2 x 3 = 18 mW``, on top of the SRAMs' own Liberty
-power.
+power, and the SRAMs take 47.9 mW of the 52.8 mW of the workload at TT.
+
+Each rail's feed columns lie on every other M7 strap of the rail. The
+packer's grid stage takes, of the two such sets, the one nearer the
+core's centre. On the derivative's core the two sets of VSS straps are
+equally far from the centre, and the stage took the eastern one, whose
+first column stands at x = 23.696 um, 22 um from the westmost codebook
+SRAMs. The drop of VSS at SS was then 3.29% at the SRAM of lane 0 (run
+l8-03). The derivative's copy of the stage takes the set that starts
+nearer the west edge, where the codebook SRAMs draw most of the current,
+for both rails: VDD at x = 16.208 um and every 29.952 um, as before, and VSS
+at x = 8.720 um and every 29.952 um. The grid itself is unchanged, and the
+drop of VSS at SS fell to 1.91%.
 
 The spare-cell stage covers every register within 18 um of a cluster, as
 in the packer, and places 20 clusters (7 SLVT, 13 LVT), 420 spare cells.
@@ -1386,3 +1404,58 @@ spares are 4.6% of the 9,048 placed cells. The floorplan check holds the
 derivative's share to at most 5%, and ``make l8-check-floorplan-bad``
 shows that the packer's bound of 4% would fail it. The spares take about
 0.3% of the core area.
+
+15.7 Verification and sign-off
+------------------------------
+
+The derivative is signed off by the sign-off command as the level
+``huffman_packer_l8`` with its locked limits, in both modes at SS, TT and
+FF, with the drop at TT in the whole run and at SS and FF in runs of the
+drop check alone. Its design description names the copy's files and claims
+512 cycles a page. The equivalence check of the sign-off run proves the
+final netlist equal to the synthesized netlist and the latter equal to the
+copy's RTL, and ``make l8-equivalence`` proves the synthesized netlist
+against the copy's RTL with the project's own job.
+
+The copy's testbench keeps the twelve runs of the packer's and adds what
+eight lanes allow. ``lit_ready`` must stay high inside every page, since no
+beat can complete both halves. The doubles run sends its pages at eight
+lanes, which must each take exactly 512 cycles, and then a case of beats
+that start at all 256 accumulator offsets and of last beats that start at
+ten chosen page offsets, back to back at full rate and with the output
+stalled. The number of pages taken with the output held is checked against
+the read-ahead rule, and a table load with gaps while a setting waits must
+keep ``tbl_ready`` high in the gaps.
+
+The project's own checks run on the derivative's layout with its lane
+count, RTL and layout: the floorplan check, the latency, the four-state
+reset simulation, the scan shift through every chain, the SLVT share, the
+layer check on the GDS, the outline check and the view check. Each has a
+planted fault at eight lanes that must fail.
+
+The figures of the first full pass are listed below (run l8-04).
+
+.. table:: First full pass of the derivative
+
+   ==================================  ====================  =================================
+   Target                              Limit                 Result
+   ==================================  ====================  =================================
+   sign-off command                    SIGNOFF PASS          SIGNOFF PASS, 28 checks
+   setup at SS, 943 ps                 0 ps                  +110.9 ps
+   hold at FF                          0 ps                  +9.3 ps
+   placed setup at SS, 833 ps          within about 5%       +29.9 ps
+   port skew                           47.2 ps               20.0 ps at SS
+   throughput                          512 cycles a page     512 cycles
+   latency, acceptance to accumulator  9 cycles              6 cycles
+   mutants caught                      85%, control 70%      100%, control 100%
+   coverage, lines and branches        90%                   100%, 100%
+   synthesized cells                   25,500                8,073
+   power on the workload at TT         none                  52.81 mW
+   drop at SS, VDD and VSS             3% per rail           2.69%, 1.91%
+   drop at TT                          3% per rail           2.19%, 1.66%
+   drop at FF                          3% per rail           1.83%, 1.60%
+   SLVT share                          32%                   2.4% of 9,984 cells
+   scan shift                          every chain           16 chains of 2,285 flops
+   M8, M9 and their vias               no shape              none
+   ==================================  ====================  =================================
+

@@ -73,3 +73,9 @@ tile-07,derated clock-to-output arcs; three checks up to 1.94 ps optimistic,46.0
 tile-08,2.5 ps guard on the model's checks: model within its bounds of flat,57.1,0.0,15.5,0,0,,tile-01.rst
 release-07,release 1.3 first run (commit 8f1becb): make signoff SIGNOFF_RELEASE=1 from a clean checkout: four packer configurations signed off; both tiles fail only power and ir (open); own steps passed; views and notes rebuilt unchanged,115.1 / 60.1,0.0,15.4,0,0,390.1,release-07.rst
 release-08,release 1.3 (commit a5d75f7): make signoff SIGNOFF_RELEASE=1 from a clean checkout: four packer configurations signed off; both tiles fail only power and ir (open); own steps incl. tile scan passed; views and notes rebuilt unchanged,115.1 / 60.1,0.0,15.4,0,0,390.1,release-08.rst
+l8-01,trial layout of the first synthesis without the beat-width patch (computed core 150.66 x 100.44 um): GDS reached,33.7,0.0,,0,0,1349.3,l8-01.rst
+l8-02,beat-width netlist on the fixed core 149.04 x 99.36 um: spares 4.6% over the floorplan check's 4%; clock-tree stage stopped on a destroyed leaf net,29.9,0.0,,,,1226.4,l8-01.rst
+l8-03,clock-tree mend: sign-off 28 passed and record missing; drop of VSS at SS 3.29%,110.9,0.0,9.3,0,0,1584.4,l8-01.rst
+l8-04,feed columns from the west edge: SIGNOFF PASS (28 checks) with --record; drop of VSS at SS 1.91%,110.9,0.0,9.3,0,0,1584.4,l8-01.rst
+tile-09,tile power under the corrected limits (--only power and ir): power passes at both grades (74.19 and 83.74 mW); the block's feed points still refused,,,,,,,tile-02.rst
+tile-10,tile drop fed at the tile's own 20 points alone (outside the sign-off): 32.3% and 36.5% at the block,,,,,,,tile-02.rst
