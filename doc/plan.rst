@@ -1412,9 +1412,9 @@ The derivative is signed off by the sign-off command as the level
 ``huffman_packer_l8`` with its locked limits, in both modes at SS, TT and
 FF, with the drop at TT in the whole run and at SS and FF in runs of the
 drop check alone. Its design description names the copy's files and claims
-512 cycles a page. The equivalence check of the sign-off run proves the
-final netlist equal to the synthesized netlist and the latter equal to the
-copy's RTL, and ``make l8-equivalence`` proves the synthesized netlist
+512 cycles a page. The equivalence and RTL checks of the sign-off run
+prove the final netlist equal to the synthesized netlist and the latter
+equal to the copy's RTL, and ``make l8-equivalence`` proves the synthesized netlist
 against the copy's RTL with the project's own job.
 
 The copy's testbench keeps the twelve runs of the packer's and adds what
