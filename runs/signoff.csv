@@ -78,6 +78,7 @@ packer_tile,exceptions,8
 packer_tile,hold_slack_ns,0.015428
 packer_tile,max_delays_ns,21.886
 packer_tile,period_ns,0.943
+packer_tile,power_mw,74.1866
 packer_tile,setup_slack_ns,0.115072
 packer_tile,synth_cells,1349
 packer_tile,timed_endpoints,2734
@@ -91,6 +92,7 @@ packer_tile_1200,exceptions,8
 packer_tile_1200,hold_slack_ns,0.015428
 packer_tile_1200,max_delays_ns,21.666
 packer_tile_1200,period_ns,0.833
+packer_tile_1200,power_mw,83.7422
 packer_tile_1200,setup_slack_ns,0.060072
 packer_tile_1200,synth_cells,1349
 packer_tile_1200,timed_endpoints,2734
