@@ -79,3 +79,4 @@ l8-03,clock-tree mend: sign-off 28 passed and record missing; drop of VSS at SS 
 l8-04,feed columns from the west edge: SIGNOFF PASS (28 checks) with --record; drop of VSS at SS 1.91%,110.9,0.0,9.3,0,0,1584.4,l8-01.rst
 tile-09,tile power under the corrected limits (--only power and ir): power passes at both grades (74.19 and 83.74 mW); the block's feed points still refused,,,,,,,tile-02.rst
 tile-10,tile drop fed at the tile's own 20 points alone (outside the sign-off): 32.3% and 36.5% at the block,,,,,,,tile-02.rst
+release-09,release 1.3 and the derivative (commit 4e83701): make signoff SIGNOFF_RELEASE=1 from a clean checkout: four packer configurations and huffman_packer_l8 signed off; both tiles fail ir (open) and their record (power figure new); own steps passed; views and notes rebuilt unchanged,110.9,0.0,9.3,0,0,1584.4,release-09.rst
