@@ -79,5 +79,6 @@ ran the ECO runs of their grade first, which passed as before::
 
 Each tile now fails only the drop, which is open in ``tb/pending`` as a
 fault of the command (the block's feed points refused), with ``make
-tile-check-drop`` standing in. Without the release bars the tiles end
-SIGNOFF OPEN.
+tile-check-drop`` standing in. Without the release bars that item is
+open, as the runs of power and ir alone showed (tile-09), and no whole
+run of a tile without the release bars was made.
