@@ -103,3 +103,12 @@ load_ff    = 10.0
 [[goal]]
 figure = "bench_page_cycles"
 max    = 512
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at the first synthesis: die 152.28 x 101.52 um
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 15455
+max    = 15465
