@@ -81,7 +81,7 @@ VIEW_RUN = $(LAYPNR) -threads 4 -no_splash -exit
 $(VIEW_DIR)/huffman_packer_%.lib: $(LAYOUT_DIR)/14_final.odb $(VIEW_DIR)/huffman_packer.spef $(VIEW_DIR)/func.sdc $(FLOW_SRC)/views.tcl
 	@mkdir -p $(VIEW_DIR) $(LAYOUT_DIR)/logs
 	@echo "layout: views $*"
-	@$(layout_env) VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_DIR=$(VIEW_DIR) SDC=$(VIEW_DIR)/func.sdc \
+	@$(layout_env) $(view_commit_env) VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_DIR=$(VIEW_DIR) SDC=$(VIEW_DIR)/func.sdc \
 	    $(VIEW_RUN) $(FLOW_SRC)/views.tcl > $(LAYOUT_DIR)/logs/views_$*.log 2>&1 \
 	    || { grep -E "ERROR|^Error" $(LAYOUT_DIR)/logs/views_$*.log | head -n 20; exit 1; }
 	@test -s $@
