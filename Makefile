@@ -172,6 +172,11 @@ VIEW_SDC_MODES  := $(VIEW_MODES) $(foreach grade,$(VIEW_GRADES),$(addsuffix _$(g
 
 views: $(patsubst %,$(VIEW_DIR)/%.sdc,$(VIEW_SDC_MODES))
 VIEW_THREADS    := 4
+
+# The banner of each view names the folder and the rule that commit it.
+VIEW_COMMIT_FOLDER ?= views/
+VIEW_COMMIT_RULE   ?= views-commit
+view_commit_env     = VIEW_COMMIT_FOLDER=$(VIEW_COMMIT_FOLDER) VIEW_COMMIT_RULE=$(VIEW_COMMIT_RULE)
 VIEW_REFERENCES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/reference/$(mode)_$(corner).tsv))
 VIEW_OPENROAD    = openroad -no_splash -threads $(VIEW_THREADS) -exit
 
@@ -202,7 +207,8 @@ $(VIEW_DIR)/huffman_packer.v: $(VIEW_DIR)/huffman_packer.spef ;
 # M7. The GDS must show each strip free of M7 and V6 first.
 $(VIEW_DIR)/huffman_packer.lef: $(VIEW_DIR)/model/huffman_packer.lef $(FINAL_GDS) flow/views_lef.py \
         $(STACK_DIR)/check.txt
-	$(GDS_PYTHON) flow/views_lef.py --gds $(FINAL_GDS) --tech $(STACK_DIR)/asap7_m7.lyt $< $@
+	$(GDS_PYTHON) flow/views_lef.py --gds $(FINAL_GDS) --tech $(STACK_DIR)/asap7_m7.lyt \
+	    --commit-folder $(VIEW_COMMIT_FOLDER) --commit-rule $(VIEW_COMMIT_RULE) $< $@
 
 # The stem is the mode and the corner, as in func_ss.
 $(VIEW_DIR)/reference/%.tsv: $(VIEW_DIR)/huffman_packer.spef flow/views_reference.tcl flow/views_libraries.tcl \
@@ -216,10 +222,10 @@ $(VIEW_DIR)/reference/%.tsv: $(VIEW_DIR)/huffman_packer.spef flow/views_referenc
 	test -s $@
 
 $(VIEW_DIR)/%.sdc: constraints/%.sdc flow/views_sdc.tcl $(VIEW_REFERENCES)
-	tclsh flow/views_sdc.tcl $* $< $(VIEW_DIR)/reference $@
+	$(view_commit_env) tclsh flow/views_sdc.tcl $* $< $(VIEW_DIR)/reference $@
 
 $(VIEW_DIR)/%_1200.sdc: constraints/%_1200.sdc flow/views_sdc.tcl $(VIEW_REFERENCES)
-	tclsh flow/views_sdc.tcl $* $< $(VIEW_DIR)/reference $@
+	$(view_commit_env) tclsh flow/views_sdc.tcl $* $< $(VIEW_DIR)/reference $@
 
 # A shape in a join strip, beside it on M7 or inside it on V6, or an M7
 # shape within a strap's clearance, must stop the abstract, which is then
@@ -523,15 +529,32 @@ L8_CHECK_MAKE     = $(L8_MAKE) LEVEL_LANES=8 LEVEL_RTL=$(L8_SRC)/rtl LEVEL_DESIG
 L8_CHECK_STEPS   := l8-latency l8-latency-bad l8-check-reset l8-check-reset-bad l8-check-scan l8-check-scan-bad \
                     l8-check-slvt l8-check-layers l8-check-outline
 
-# The release run signs off release 1.3 and then runs the derivative's
-# first pass: its whole sign-off run without the release bars, its drop
-# runs at SS and FF, and its own checks.
+# The release run signs off the derivative beside the packer: its whole
+# sign-off run, with the release bars where the packer's have them, its
+# drop runs at SS and FF, and its own checks.
 SIGNOFF_RUNS  += signoff-layout-huffman_packer_l8 signoff-drop-huffman_packer_l8-SS signoff-drop-huffman_packer_l8-FF
 SIGNOFF_STEPS += l8-check-floorplan l8-check-floorplan-bad $(L8_CHECK_STEPS) l8-check-views l8-check-views-bad \
                  l8-beat-width-12 l8-beat-width-12-bad
 
-signoff-layout-huffman_packer_l8:
-	signoff run $(L8_CONFIG) --out build/signoff/huffman_packer_l8
+# The router's spread: the derivative's flow once more with the second
+# router seed, in a folder of its own, judged by the sign-off command's
+# slack and by its drop at each corner.
+L8_SEED_DIR  := $(L8_DIR)/seed2
+L8_SEED_RUNS := build/signoff/l8_seed2
+
+.PHONY: l8-route-seed2
+l8-route-seed2: l8-synth
+	rm -rf $(L8_SEED_DIR)/flow_src
+	mkdir -p $(L8_SEED_DIR)
+	cp -r $(L8_SRC)/flow $(L8_SEED_DIR)/flow_src
+	sed -i 's/^set route_seed         1$$/set route_seed         2/' $(L8_SEED_DIR)/flow_src/settings.tcl
+	grep -q '^set route_seed         2$$' $(L8_SEED_DIR)/flow_src/settings.tcl
+	$(L8_MAKE) LAYOUT_DIR=$(L8_SEED_DIR)/flow STAMP_DIR=$(L8_SEED_DIR)/flow/stamps \
+	    FLOW_SRC=$(L8_SEED_DIR)/flow_src final
+	signoff run $(L8_CONFIG) -D l8_flow=$(L8_SEED_DIR)/flow --only slack --out $(L8_SEED_RUNS)-slack
+	for corner in SS TT FF; do \
+	    signoff run $(L8_CONFIG) -D l8_flow=$(L8_SEED_DIR)/flow -D power_corner=$$corner --only ir \
+	        --out $(L8_SEED_RUNS)-$$corner || exit 1; done
 
 .PHONY: l8-checks $(L8_CHECK_STEPS)
 l8-checks:
@@ -598,7 +621,17 @@ doc/layout/routed_l8.png: $(L8_LAYOUT)/14_final.def flow/routed_picture.tcl
 # folder with its final database taken as built.
 .PHONY: l8-views l8-check-views l8-check-views-bad
 l8-views: l8-final $(L8_SRC)/design.json
-	$(L8_MAKE) -o $(L8_LAYOUT)/14_final.odb -o $(L8_LAYOUT)/14_final.def -o $(L8_LAYOUT)/huffman_packer.gds views
+	$(L8_MAKE) -o $(L8_LAYOUT)/14_final.odb -o $(L8_LAYOUT)/14_final.def -o $(L8_LAYOUT)/huffman_packer.gds \
+	    VIEW_COMMIT_FOLDER=views/l8/ VIEW_COMMIT_RULE=l8-views-commit VIEW_GRADES= views
+
+# The derivative's small views are committed under views/l8/ by this
+# target alone, at its one grade.
+L8_VIEW_COMMITTED := huffman_packer.lef $(notdir $(VIEW_LIBS)) $(addsuffix .sdc,$(VIEW_MODES))
+
+.PHONY: l8-views-commit
+l8-views-commit:
+	mkdir -p views/l8
+	cp $(addprefix $(L8_LAYOUT)/views/,$(L8_VIEW_COMMITTED)) views/l8/
 
 # The views are held to the die that the derivative's outline fixes (core
 # 149.04 x 99.36 um), to the copy's top and port table at eight lanes, and

@@ -178,6 +178,13 @@ if {$arcs == 0 || $checks == 0} {
 }
 set lines $derated
 
+set commit_folder views/
+set commit_rule   views-commit
+if {[info exists ::env(VIEW_COMMIT_FOLDER)]} {
+    set commit_folder $::env(VIEW_COMMIT_FOLDER)
+    set commit_rule   $::env(VIEW_COMMIT_RULE)
+}
+
 set ruler [string repeat = 76]
 set header [list \
     "/* $ruler" \
@@ -185,8 +192,8 @@ set header [list \
     "   $ruler" \
     "" \
     "   Written by make views from the routed layout, its extracted parasitics" \
-    "   and the hand-off func.sdc with scan_en left free, and copied into views/" \
-    "   by make views-commit. Each output has two clock-to-output arcs, and the" \
+    "   and the hand-off func.sdc with scan_en left free, and copied into $commit_folder" \
+    "   by make $commit_rule. Each output has two clock-to-output arcs, and the" \
     "   one with an sdf_cond holds the early times. Every arc carries the" \
     "   block's own derates, and every setup and hold check a guard of" \
     "   $check_guard ps. */"]

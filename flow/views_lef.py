@@ -21,17 +21,20 @@ SUPPLY_USES = ("POWER", "GROUND")
 # or the router takes the strap, once joined, to break spacing to it.
 STRAP_CLEARANCE = 0.072
 
-HEADER = [
-    "# " + "=" * 78,
-    "# huffman_packer.lef: abstract of the packer",
-    "# " + "=" * 78,
-    "#",
-    "# Written by make views from the routed layout, and copied into views/",
-    "# by make views-commit. The M7 obstruction leaves open the strip between",
-    "# the end of each supply strap and the outline, where the parent joins",
-    "# its grid to the strap, and keeps the wide-metal spacing from each strap.",
-    "",
-]
+
+
+def header(folder, rule):
+    return [
+        "# " + "=" * 78,
+        "# huffman_packer.lef: abstract of the packer",
+        "# " + "=" * 78,
+        "#",
+        f"# Written by make views from the routed layout, and copied into {folder}",
+        f"# by make {rule}. The M7 obstruction leaves open the strip between",
+        "# the end of each supply strap and the outline, where the parent joins",
+        "# its grid to the strap, and keeps the wide-metal spacing from each strap.",
+        "",
+    ]
 
 
 class Refused(Exception):
@@ -240,6 +243,8 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--tech", required=True)
     parser.add_argument("--top", default="huffman_packer")
+    parser.add_argument("--commit-folder", default="views/")
+    parser.add_argument("--commit-rule", default="views-commit")
     parser.add_argument("abstract")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -268,7 +273,7 @@ def main():
 
     lines = [line for line in text.rstrip().split("\n") if not line.lstrip().startswith("#")]
     with open(args.output + ".tmp", "w") as file:
-        file.write("\n".join(HEADER + lines) + "\n")
+        file.write("\n".join(header(args.commit_folder, args.commit_rule) + lines) + "\n")
     os.replace(args.output + ".tmp", args.output)
     print(f"views_lef: {len(strips)} join strips at the ends of {len(straps)} supply straps, free of "
           f"{JOIN_LAYER} and {VIA_LAYER} in the GDS; the {JOIN_LAYER} obstruction is {after} rectangles "

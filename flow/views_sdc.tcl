@@ -179,6 +179,13 @@ set stream [open $source_sdc]
 set lines [split [read $stream] \n]
 close $stream
 
+set commit_folder views/
+set commit_rule   views-commit
+if {[info exists ::env(VIEW_COMMIT_FOLDER)]} {
+    set commit_folder $::env(VIEW_COMMIT_FOLDER)
+    set commit_rule   $::env(VIEW_COMMIT_RULE)
+}
+
 set title [file tail $out_sdc]
 set output [list \
     "# [string repeat = 78]" \
@@ -186,7 +193,7 @@ set output [list \
     "# [string repeat = 78]" \
     "#" \
     "# Written by flow/views_sdc.tcl from $source_sdc and the clock tree of" \
-    "# the layout; make views-commit copies the hand-off copy into views/." \
+    "# the layout; make $commit_rule copies the hand-off copy into $commit_folder." \
     "# Times are in ps and capacitances in fF." \
     "" \
     "set_units -time ps -capacitance fF"]

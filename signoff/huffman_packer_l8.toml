@@ -6,9 +6,11 @@ include = "signoff/huffman_packer_l8.limits.toml"
 design  = "build/l8/src/design.json"
 
 # The static drop is judged at the typical corner in the whole run, and at
-# SS and FF by runs of the drop check alone.
+# SS and FF by runs of the drop check alone. Another layout of the same
+# copy, such as one routed with another seed, is judged by giving l8_flow.
 [vars]
 power_corner = "TT"
+l8_flow      = "build/l8/flow"
 
 # ------------------------------------------------------------------------------
 # Built views
@@ -16,8 +18,28 @@ power_corner = "TT"
 
 [files]
 synth = "build/l8/synth/huffman_packer.v"
-def   = "build/l8/flow/14_final.def"
-gds   = "build/l8/flow/huffman_packer.gds"
+def   = "$l8_flow/14_final.def"
+gds   = "$l8_flow/huffman_packer.gds"
+
+# ------------------------------------------------------------------------------
+# Committed hand-off views, rebuilt from the final layout
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/l8/huffman_packer.lef"
+built     = "build/l8/flow/views/huffman_packer.lef"
+
+[[rebuilt]]
+committed = "views/l8/huffman_packer_*.lib"
+built     = "build/l8/flow/views/huffman_packer_*.lib"
+
+[[rebuilt]]
+committed = "views/l8/func.sdc"
+built     = "build/l8/flow/views/func.sdc"
+
+[[rebuilt]]
+committed = "views/l8/shift.sdc"
+built     = "build/l8/flow/views/shift.sdc"
 
 # ------------------------------------------------------------------------------
 # Derived stack and the cells in use
