@@ -162,6 +162,7 @@ set interfaces [list \
 foreach {interface inputs outputs} $interfaces {
     foreach direction {in out} patterns [list $inputs $outputs] {
         set ports [get_ports $patterns]
+        lappend lines "$interface.$direction.ports\t[llength $ports]"
         set delays [lsort -unique -real [lmap port $ports {
             set name [get_full_name $port]
             if {![info exists budget($name)]} {

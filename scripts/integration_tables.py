@@ -3,9 +3,9 @@
 # integration_tables.py: figures of the integration notes from a release run
 # ==============================================================================
 #
-# python3 scripts/integration_tables.py --run release-06 --timing TSV ... \
-#     --feeds TSV ... --reference SDC ... --notes doc/integration.rst \
-#     [--layout build/eco/flow/14_final.def]
+# python3 scripts/integration_tables.py [--level l8] --run release-06 \
+#     [--grades NAME ...] --timing TSV ... --feeds TSV ... --reference SDC ... \
+#     --notes doc/integration.rst [--layout build/eco/flow/14_final.def]
 
 import argparse
 import hashlib
@@ -24,6 +24,17 @@ LAYOUT = "build/eco/flow/14_final.def"
 # the drivers are back, so the signoff session is held to the run's figure.
 ARRIVAL_TOLERANCE_PS = 0.1
 
+# Each level writes the blocks whose names carry its prefix and leaves the
+# others as they stand. The derivative's hand-off SDC is also held to the
+# layout that the runs judged, because its sign-off run need not read it.
+LEVELS = {
+    "packer": {"prefix": "", "lanes": 12, "layout": "ECO layout", "release_bars": True,
+               "unjudged_sdc": False, "sessions": "3.2", "positions": "7.1"},
+    "l8": {"prefix": "l8-", "lanes": 8, "layout": "derivative's layout", "release_bars": False,
+           "unjudged_sdc": True, "sessions": "13.5", "positions": "13.10",
+           "figures": "13.5, 13.7, 13.11 and 13.12", "rebuild": "13.14"},
+}
+
 INTERFACES = [
     ("literal", "literal input", "``lit_data``, ``lit_valid``", "``lit_ready``"),
     ("table", "table load", "``tbl_data``, ``tbl_valid``", "``tbl_ready``"),
@@ -40,6 +51,8 @@ REFERENCE_MOVED = re.compile(
 REFERENCE_AT = re.compile(
     r"Port delays of (\w+) count from the clock pin of (\S+), whose arrival lies within ([0-9.]+) ps of "
     r"that of the register nearest the mean clock arrival at each of the corners")
+CLOCK_PERIOD = re.compile(r"^create_clock -name clk -period ([0-9.]+) ", re.M)
+HANDOFF_SDC = re.compile(r"(^|/)views/.*\.sdc$")
 LITERAL_DELAYS = re.compile(
     r"^set_(input|output)_delay -clock clk -reference_pin \[get_pins \{(\S+)/CLK\}\] -max ([0-9.]+) "
     r"\[get_ports (\{lit_data\* lit_valid\}|lit_ready)\]$", re.M)
@@ -128,8 +141,9 @@ class Report:
 class Release:
     """Every figure file of the run, by grade, session and corner."""
 
-    def __init__(self, timing_paths, feed_paths, layout):
+    def __init__(self, timing_paths, feed_paths, layout, level, grades=None):
         self.layout_path = layout
+        self.level = level
         self.reports = {}
         self.timing = {}
         self.feeds = {}
@@ -155,6 +169,8 @@ class Release:
             grade[corner] = figures
 
         self.grades = sorted(self.timing, key=lambda grade: -self.period(grade))
+        if grades is not None and sorted(grades) != sorted(self.timing):
+            raise Failure(f"timing figures of {sorted(self.timing)}, not of the grades {sorted(grades)}")
         if sorted(self.feeds) != sorted(self.timing):
             raise Failure(f"timing figures of {sorted(self.timing)} but feed currents of {sorted(self.feeds)}")
         for grade in self.grades:
@@ -195,11 +211,15 @@ class Release:
 
         for grade in self.grades:
             report = self.signoff_report(grade)
-            if report.verdict != "PASS" or not report.release:
+            if report.verdict != "PASS" or (self.level["release_bars"] and not report.release):
                 raise Failure(f"{report.path} is {report.verdict}, release bars {report.release}, not a release PASS")
             for corner in CORNERS:
                 signoff = self.timing[grade][("signoff", corner)]
                 model = self.timing[grade][("model", corner)]
+                bits = signoff["literal.in.ports"] - 1
+                if bits != 8 * self.level["lanes"]:
+                    raise Failure(f"{signoff.path}: lit_data has {bits:.0f} bits, not {8 * self.level['lanes']} "
+                                  f"({self.level['lanes']} lanes)")
                 for clock in CLOCKS:
                     judged = report.figure(f"clock_arrival_{clock}_func_{corner}_ns") * 1e3
                     if abs(signoff[f"{clock}.mean"] - judged) > ARRIVAL_TOLERANCE_PS:
@@ -282,6 +302,17 @@ def sources_block(release, run):
     if len(sizes) != 1:
         raise Failure(f"the sign-off runs give the die and core sizes {sorted(sizes)}")
     die_width, die_height, core_width, core_height = sizes.pop()
+    if release.level["prefix"]:
+        level = release.level
+        bars = ("at the release bars" if all(release.signoff_report(grade).release for grade in release.grades)
+                else "without the release bars")
+        return paragraph(f"""The {level['layout']} has a die of {die_width:.2f} um by {die_height:.2f} um
+            and a core of {core_width:.2f} um by {core_height:.2f} um. The figures of sections
+            {level['figures']} are from run {run}: the sign-off run {names}, SIGNOFF PASS {bars}, and
+            its runs of the drop check alone at SS and FF. Every one of them judged the same layout,
+            whose final DEF has the SHA-256 checksum {release.layout[:16]}. ``make
+            integration-notes`` writes them into these notes from those runs (section
+            {level['rebuild']}).""")
     return paragraph(f"""The ECO layout has a die of {die_width:.2f} um by {die_height:.2f} um and a
         core of {core_width:.2f} um by {core_height:.2f} um. The figures of sections 3, 4, 7 and
         11.1 are from run {run}, the release run of release 1.2: the sign-off runs {names}, both
@@ -314,16 +345,18 @@ def insertion_block(release, run):
                  for kind in ("mean", "min", "max"))
     agree = ("give the same figures to 0.001 ps" if spread < 0.0005
              else f"agree within {spread:.3f} ps")
-    intro = paragraph(f"""The clock insertion delay of each grade at each corner is listed
-        below (run {run}).""")
+    same = (f"The two grades {agree}, because the period does not move the clock tree."
+            if len(release.grades) > 1 else "")
+    every = "every corner and grade" if len(release.grades) > 1 else "every corner"
+    each = "of each grade at each corner" if len(release.grades) > 1 else "at each corner"
+    intro = paragraph(f"""The clock insertion delay {each} is listed below (run {run}).""")
     after = paragraph(f"""The ``clk`` figures cover {count(model['clk.count'])} registers, of
         which {count(model['clk.spares'])} are spare flip-flops, and the ``ring_clk`` figures
-        {count(model['ring_clk.count'])}. The two grades {agree}, because the period does not
-        move the clock tree. With the modelled driver, as the sign-off run counts
+        {count(model['ring_clk.count'])}. {same} With the modelled driver, as the sign-off run counts
         them, the means at SS are {ps(signoff['clk.mean'])} ps for ``clk`` and
         {ps(signoff['ring_clk.mean'])} ps for ``ring_clk``, {ps(driver)} ps and {ps(ring_driver)} ps
         more, and they equal the sign-off run's own figures within {ARRIVAL_TOLERANCE_PS} ps at
-        every corner and grade. The spread of ``clk`` at SS is
+        {every}. The spread of ``clk`` at SS is
         {ps(model['clk.max'] - model['clk.min'])} ps.""")
     return "\n\n".join([intro, table(f"Clock insertion delay at the registers, run {run} (ps)", header, rows),
                         after])
@@ -338,14 +371,16 @@ def sram_block(release, run):
             rows.append([[grade_name(release, grade)], [corner], [span(model["sram.min"], model["sram.max"])],
                          [span(model["sram.lead_min"], model["sram.lead_max"])], [ps(model["sram.lead_mean"])]])
     intro = paragraph(f"""How early the {count(model['sram.count'])} SRAMs are clocked is listed
-        below, read in the sessions of section 3.2 and counted the same way (run {run}).""")
+        below, read in the sessions of section {release.level['sessions']} and counted the same way
+        (run {run}).""")
     return "\n\n".join([intro, table(f"SRAM clock arrival, run {run} (ps)", header, rows)])
 
 
 def ports_block(release, run):
+    each = "for each grade, at every corner" if len(release.grades) > 1 else "at every corner"
     parts = [paragraph(f"""The port delays and the worst slack that remains inside the block are
-        listed below for each grade, at every corner, from the sign-off run's own timing session
-        with the modelled drivers (run {run}). The minimum delays are all 0.""")]
+        listed below {each}, from the sign-off run's own timing session with the modelled drivers
+        (run {run}). The minimum delays are all 0.""")]
     worst = []
     for grade in release.grades:
         header = [[["Interface"], ["Ports"], ["Delay"], ["Setup", "SS"], ["Setup", "TT"], ["Setup", "FF"],
@@ -371,6 +406,9 @@ def ports_block(release, run):
         found = [min(entry for entry in worst if entry[1] == check and entry[3] == grade)
                  for grade in release.grades]
         places = {(" or ".join(ports.split(", ")), corner) for slack, check, corner, grade, ports in found}
+        if len(found) == 1:
+            ports, corner = places.pop()
+            return f"{ps(found[0][0])} ps, on {ports} at {corner}"
         if len(places) == 1:
             ports, corner = places.pop()
             if len({ps(entry[0]) for entry in found}) == 1:
@@ -384,6 +422,10 @@ def ports_block(release, run):
     parts.append(paragraph(f"""The worst setup slack at a port is {worst_of('setup')}. The worst
         hold slack at a port is {worst_of('hold')}."""))
     return "\n\n".join(parts)
+
+
+def signoff_runs(release):
+    return "sign-off runs" if len(release.grades) > 1 else "sign-off run"
 
 
 def feed_span(figures, rail):
@@ -407,14 +449,15 @@ def supply_block(release, run):
             row += [[feed_span(figures, rail)] for rail in rails]
             rows.append(row)
     intro = paragraph(f"""The current of each rail on the workload is listed below, with the
-        range of its feed points (run {run}: TT from the sign-off runs, SS and FF from the drop
-        runs).""")
+        range of its feed points (run {run}: TT from the {signoff_runs(release)}, SS and FF from the
+        drop runs).""")
     return "\n\n".join([intro, table(f"Supply current on the workload, run {run}", header, rows)])
 
 
 def feeds_block(release, run):
     parts = [paragraph(f"""The current of each feed point is listed below, for VDD and then for
-        VSS, at the positions of section 7.1 in die coordinates (run {run}).""")]
+        VSS, at the positions of section {release.level['positions']} in die coordinates (run
+        {run}).""")]
     rails = list(release.feeds[release.grades[0]]["SS"].feeds)
     extremes = []
     for rail in rails:
@@ -476,8 +519,8 @@ def drop_block(release, run):
     limit = figures[f"{rail}.limit_pct"]
     drop = figures[f"{rail}.drop_pct"]
     intro = paragraph(f"""The static drop inside the block and the share that it leaves to the
-        parent are listed below (run {run}: TT from the sign-off runs, SS and FF from the drop
-        runs).""")
+        parent are listed below (run {run}: TT from the {signoff_runs(release)}, SS and FF from the
+        drop runs).""")
     after = paragraph(f"""The parent's share of a rail is the limit less the block's worst drop
         on that rail, as the drop check of the run judged it from the ideal feed points to the
         worst cell or SRAM pin, both taken as a percentage of the corner's supply. The smallest
@@ -490,43 +533,108 @@ def drop_block(release, run):
                         after])
 
 
+def handoff_sdc(release, grade, texts):
+    """The hand-off SDC of a grade, and whether the grade's run read it."""
+    report = release.signoff_report(grade)
+    names = [path for path in texts if path in report.inputs]
+    if len(names) == 1:
+        if hashlib.sha256(texts[names[0]].encode()).hexdigest() != report.input(names[0]):
+            raise Failure(f"{names[0]} differs from the file that {report.path} judged")
+        return names[0], True
+    judged = [path for path in report.inputs if HANDOFF_SDC.search(path)]
+    if names or judged or not release.level["unjudged_sdc"]:
+        raise Failure(f"{report.path} names {len(names)} of the hand-off SDC files {list(texts)}, not one")
+    periods = []
+    for path, text in texts.items():
+        match = CLOCK_PERIOD.search(text)
+        if not match:
+            raise Failure(f"{path} creates no clock clk")
+        if float(match.group(1)) == release.period(grade):
+            periods.append(path)
+    if len(periods) != 1:
+        raise Failure(f"{len(periods)} of the hand-off SDC files {list(texts)} clock clk at "
+                      f"{grade_name(release, grade)}, not one")
+    return periods[0], False
+
+
+def layout_cells(release):
+    """Instance names of the layout, once it is the one that the runs judged."""
+    try:
+        data = Path(release.layout_path).read_bytes()
+    except OSError as error:
+        raise Failure(f"cannot read {release.layout_path}: {error.strerror}")
+    if hashlib.sha256(data).hexdigest() != release.layout:
+        raise Failure(f"{release.layout_path} differs from the layout that the runs judged")
+    text = data.decode(errors="replace")
+    begin, end = text.find("\nCOMPONENTS "), text.find("\nEND COMPONENTS")
+    if begin < 0 or end < begin:
+        raise Failure(f"{release.layout_path} has no COMPONENTS section")
+    return {name.replace("\\", "") for name in re.findall(r"^    - (\S+) ", text[begin:end], re.M)}
+
+
+def distances(early, late):
+    if early.startswith("-") and late.startswith("-"):
+        return f"{early[1:]} ps (early) and {late[1:]} ps (late) before"
+    return f"{early} ps (early) and {late} ps (late) after"
+
+
+def references(path, text):
+    comment = " ".join(line[1:].strip() for line in text.splitlines() if line.startswith("#"))
+    moved = REFERENCE_MOVED.search(comment)
+    fixed = REFERENCE_AT.search(comment)
+    delays = dict((kind, (register, float(delay))) for kind, register, delay, ports
+                  in LITERAL_DELAYS.findall(text))
+    if not moved or moved.group(1) != "clk" or not fixed or fixed.group(1) != "ring_clk" or len(delays) != 2:
+        raise Failure(f"{path}: unparsed reference comment or literal port delays")
+    return moved.groups()[1:], fixed.groups()[1:], delays
+
+
 def reference_block(release, run, sdc_paths):
+    texts = {path: read_text(path) for path in sdc_paths}
+    parsed = {path: references(path, text) for path, text in texts.items()}
+    if release.level["unjudged_sdc"]:
+        cells = layout_cells(release)
+        for path, (moved, fixed, delays) in parsed.items():
+            for name in {moved[0], fixed[0]} | {name for name, delay in delays.values()}:
+                if name not in cells:
+                    raise Failure(f"{path}: {name} is no cell of {release.layout_path}")
     found = {}
+    judged = {}
     for grade in release.grades:
-        report = release.signoff_report(grade)
-        names = [path for path in sdc_paths if path in report.inputs]
-        if len(names) != 1:
-            raise Failure(f"{report.path} names {len(names)} of the hand-off SDC files {sdc_paths}, not one")
-        path = names[0]
-        text = read_text(path)
-        if hashlib.sha256(text.encode()).hexdigest() != report.input(path):
-            raise Failure(f"{path} differs from the file that {report.path} judged")
-        comment = " ".join(line[1:].strip() for line in text.splitlines() if line.startswith("#"))
-        moved = REFERENCE_MOVED.search(comment)
-        fixed = REFERENCE_AT.search(comment)
-        delays = dict((kind, (register, float(delay))) for kind, register, delay, ports
-                      in LITERAL_DELAYS.findall(text))
-        if not moved or moved.group(1) != "clk" or not fixed or fixed.group(1) != "ring_clk" or len(delays) != 2:
-            raise Failure(f"{path}: unparsed reference comment or literal port delays")
-        found[grade] = (moved.groups()[1:], fixed.groups()[1:], delays)
+        path, judged[grade] = handoff_sdc(release, grade, texts)
+        found[grade] = parsed[path]
     if len({repr(value) for value in found.values()}) != 1:
         raise Failure("the hand-off SDC files of the grades name different references or literal delays")
     (register, early, late, spread), (ring_register, ring_spread), delays = found[release.grades[0]]
     ring = ("which is each corner's choice" if float(ring_spread) == 0
             else f"within {ring_spread} ps of each corner's choice")
-    return paragraph(f"""On the ECO layout the register is ``{register}``, whose clock arrives
-        {early} ps (early) and {late} ps (late) after each corner's choice, within {spread} ps, so
-        the literal input's 613 ps reads as {delays['input'][1]:g} ps for inputs and
-        {delays['output'][1]:g} ps for ``lit_ready``. The port delays of ``ring_clk`` count from
-        ``{ring_register}``, {ring}. The hand-off SDC of both grades names the same registers with
-        the same distances (run {run}).""")
+    if len(release.grades) > 1:
+        closing = "The hand-off SDC of both grades names the same registers with the same distances"
+    elif all(judged.values()):
+        closing = "The sign-off run read this hand-off SDC"
+    else:
+        closing = (f"The sign-off run did not read the hand-off SDC, whose registers are cells of the "
+                   f"layout that it judged and whose ``clk`` period is "
+                   f"{grade_name(release, release.grades[0])}")
+    return paragraph(f"""On the {release.level['layout']} the register is ``{register}``, whose clock
+        arrives {distances(early, late)} each corner's choice, within {spread} ps, so the literal
+        input's 613 ps reads as {delays['input'][1]:g} ps for inputs and {delays['output'][1]:g} ps
+        for ``lit_ready``. The port delays of ``ring_clk`` count from ``{ring_register}``, {ring}.
+        {closing} (run {run}).""")
 
 
 # ------------------------------------------------------------------------------
 # Notes
 # ------------------------------------------------------------------------------
 
-def rewrite(path, blocks):
+def level_of(name):
+    for level, settings in LEVELS.items():
+        if settings["prefix"] and name.startswith(settings["prefix"]):
+            return level
+    return "packer"
+
+
+def rewrite(path, blocks, level):
     lines = read_text(path).splitlines()
     out = []
     written = set()
@@ -538,7 +646,8 @@ def rewrite(path, blocks):
             index += 1
             continue
         name = match.group(1)
-        if name not in blocks:
+        own = level_of(name) == level
+        if own and name not in blocks:
             raise Failure(f"{path}:{index + 1}: no figures named {name}")
         if name in written:
             raise Failure(f"{path}:{index + 1}: figures {name} stand twice")
@@ -549,7 +658,10 @@ def rewrite(path, blocks):
             raise Failure(f"{path}:{index + 1}: figures {name} have no '{end}'")
         if any(BEGIN.match(line) for line in lines[index + 1:stop]):
             raise Failure(f"{path}:{index + 1}: figures {name} hold other figures")
-        out += [lines[index], "", *blocks[name].splitlines(), "", end]
+        if own:
+            out += [lines[index], "", *blocks[name].splitlines(), "", end]
+        else:
+            out += lines[index:stop + 1]
         written.add(name)
         index = stop + 1
     missing = sorted(set(blocks) - written)
@@ -560,6 +672,8 @@ def rewrite(path, blocks):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--level", choices=sorted(LEVELS), default="packer")
+    parser.add_argument("--grades", nargs="+")
     parser.add_argument("--run", required=True)
     parser.add_argument("--timing", nargs="+", required=True)
     parser.add_argument("--feeds", nargs="+", required=True)
@@ -568,9 +682,10 @@ def main():
     parser.add_argument("--layout", default=LAYOUT)
     arguments = parser.parse_args()
 
-    release = Release(arguments.timing, arguments.feeds, arguments.layout)
+    level = LEVELS[arguments.level]
+    release = Release(arguments.timing, arguments.feeds, arguments.layout, level, arguments.grades)
     run = arguments.run
-    blocks = {
+    figures = {
         "sources": sources_block(release, run),
         "insertion": insertion_block(release, run),
         "sram": sram_block(release, run),
@@ -580,7 +695,8 @@ def main():
         "drop": drop_block(release, run),
         "reference": reference_block(release, run, arguments.reference),
     }
-    rewrite(arguments.notes, blocks)
+    blocks = {level["prefix"] + name: text for name, text in figures.items()}
+    rewrite(arguments.notes, blocks, arguments.level)
     print(f"integration_tables: {len(blocks)} figures of run {run} written into {arguments.notes}")
 
 
