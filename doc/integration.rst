@@ -26,7 +26,8 @@ One layout is signed off at two grades of the core clock, 1.06 GHz
 block, the uncertainty, the OCV, the ring and shift clocks and every other
 target the same at both. The function of the ports is given in "Huffman
 Literal Packer: Interface", and the floorplan, grid and clocking of the
-block in "Huffman Literal Packer: Design Plan".
+block in "Huffman Literal Packer: Design Plan". Section 13 describes the
+eight-lane derivative ``huffman_packer_l8``, a layout of its own.
 
 .. begin figures sources
 
@@ -672,7 +673,8 @@ each builds what it needs first.
                           both grades with their drop runs at SS and FF, and the
                           project's own checks on the final netlists, DEF and GDS files
    ``integration-notes``  the marked figures of these notes, rewritten from the sign-off
-                          and drop runs of the ECO in ``build/signoff``
+                          and drop runs of the ECO in ``build/signoff``, and those of
+                          the derivative (section 13.14)
    =====================  ===============================================================
 
 ``make -j 4 integration-notes`` loads each timing session of both ECO
@@ -924,3 +926,513 @@ every group of pins, corner, mode and grade, and within 3.9 ps on the
 pessimistic side, of which 2.5 ps is its guard. A parent that times the
 block by the model therefore needs no margin of its own for the model, and
 loses under 4 ps to it.
+
+13. The eight-lane derivative
+=============================
+
+13.1 Block
+----------
+
+``huffman_packer_l8`` is the packer with eight lanes, for a lower-cost
+engine. It is a layout of its own, built from a copy of the ECO's sources
+with the derivative's patches applied ("Huffman Literal Packer: Design
+Plan", section 15), and its function is that of release 1.2. The top
+module is still ``huffman_packer``, with the same ports, names and edges,
+and ``LANES`` is 8 by default in the copy. It holds 10 SRAMs and is signed
+off at one grade, 1.06 GHz (943 ps, ``signoff/huffman_packer_l8.toml``),
+with the packer's port delays, uncertainty, OCV, ring and shift clocks and
+drop limit. Sections 1 to 11 hold for the derivative except where this
+section says otherwise.
+
+.. begin figures l8-sources
+
+The derivative's layout has a die of 152.28 um by 101.52 um and a core of
+149.04 um by 99.36 um. The figures of sections 13.5, 13.7, 13.11 and 13.12
+are from run release-10: the sign-off run ``huffman_packer_l8`` (943 ps),
+SIGNOFF PASS without the release bars, and its runs of the drop check alone
+at SS and FF. Every one of them judged the same layout, whose final DEF has
+the SHA-256 checksum cb26f9fb778caac7. ``make integration-notes`` writes
+them into these notes from those runs (section 13.14).
+
+.. end figures l8-sources
+
+What a parent sees differently at eight lanes is listed below.
+
+.. table:: The derivative against the packer of release 1.2
+
+   ===========================  =======================  =================================
+   Item                         Packer                   Derivative
+   ===========================  =======================  =================================
+   ``lit_data``                 96 bits                  64 bits, lane ``k`` is
+                                                         ``lit_data[8k+7:8k]``
+   beats and cycles a page      342                      512
+   ``lit_ready`` inside a page  low for one cycle after  high from the first beat to the
+                                a beat that completes    last
+                                both accumulator halves
+   grades                       943 ps and 833 ps        943 ps
+   die                          172.53 um x 115.02 um    152.28 um x 101.52 um
+   codebook SRAMs               12                       8
+   feed points a rail           24, centred on the core  20, on the west set of straps
+   spare clusters               23                       20, 420 cells
+   ===========================  =======================  =================================
+
+13.2 Views
+----------
+
+The views of the derivative are written by the generators of the packer's
+views (sections 10 and 11) from the derivative's layout, at its one grade.
+They are listed below. The small views are committed under ``views/l8/``,
+and the others are built.
+
+.. table:: Hand-off views of the derivative
+
+   ==========================  ================================================  =========
+   View                        File                                              Kept
+   ==========================  ================================================  =========
+   layout (GDS)                ``build/l8/flow/huffman_packer.gds``              built
+   abstract (LEF)              ``views/l8/huffman_packer.lef``                   committed
+   timing model, SS (Liberty)  ``views/l8/huffman_packer_ss.lib``                committed
+   timing model, TT (Liberty)  ``views/l8/huffman_packer_tt.lib``                committed
+   timing model, FF (Liberty)  ``views/l8/huffman_packer_ff.lib``                committed
+   constraints at 943 ps       ``views/l8/func.sdc``, ``views/l8/shift.sdc``     committed
+   gate netlist                ``build/l8/flow/views/huffman_packer.v``          built
+   parasitics (SPEF)           ``build/l8/flow/views/huffman_packer.spef``       built
+   reduced metal stack         ``flow/stack.tcl``, which writes                  committed
+                               ``build/stack/asap7_tech_m7.lef``
+   ==========================  ================================================  =========
+
+``make l8-views`` builds them in ``build/l8/flow/views``, and ``make
+l8-views-commit`` copies the LEF, Liberty and SDC files into ``views/l8/``.
+The Liberty models and the SDC carry the treatment of sections 11.1 and
+11.2 unchanged.
+
+13.3 Pins
+---------
+
+The pin groups keep the edges, layers and order of section 2, with 64
+literal pins in place of 96. They are listed below with the span of their
+centres in die coordinates, as the final DEF of the derivative places
+them. Each signal pin is a shape of 0.024 um by 0.084 um at the die edge.
+
+.. table:: Pin groups of the derivative
+
+   =====  =====  ==============  =====================  ==================================
+   Edge   Layer  Order           Span of centres (um)   Pins, in order
+   =====  =====  ==============  =====================  ==================================
+   west   M4     north to south  y = 96.540 to 36.444   ``lit_data[0:63]``, ``lit_valid``,
+                                                        ``lit_ready``
+   west   M4     north to south  y = 35.484 to 5.004    ``tbl_data[0:31]``, ``tbl_valid``,
+                                                        ``tbl_ready``
+   east   M4     north to south  y = 96.540 to 5.004    ``pk_tdata[0:127]``, ``pk_tvalid``,
+                                                        ``pk_tlast``, ``pk_tready``
+   north  M5     west to east    x = 3.564 to 148.716   ``scan_in[k]`` and ``scan_out[k]``
+                                                        of chains 0 to 7, ``clk``,
+                                                        ``rst_n``, ``scan_en``, chains 8
+                                                        to 14, chain 15
+   south  M5     west to east    x = 72.108 to 78.828   ``ring_clk``, ``ring_rst_n``,
+                                                        ``ring_si``, ``ring_shift``,
+                                                        ``ring_update``, ``ring_so``
+   =====  =====  ==============  =====================  ==================================
+
+The west pins stand about 0.92 um apart and the east pins about 0.70 um
+apart. ``clk`` lies at x = 72.108 um, ``rst_n`` at 76.140 um and
+``scan_en`` at 80.172 um on the north edge, and ``ring_clk`` at
+x = 72.108 um on the south edge.
+
+13.4 Clocks
+-----------
+
+The clocks are those of section 3.1 at the one grade, as listed below.
+
+.. table:: Clocks of the derivative
+
+   ============  ===============  ================  =========================
+   Clock         ``func`` period  ``shift`` period  Uncertainty
+   ============  ===============  ================  =========================
+   ``clk``       943 ps           10 ns             28 ps setup, 8 ps hold
+   ``ring_clk``  10 ns            10 ns             28 ps setup, 8 ps hold
+   ============  ===============  ================  =========================
+
+The sign-off run reads the packer's constraints (``constraints/func.sdc``
+and ``constraints/shift.sdc``), and the hand-off SDC holds the same
+crossing and reset bounds at 943 ps. A parent therefore declares what
+section 3.4 states, and nothing between ``clk`` and ``ring_clk`` for the
+block.
+
+13.5 Insertion delay and SRAM clocks
+------------------------------------
+
+The insertion delay is counted as in section 3.2, from an ideal edge at
+the block's clock pin without the modelled driver, on the final layout of
+the derivative's sign-off run.
+
+.. begin figures l8-insertion
+
+The clock insertion delay at each corner is listed below (run release-10).
+
+.. table:: Clock insertion delay at the registers, run release-10 (ps)
+
+   ======  ======  =======  =======  =======  ============  ============  ============
+   Grade   Corner  ``clk``  ``clk``  ``clk``  ``ring_clk``  ``ring_clk``  ``ring_clk``
+                   mean     min      max      mean          min           max
+   ======  ======  =======  =======  =======  ============  ============  ============
+   943 ps  SS      162.9    143.0    177.1    22.7          22.6          22.9
+   943 ps  TT      123.6    109.3    134.8    17.5          17.4          17.7
+   943 ps  FF      102.0    90.4     110.9    14.7          14.5          14.9
+   ======  ======  =======  =======  =======  ============  ============  ============
+
+The ``clk`` figures cover 2,294 registers, of which 20 are spare
+flip-flops, and the ``ring_clk`` figures 15. With the modelled driver, as
+the sign-off run counts them, the means at SS are 188.8 ps for ``clk`` and
+32.7 ps for ``ring_clk``, 25.8 ps and 9.9 ps more, and they equal the
+sign-off run's own figures within 0.1 ps at every corner. The spread of
+``clk`` at SS is 34.1 ps.
+
+.. end figures l8-insertion
+
+The parent balances its tree against these means, as section 3.2 states.
+They are lower than the packer's, because the derivative's clock tree is
+built on a smaller core. A parent that holds both blocks must balance each
+against its own figures.
+
+Each SRAM clock pin has a separate buffer on the root net of the ``clk``
+tree, as in the packer, so the SRAMs are clocked ahead of the registers. A
+parent needs no action for it.
+
+.. begin figures l8-sram
+
+How early the 10 SRAMs are clocked is listed below, read in the sessions of
+section 13.5 and counted the same way (run release-10).
+
+.. table:: SRAM clock arrival, run release-10 (ps)
+
+   ======  ======  ==============  =================  =========
+   Grade   Corner  Arrival         Ahead of the mean  Mean lead
+                                   register arrival
+   ======  ======  ==============  =================  =========
+   943 ps  SS      110.6 to 124.6  38.3 to 52.3       45.4
+   943 ps  TT      84.4 to 98.8    24.9 to 39.2       32.0
+   943 ps  FF      70.1 to 84.3    17.7 to 31.8       24.7
+   ======  ======  ==============  =================  =========
+
+.. end figures l8-sram
+
+13.6 Literal input and throughput
+---------------------------------
+
+``lit_data`` is 64 bits wide, and lane ``k`` is ``lit_data[8k+7:8k]``. A
+4 KB page is 512 beats, and its last beat has all eight lanes valid. A beat
+carries at most ``11 x 8 = 88`` bits of codes, which never exceeds 128, so
+no beat completes both halves of the accumulator. The derivative's copy of
+the RTL therefore does not build the skid queue, the busy cycle or the
+ready gap of the literal input, and ``lit_ready`` stays high inside a page
+from its first beat to its last, unless the core is reset (section 5). The
+input never stalls inside a page,
+and with ``lit_valid`` and ``pk_tready`` held at 1 and the packer enabled,
+a page is accepted every 512 cycles (``bench_page_cycles`` of the
+sign-off run). A stalled output still holds the input at a page boundary,
+as "Huffman Literal Packer: Interface", section 3.3 states. The codes of a
+beat reach the accumulator 6 cycles after it is accepted.
+
+An upstream stage that was built for the packer's one-cycle gap needs no
+change, because the gap never occurs.
+
+13.7 Port budgets
+-----------------
+
+The port delays are those of section 4, and the parent must meet the rules
+that section lists.
+
+.. begin figures l8-ports
+
+The port delays and the worst slack that remains inside the block are
+listed below at every corner, from the sign-off run's own timing session
+with the modelled drivers (run release-10). The minimum delays are all 0.
+
+.. table:: Port delays and slack inside the block at 943 ps, run release-10 (ps)
+
+   =============  ==============================  =====  =======  =======  =======  =====  ====  ====
+   Interface      Ports                           Delay  Setup    Setup    Setup    Hold   Hold  Hold
+                                                         SS       TT       FF       SS     TT    FF
+   =============  ==============================  =====  =======  =======  =======  =====  ====  ====
+   literal input  ``lit_data``, ``lit_valid``     613    110.9    176.9    204.9    19.9   13.7  10.4
+                  ``lit_ready``                   613    201.0    231.1    246.9    81.7   56.8  41.2
+   table load     ``tbl_data``, ``tbl_valid``     470    221.7    294.9    334.4    65.0   35.6  20.4
+                  ``tbl_ready``                   470    257.9    319.6    353.5    145.0  98.7  71.8
+   packed output  ``pk_tready``                   425    157.2    256.4    309.9    65.9   40.4  25.2
+                  ``pk_tdata``, ``pk_tvalid``,    425    231.5    319.8    369.2    111.7  74.2  52.1
+                  ``pk_tlast``
+   ring           ``ring_si``, ``ring_shift``,    5,000  4,796.2  4,856.5  4,888.3  41.9   23.0  15.3
+                  ``ring_update``
+                  ``ring_so``                     5,000  4,780.6  4,848.2  4,885.0  145.4  94.5  65.5
+   scan           ``scan_en``, ``scan_in[0:14]``  471.5  223.3    297.8    336.3    68.9   39.3  24.6
+                  ``scan_out[0:14]``              471.5  209.2    288.0    332.4    141.6  89.7  60.5
+   =============  ==============================  =====  =======  =======  =======  =====  ====  ====
+
+The worst setup slack at a port is 110.9 ps, on ``lit_data`` or
+``lit_valid`` at SS. The worst hold slack at a port is 10.4 ps, on
+``lit_data`` or ``lit_valid`` at FF.
+
+.. end figures l8-ports
+
+The hand-off SDC counts the port delays from one register, as section
+11.1 describes.
+
+.. begin figures l8-reference
+
+On the derivative's layout the register is ``u_output.entry2[86]$_DFF_P_``,
+whose clock arrives 0.71 ps (early) and 0.78 ps (late) before each corner's
+choice, within 0.21 ps, so the literal input's 613 ps reads as 613.78 ps
+for inputs and 612.22 ps for ``lit_ready``. The port delays of ``ring_clk``
+count from ``u_ring_reset.stage1$_DFF_P_``, which is each corner's choice.
+The sign-off run did not read the hand-off SDC, whose registers are cells
+of the layout that it judged and whose ``clk`` period is 943 ps (run
+release-10).
+
+.. end figures l8-reference
+
+13.8 Resets and start-up
+------------------------
+
+The resets behave as section 5 states, and the start-up sequence of that
+section holds unchanged, ring bits included. The copy's reset
+synchronizers, ring, table loader, literal input and output stream are the
+ECO's files without change, which the sign-off runs of the ECO and of the
+derivative show by giving the same checksums for them. The copy's
+testbench runs the packer's reset cases at eight lanes, and the sign-off
+run passed them.
+
+13.9 Scan
+---------
+
+Full scan is inserted as in section 6, with 16 chains, 15 on ``clk`` and
+one on ``ring_clk``. The chains of the derivative's layout are listed
+below, as the scan shift check traced them on the final DEF of the release
+build. It shifted 2,285 flip-flops through them at 100 MHz.
+
+.. table:: Scan chains of the derivative
+
+   =======================================  ============  ======  =========
+   Chains                                   Clock         Length  Inverting
+   =======================================  ============  ======  =========
+   0, 1, 3, 5, 7, 9, 11, 13                 ``clk``       151     yes
+   2, 4, 6, 8, 10, 12, 14                   ``clk``       152     no
+   15                                       ``ring_clk``  13      yes
+   =======================================  ============  ======  =========
+
+A full load takes 152 shifts, or 1.52 us at 100 MHz. The first stages of
+the four synchronizers and the 20 spare flip-flops are in no chain.
+
+13.10 Rails and feed points
+---------------------------
+
+The rails and their voltages are those of section 7.1, and the grid keeps
+the packer's structure, layers, widths and pitches. The abstract gives VDD
+as 9 M7 straps and VSS as 10, at a pitch of 14.976 um, from
+y = 1.071 um to 100.449 um.
+
+The block expects each rail at 20 feed points on alternate M7 straps, in
+an array of five columns and four rows with a pitch of 29.952 um across
+and 30 um up, on the rows y = 5.760, 35.760, 65.760 and 95.760 um. The
+columns are not centred on the core as in the packer. Each rail takes the
+set of alternate straps that starts nearer the west edge, where the
+codebook SRAMs draw most of the current: VDD from x = 16.208 um and VSS
+from x = 8.720 um. Their die coordinates are those of ``power.sources`` in
+``signoff/huffman_packer_l8.toml``, and section 13.11 lists them with their
+currents. With the set nearer the core's centre, which the packer's grid
+takes, the drop of VSS at SS was 3.29% at the SRAM of lane 0 (run l8-03).
+The chip grid must therefore join the block's straps at exactly these
+points and count them as the sources of its own analysis. A parent that
+joins the straps only at their ends feeds the block from its edges, up to
+about 50 um of M7 away from the middle of a strap, and the drop figures of
+section 13.12 then do not hold.
+
+13.11 Current at full rate
+--------------------------
+
+The power is that of the sustained workload of the derivative's testbench
+at 943 ps, with each of the 8 codebook SRAMs charged 1.5 mW and each page
+buffer 3 mW on top of its Liberty power, 18 mW in all. The feed currents
+are found as in section 7.2.
+
+.. begin figures l8-supply
+
+The current of each rail on the workload is listed below, with the range of
+its feed points (run release-10: TT from the sign-off run, SS and FF from
+the drop runs).
+
+.. table:: Supply current on the workload, run release-10
+
+   ======  ======  ======  =====  ====  =========  ============  ============
+   Grade   Corner  Supply  Power  Rail  Mean feed  VDD feeds     VSS feeds
+                   (V)     (mW)   (mA)  (mA)       (mA)          (mA)
+   ======  ======  ======  =====  ====  =========  ============  ============
+   943 ps  SS      0.63    51.8   82.3  4.11       1.26 to 9.11  1.46 to 9.46
+   943 ps  TT      0.70    52.8   75.4  3.77       1.15 to 8.26  1.34 to 8.61
+   943 ps  FF      0.77    54.2   70.5  3.52       1.07 to 7.59  1.26 to 7.95
+   ======  ======  ======  =====  ====  =========  ============  ============
+
+.. end figures l8-supply
+
+.. begin figures l8-feeds
+
+The current of each feed point is listed below, for VDD and then for VSS,
+at the positions of section 13.10 in die coordinates (run release-10).
+
+.. table:: VDD feed current, run release-10 (mA)
+
+   =======  ======  ======  ======  ======
+   x (um)   y (um)  943 ps  943 ps  943 ps
+                    SS      TT      FF
+   =======  ======  ======  ======  ======
+   16.208   5.760   4.06    3.69    3.39
+   16.208   35.760  9.11    8.26    7.59
+   16.208   65.760  9.10    8.26    7.59
+   16.208   95.760  4.16    3.79    3.51
+   46.160   5.760   3.72    3.39    3.15
+   46.160   35.760  7.57    6.92    6.42
+   46.160   65.760  7.43    6.78    6.28
+   46.160   95.760  3.98    3.64    3.37
+   76.112   5.760   2.04    1.88    1.77
+   76.112   35.760  3.91    3.68    3.56
+   76.112   65.760  4.21    4.03    3.98
+   76.112   95.760  2.31    2.18    2.11
+   106.064  5.760   1.48    1.36    1.28
+   106.064  35.760  4.30    3.95    3.70
+   106.064  65.760  4.44    4.09    3.85
+   106.064  95.760  1.51    1.40    1.33
+   136.016  5.760   1.31    1.21    1.13
+   136.016  35.760  3.19    2.92    2.72
+   136.016  65.760  3.16    2.87    2.66
+   136.016  95.760  1.26    1.15    1.07
+   =======  ======  ======  ======  ======
+
+.. table:: VSS feed current, run release-10 (mA)
+
+   =======  ======  ======  ======  ======
+   x (um)   y (um)  943 ps  943 ps  943 ps
+                    SS      TT      FF
+   =======  ======  ======  ======  ======
+   8.720    5.760   2.48    2.25    2.08
+   8.720    35.760  7.78    7.05    6.48
+   8.720    65.760  7.68    6.97    6.41
+   8.720    95.760  2.70    2.46    2.29
+   38.672   5.760   3.02    2.75    2.54
+   38.672   35.760  9.46    8.61    7.95
+   38.672   65.760  9.30    8.45    7.79
+   38.672   95.760  3.19    2.90    2.69
+   68.624   5.760   2.17    2.00    1.88
+   68.624   35.760  4.79    4.48    4.29
+   68.624   65.760  4.95    4.67    4.53
+   68.624   95.760  2.40    2.24    2.14
+   98.576   5.760   1.47    1.36    1.28
+   98.576   35.760  3.44    3.20    3.04
+   98.576   65.760  3.56    3.34    3.22
+   98.576   95.760  1.64    1.54    1.48
+   128.528  5.760   1.46    1.34    1.26
+   128.528  35.760  4.72    4.30    3.99
+   128.528  65.760  4.53    4.13    3.83
+   128.528  95.760  1.51    1.38    1.29
+   =======  ======  ======  ======  ======
+
+The largest feed current is 9.46 mA (VSS at 38.672, 35.760 um, 943 ps, SS),
+and the smallest 1.07 mA (VDD at 136.016, 95.760 um, 943 ps, FF).
+
+.. end figures l8-feeds
+
+13.12 Static drop
+-----------------
+
+The limit of 3% on each rail is shared between the block and the parent
+as in section 7.3.
+
+.. begin figures l8-drop
+
+The static drop inside the block and the share that it leaves to the parent
+are listed below (run release-10: TT from the sign-off run, SS and FF from
+the drop runs).
+
+.. table:: Static drop and the share left to the parent, run release-10
+
+   ======  ======  =====  ===============  ===============  ==============  ===============
+   Grade   Corner  Limit  Block, VDD       Block, VSS       Parent, VDD     Parent, VSS
+                   (mV)
+   ======  ======  =====  ===============  ===============  ==============  ===============
+   943 ps  SS      18.9   16.97 mV, 2.69%  12.02 mV, 1.91%  1.93 mV, 0.31%  6.88 mV, 1.09%
+   943 ps  TT      21.0   15.35 mV, 2.19%  11.59 mV, 1.66%  5.65 mV, 0.81%  9.41 mV, 1.34%
+   943 ps  FF      23.1   14.05 mV, 1.83%  12.36 mV, 1.60%  9.05 mV, 1.17%  10.74 mV, 1.40%
+   ======  ======  =====  ===============  ===============  ==============  ===============
+
+The parent's share of a rail is the limit less the block's worst drop on
+that rail, as the drop check of the run judged it from the ideal feed
+points to the worst cell or SRAM pin, both taken as a percentage of the
+corner's supply. The smallest share is that of VDD at 943 ps and SS: 3% of
+630 mV is 18.90 mV, the block's worst drop is 16.97 mV (2.69%, at
+``gen_lane[4].u_lane.u_sram.u_ram``), and 1.93 mV (0.31% of VDD) remain.
+That is the parent's budget for its own drop from the chip supply to the
+feed points at that corner.
+
+.. end figures l8-drop
+
+The drop is static, and the SRAM share of the current rests on typical
+models and the specified power, so these figures are estimates.
+
+13.13 Routing, SRAMs and spare cells
+------------------------------------
+
+Routing is as section 8 states. The abstract obstructs M1 to M7 over the
+outline but on M7 over the supply straps and their clearance, and leaves
+M7 open over the 38 strips between the strap ends and the outline.
+
+The derivative holds 8 codebook SRAMs (``gen_lane[k].u_lane.u_sram.u_ram``,
+``k`` from 0 to 7) and the two page buffers of section 9, with the same
+masters, derates and empty GDS cells.
+
+The layout carries 20 clusters of spare cells for later changes in metal
+and vias alone, each with the 21 cells and the tie cell of "Huffman
+Literal Packer: Design Plan", section 13.1, so 420 spare cells in all.
+Seven clusters are SLVT and 13 LVT. The floorplan check of the release
+build found every register within 17.8 um of a cluster, and the spares
+4.6% of the 9,048 placed cells. No change has been made on them.
+
+13.14 Timing model and rebuilding
+---------------------------------
+
+The derivative's timing models were not compared with flat timing in a
+parent. The comparison of "Huffman Literal Packer: Design Plan", section
+14.7 was made at the packer tile with the packer's views of release 1.2,
+which the same generators wrote, and the timing of the hand-off netlist,
+SPEF and SDC against the sign-off run (section 11.3) was not repeated on
+the derivative's views. The view check of section 11.4 holds the
+derivative's views to its own die, its port table at eight lanes and its
+one grade.
+
+The make targets of the derivative are listed below, and each builds what
+it needs first.
+
+.. table:: Targets of the derivative
+
+   ============================  ==========================================================
+   Target                        Result
+   ============================  ==========================================================
+   ``l8-source``                 the copy of the sources with the ECO's patches and then
+                                 those of ``l8/`` applied (``build/l8/src``)
+   ``l8-final``                  the derivative's layout (``build/l8/flow/14_final.def``)
+                                 and its GDS
+   ``l8-views``                  the views under ``build/l8/flow/views/``
+   ``l8-views-commit``           the LEF, Liberty and SDC files copied into ``views/l8/``
+   ``l8-check-views``            the view check on the derivative's views
+   ``integration-notes``         the marked figures of these notes, the derivative's among
+                                 them, from the sign-off and drop runs in ``build/signoff``
+   ``l8-integration-notes-bad``  the derivative's figures stopped on damaged inputs
+   ============================  ==========================================================
+
+``make integration-notes`` writes the derivative's figures after the
+packer's, from the sign-off run ``huffman_packer_l8`` and its drop runs at
+SS and FF, with its final DEF and its hand-off SDC, into the blocks of
+these notes whose names begin with ``l8-``. The packer's blocks are left as
+they stand in that pass. It checks that every run judged the derivative's
+final DEF, that the sign-off run passed, that its timing sessions find 64
+bits of ``lit_data``, and that the registers which the hand-off SDC names
+are cells of that DEF. It names the run from ``L8_INTEGRATION_RUN``
+(``release-10``), which must be changed with the runs in ``build/signoff``.
