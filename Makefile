@@ -792,29 +792,54 @@ eco-check-edit-bad: $(FINAL_NETLIST) $(ECO_SYNTH_NETLIST)
 # Integration notes
 # ------------------------------------------------------------------------------
 
-# The figures of doc/integration.rst come from the release run of release 1.2,
-# as it lies in build/signoff: the sign-off runs of both ECO grades and their
-# drop runs at SS and FF. Each timing session is loaded twice, as signed off
-# and without the modelled port drivers, as the timing models are written.
-# Another level names its own grades, runs, layout, hand-off SDC and notes.
-INTEGRATION_RUN      ?= release-06
+# The figures of doc/integration.rst come from the release runs as they lie
+# in build/signoff. The packer's are those of release 1.2: the sign-off runs
+# of both ECO grades and their drop runs at SS and FF. The derivative's are
+# those of its one grade, in the blocks of the notes named l8-. Each timing
+# session is loaded twice, as signed off and without the modelled port
+# drivers, as the timing models are written. A level names its own grades,
+# run, layout and hand-off SDC in variables of its own prefix (none for the
+# packer, L8_ for the derivative).
 INTEGRATION_DIR      := build/integration
 INTEGRATION_RUNS     := build/signoff
-INTEGRATION_GRADES   := huffman_packer_eco huffman_packer_1200_eco
-INTEGRATION_LAYOUT   := $(ECO_DIR)/flow/14_final.def
 INTEGRATION_NOTES    := doc/integration.rst
 INTEGRATION_CORNERS  := SS TT FF
-INTEGRATION_TIMING   := $(foreach grade,$(INTEGRATION_GRADES),$(foreach session,signoff model,\
+integration_timing    = $(foreach grade,$(1),$(foreach session,signoff model,\
                             $(foreach corner,$(INTEGRATION_CORNERS),$(INTEGRATION_DIR)/timing/$(grade)-$(session)-$(corner).tsv)))
-INTEGRATION_FEEDS    := $(foreach grade,$(INTEGRATION_GRADES),\
+integration_feeds     = $(foreach grade,$(1),\
                             $(foreach corner,$(INTEGRATION_CORNERS),$(INTEGRATION_DIR)/feeds/$(grade)-$(corner).tsv))
-INTEGRATION_SDC      := $(ECO_DIR)/flow/views/func.sdc $(ECO_DIR)/flow/views/func_1200.sdc
 
+INTEGRATION_LEVEL    := packer
+INTEGRATION_RUN      ?= release-06
+INTEGRATION_GRADES   := huffman_packer_eco huffman_packer_1200_eco
+INTEGRATION_LAYOUT   := $(ECO_DIR)/flow/14_final.def
+INTEGRATION_SDC      := $(ECO_DIR)/flow/views/func.sdc $(ECO_DIR)/flow/views/func_1200.sdc
+INTEGRATION_TIMING   := $(call integration_timing,$(INTEGRATION_GRADES))
+INTEGRATION_FEEDS    := $(call integration_feeds,$(INTEGRATION_GRADES))
+
+# The derivative's figures name the next release run, which repeats its
+# sign-off and drop runs on the frozen layout.
+L8_INTEGRATION_LEVEL  := l8
+L8_INTEGRATION_RUN    ?= release-10
+L8_INTEGRATION_GRADES := huffman_packer_l8
+L8_INTEGRATION_LAYOUT := $(L8_LAYOUT)/14_final.def
+L8_INTEGRATION_SDC    := $(L8_LAYOUT)/views/func.sdc
+L8_INTEGRATION_TIMING := $(call integration_timing,$(L8_INTEGRATION_GRADES))
+L8_INTEGRATION_FEEDS  := $(call integration_feeds,$(L8_INTEGRATION_GRADES))
+
+# integration_tables LEVEL,TIMING,FEEDS,NOTES[,LAYOUT[,SDC]]: the generator
+# on the figures of the level whose variables start with LEVEL
+integration_tables = python3 scripts/integration_tables.py --level $($(1)INTEGRATION_LEVEL) \
+                         --run $($(1)INTEGRATION_RUN) --grades $($(1)INTEGRATION_GRADES) --timing $(2) \
+                         --feeds $(3) --reference $(or $(6),$($(1)INTEGRATION_SDC)) --notes $(4) \
+                         --layout $(or $(5),$($(1)INTEGRATION_LAYOUT))
+
+# Both levels write into the same notes, one after the other.
 .PHONY: integration-notes
-integration-notes: $(INTEGRATION_TIMING) $(INTEGRATION_FEEDS) $(INTEGRATION_SDC) scripts/integration_tables.py
-	python3 scripts/integration_tables.py --run $(INTEGRATION_RUN) --timing $(INTEGRATION_TIMING) \
-	    --feeds $(INTEGRATION_FEEDS) --reference $(INTEGRATION_SDC) --notes $(INTEGRATION_NOTES) \
-	    --layout $(INTEGRATION_LAYOUT)
+integration-notes: $(INTEGRATION_TIMING) $(INTEGRATION_FEEDS) $(INTEGRATION_SDC) \
+        $(L8_INTEGRATION_TIMING) $(L8_INTEGRATION_FEEDS) $(L8_INTEGRATION_SDC) scripts/integration_tables.py
+	$(call integration_tables,,$(INTEGRATION_TIMING),$(INTEGRATION_FEEDS),$(INTEGRATION_NOTES))
+	$(call integration_tables,L8_,$(L8_INTEGRATION_TIMING),$(L8_INTEGRATION_FEEDS),$(INTEGRATION_NOTES))
 
 # Timing stems are the session and the corner, as in model-SS. The drop at TT
 # is that of the whole sign-off run, the others those of the drop runs.
@@ -836,7 +861,7 @@ $(INTEGRATION_DIR)/feeds/$(1)-%.tsv: $(INTEGRATION_RUNS)/drop_$(1)-%/report.json
 	python3 scripts/feed_currents.py $(INTEGRATION_RUNS)/drop_$(1)-$$* signoff/$(1).toml --out $$@
 endef
 
-$(foreach grade,$(INTEGRATION_GRADES),$(eval $(call integration_grade,$(grade))))
+$(foreach grade,$(INTEGRATION_GRADES) $(L8_INTEGRATION_GRADES),$(eval $(call integration_grade,$(grade))))
 
 # Damaged copies of the figures, the notes and the runs must each stop the
 # notes, for the reason planted in them, and so must the layout of another
@@ -845,9 +870,6 @@ INTEGRATION_BAD     := $(INTEGRATION_DIR)/bad
 INTEGRATION_FIRST   := $(firstword $(INTEGRATION_GRADES))
 INTEGRATION_FOREIGN := $(L8_LAYOUT)/14_final.def
 INTEGRATION_DROP    := $(INTEGRATION_RUNS)/drop_$(INTEGRATION_FIRST)-SS
-integration_tables   = python3 scripts/integration_tables.py --run $(INTEGRATION_RUN) --timing $(1) \
-                           --feeds $(2) --reference $(INTEGRATION_SDC) --notes $(3) \
-                           --layout $(or $(4),$(INTEGRATION_LAYOUT))
 integration_report   = python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); $(1); \
                            json.dump(report, open(sys.argv[2], "w"))'
 
@@ -859,20 +881,20 @@ integration-notes-bad: $(INTEGRATION_TIMING) $(INTEGRATION_FEEDS) $(INTEGRATION_
 	cp $(INTEGRATION_TIMING) $(INTEGRATION_BAD)/timing/
 	awk -F '\t' -v OFS='\t' '$$1 == "clk.mean" { $$2 += 1 } 1' $(INTEGRATION_DIR)/timing/$(INTEGRATION_FIRST)-signoff-SS.tsv \
 	    > $(INTEGRATION_BAD)/timing/$(INTEGRATION_FIRST)-signoff-SS.tsv
-	$(call checks_expect_fail,integration-bad-arrival,$(call integration_tables,$(INTEGRATION_TIMING:$(INTEGRATION_DIR)/%=$(INTEGRATION_BAD)/%) \
+	$(call checks_expect_fail,integration-bad-arrival,$(call integration_tables,,$(INTEGRATION_TIMING:$(INTEGRATION_DIR)/%=$(INTEGRATION_BAD)/%) \
 	    ,$(INTEGRATION_FEEDS),$(INTEGRATION_NOTES)),clk mean .* the run judged)
 	grep -v -x -E '.. (begin|end) figures drop' $(INTEGRATION_NOTES) > $(INTEGRATION_BAD)/integration.rst
-	$(call checks_expect_fail,integration-bad-place,$(call integration_tables,$(INTEGRATION_TIMING),$(INTEGRATION_FEEDS) \
+	$(call checks_expect_fail,integration-bad-place,$(call integration_tables,,$(INTEGRATION_TIMING),$(INTEGRATION_FEEDS) \
 	    ,$(INTEGRATION_BAD)/integration.rst),has no place for the figures drop)
 	$(call integration_report,report["inputs"]["$(INTEGRATION_LAYOUT)"] = "0" * 64) \
 	    $(INTEGRATION_DROP)/report.json $(INTEGRATION_BAD)/layout/report.json
 	sed 's|^run\t.*|run\t$(INTEGRATION_BAD)/layout|' $(INTEGRATION_DIR)/feeds/$(INTEGRATION_FIRST)-SS.tsv \
 	    > $(INTEGRATION_BAD)/layout.tsv
-	$(call checks_expect_fail,integration-bad-layout,$(call integration_tables,$(INTEGRATION_TIMING) \
+	$(call checks_expect_fail,integration-bad-layout,$(call integration_tables,,$(INTEGRATION_TIMING) \
 	    ,$(filter-out %/$(INTEGRATION_FIRST)-SS.tsv,$(INTEGRATION_FEEDS)) $(INTEGRATION_BAD)/layout.tsv \
 	    ,$(INTEGRATION_NOTES)),the runs judged different layouts)
 	cp $(INTEGRATION_NOTES) $(INTEGRATION_BAD)/foreign.rst
-	$(call checks_expect_fail,integration-bad-foreign,$(call integration_tables,$(INTEGRATION_TIMING),$(INTEGRATION_FEEDS) \
+	$(call checks_expect_fail,integration-bad-foreign,$(call integration_tables,,$(INTEGRATION_TIMING),$(INTEGRATION_FEEDS) \
 	    ,$(INTEGRATION_BAD)/foreign.rst,$(INTEGRATION_FOREIGN)),gives no checksum of $(INTEGRATION_FOREIGN))
 	$(call integration_report,report["checks"]["ir"]["items"][0]["status"] = "fail") \
 	    $(INTEGRATION_DROP)/report.json $(INTEGRATION_BAD)/drop/report.json
@@ -885,6 +907,51 @@ integration-notes-bad: $(INTEGRATION_TIMING) $(INTEGRATION_FEEDS) $(INTEGRATION_
 	    FIGURES_RUN=$(abspath $(INTEGRATION_RUNS)/$(INTEGRATION_FIRST)) FIGURES_CORNER=SS FIGURES_SESSION=signoff \
 	    FIGURES_OUT=figures.tsv openroad -no_splash -threads 1 -exit $(abspath scripts/integration_figures.tcl)' \
 	    ,constraints/func.sdc differs)
+
+# The derivative's figures must stop on the packer's layout, on the packer's
+# figures, and on damaged copies of its own timing figures, feed table,
+# hand-off SDC and notes. Its runs are made only by make signoff, so the
+# check is one of its steps and not of CI.
+L8_INTEGRATION_BAD    := $(INTEGRATION_DIR)/bad_l8
+L8_INTEGRATION_FIRST  := $(firstword $(L8_INTEGRATION_GRADES))
+L8_PACKER_TIMING      := $(call integration_timing,$(INTEGRATION_FIRST))
+L8_PACKER_FEEDS       := $(call integration_feeds,$(INTEGRATION_FIRST))
+
+SIGNOFF_STEPS += l8-integration-notes-bad
+
+.PHONY: l8-integration-notes-bad
+l8-integration-notes-bad: $(L8_INTEGRATION_TIMING) $(L8_INTEGRATION_FEEDS) $(L8_INTEGRATION_SDC) \
+        $(L8_PACKER_TIMING) $(L8_PACKER_FEEDS)
+	rm -rf $(L8_INTEGRATION_BAD)
+	mkdir -p $(L8_INTEGRATION_BAD)/timing $(L8_INTEGRATION_BAD)/feeds
+	cp $(INTEGRATION_NOTES) $(L8_INTEGRATION_BAD)/integration.rst
+	$(call checks_expect_fail,l8-integration-bad-layout,$(call integration_tables,L8_,$(L8_INTEGRATION_TIMING) \
+	    ,$(L8_INTEGRATION_FEEDS),$(L8_INTEGRATION_BAD)/integration.rst,$(INTEGRATION_LAYOUT)) \
+	    ,gives no checksum of $(INTEGRATION_LAYOUT))
+	$(call checks_expect_fail,l8-integration-bad-grades,$(call integration_tables,L8_,$(L8_PACKER_TIMING) \
+	    ,$(L8_PACKER_FEEDS),$(L8_INTEGRATION_BAD)/integration.rst,$(INTEGRATION_LAYOUT)) \
+	    ,timing figures of .*$(INTEGRATION_FIRST).*$(comma) not of the grades)
+	cp $(L8_INTEGRATION_TIMING) $(L8_INTEGRATION_BAD)/timing/
+	awk -F '\t' -v OFS='\t' '$$1 == "literal.in.ports" { $$2 = 97 } 1' \
+	    $(INTEGRATION_DIR)/timing/$(L8_INTEGRATION_FIRST)-signoff-SS.tsv \
+	    > $(L8_INTEGRATION_BAD)/timing/$(L8_INTEGRATION_FIRST)-signoff-SS.tsv
+	$(call checks_expect_fail,l8-integration-bad-lanes,$(call integration_tables,L8_, \
+	    $(L8_INTEGRATION_TIMING:$(INTEGRATION_DIR)/%=$(L8_INTEGRATION_BAD)/%),$(L8_INTEGRATION_FEEDS) \
+	    ,$(L8_INTEGRATION_BAD)/integration.rst),lit_data has 96 bits$(comma) not 64)
+	cp $(L8_INTEGRATION_FEEDS) $(L8_INTEGRATION_BAD)/feeds/
+	awk -F '\t' '!($$1 == "VDD.feed" && !dropped++)' $(INTEGRATION_DIR)/feeds/$(L8_INTEGRATION_FIRST)-SS.tsv \
+	    > $(L8_INTEGRATION_BAD)/feeds/$(L8_INTEGRATION_FIRST)-SS.tsv
+	$(call checks_expect_fail,l8-integration-bad-feeds,$(call integration_tables,L8_,$(L8_INTEGRATION_TIMING) \
+	    ,$(L8_INTEGRATION_FEEDS:$(INTEGRATION_DIR)/%=$(L8_INTEGRATION_BAD)/%),$(L8_INTEGRATION_BAD)/integration.rst) \
+	    ,the VDD feed points differ)
+	sed 's/entry2\[86\]/entry2[999]/g' $(L8_INTEGRATION_SDC) > $(L8_INTEGRATION_BAD)/func.sdc
+	! cmp -s $(L8_INTEGRATION_SDC) $(L8_INTEGRATION_BAD)/func.sdc
+	$(call checks_expect_fail,l8-integration-bad-sdc,$(call integration_tables,L8_,$(L8_INTEGRATION_TIMING) \
+	    ,$(L8_INTEGRATION_FEEDS),$(L8_INTEGRATION_BAD)/integration.rst,,$(L8_INTEGRATION_BAD)/func.sdc) \
+	    ,is no cell of $(L8_INTEGRATION_LAYOUT))
+	grep -v -x -E '.. (begin|end) figures l8-drop' $(INTEGRATION_NOTES) > $(L8_INTEGRATION_BAD)/place.rst
+	$(call checks_expect_fail,l8-integration-bad-place,$(call integration_tables,L8_,$(L8_INTEGRATION_TIMING) \
+	    ,$(L8_INTEGRATION_FEEDS),$(L8_INTEGRATION_BAD)/place.rst),has no place for the figures l8-drop)
 
 # ------------------------------------------------------------------------------
 # CI
