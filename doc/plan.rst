@@ -1459,3 +1459,54 @@ The figures of the first full pass are listed below (run l8-04).
    M8, M9 and their vias               no shape              none
    ==================================  ====================  =================================
 
+
+15.8 Timing target of the copy's flow
+-------------------------------------
+
+The copy's synthesis and layout stages read the constraints of the
+1.2 GHz grade, 833 ps, as the packer's do, because the packer closes one
+layout for both of its grades and the derivative's patches change only
+what eight lanes need. The derivative is signed off at 943 ps alone, so
+its logic is mapped, repaired and sized for a period 110 ps shorter than
+it needs. The copy's final stage reports +1.3 ps of setup at 833 ps,
+and the sign-off run +110.9 ps at 943 ps (run l8-04).
+
+The final netlist holds 9,984 cells against the 8,073 of synthesis. The
+cells that the layout stages add or rebuild are listed below, from the
+final netlist of run l8-04 beside that of the packer in run release-09.
+Timing repair rebuilt 668 gates in place of 742 synthesized cells.
+
+.. table:: Cells of the final netlist
+
+   ========================================  ================  ===============
+   Cells                                     Derivative        Packer
+   ========================================  ================  ===============
+   from synthesis, kept or resized           7,331             10,069
+   rebuilt by timing repair                  668               1,720
+   repair buffers                            433               536
+   port buffers                              253               283
+   hold buffers                              669               369
+   clock tree and SRAM clock buffers         119               167
+   ``scan_en`` tree                          71                126
+   spare cells and their tie cells           440               506
+   total                                     9,984             13,776
+   ========================================  ================  ===============
+
+The hold buffers do not depend on the period. Traced from the last buffer
+of each hold chain through at most four gates in the final netlists, 208
+of the derivative's hold buffers lie on paths into SRAM pins, where the
+packer has none. The SRAMs take their clock from the root net of the
+tree, as in the packer, but the tree on the smaller core is shallower, so
+they lead the mean register arrival at SS by 45.4 ps, against 80.6 ps in
+the packer ("Huffman Literal Packer: Integration Notes", sections 3.3 and
+13.5). Paths into the SRAMs keep that much less hold, and the SRAMs' hold
+times are met by buffers. The flow's own count of hold buffers by the
+kind of path (``reports/14_hold_buffers.txt``) gives 140 on cells into
+SRAM pins and 176 on cells and ports into logic, where the packer has
+none and 13.
+
+A layout closed at 943 ps could give up part of the repair buffers, of
+the rebuilt gates and of their drive strengths, and part of the 2.4% of
+SLVT cells, in area and leakage. That was not tried. It is a change of
+the copy's flow, and it would move a layout whose outline is now frozen,
+so it is listed in the README as a candidate for area and power recovery.
