@@ -910,14 +910,14 @@ integration-notes-bad: $(INTEGRATION_TIMING) $(INTEGRATION_FEEDS) $(INTEGRATION_
 
 # The derivative's figures must stop on the packer's layout, on the packer's
 # figures, and on damaged copies of its own timing figures, feed table,
-# hand-off SDC and notes. Its runs are made only by make signoff, so the
-# check is one of its steps and not of CI.
+# hand-off SDC and notes. Their runs are made only by make signoff, so
+# these checks, and the packer's, are its steps and not CI's.
 L8_INTEGRATION_BAD    := $(INTEGRATION_DIR)/bad_l8
 L8_INTEGRATION_FIRST  := $(firstword $(L8_INTEGRATION_GRADES))
 L8_PACKER_TIMING      := $(call integration_timing,$(INTEGRATION_FIRST))
 L8_PACKER_FEEDS       := $(call integration_feeds,$(INTEGRATION_FIRST))
 
-SIGNOFF_STEPS += l8-integration-notes-bad
+SIGNOFF_STEPS += integration-notes-bad l8-integration-notes-bad
 
 .PHONY: l8-integration-notes-bad
 l8-integration-notes-bad: $(L8_INTEGRATION_TIMING) $(L8_INTEGRATION_FEEDS) $(L8_INTEGRATION_SDC) \
