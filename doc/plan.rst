@@ -1433,7 +1433,12 @@ reset simulation, the scan shift through every chain, the SLVT share, the
 layer check on the GDS, the outline check and the view check. Each has a
 planted fault at eight lanes that must fail.
 
-The figures of the first full pass are listed below (run l8-04).
+The figures of the first full pass are listed below (run l8-04). Once the
+outline was frozen by a goal of the locked limits on the die area (15,455
+to 15,465 um2), the same layout passed 30 checks at the release bars, with
+its committed views rebuilt and its record compared (run l8-05). Routed
+again with a second router seed, it moved by 0.3 ps of setup, 0.1 ps of
+hold and at most 0.0002 points of drop (run l8-06).
 
 .. table:: First full pass of the derivative
 
