@@ -937,8 +937,9 @@ loses under 4 ps to it.
 engine. It is a layout of its own, built from a copy of the ECO's sources
 with the derivative's patches applied ("Huffman Literal Packer: Design
 Plan", section 15), and its function is that of release 1.2. The top
-module is still ``huffman_packer``, with the same ports, names and edges,
-and ``LANES`` is 8 by default in the copy. It holds 10 SRAMs and is signed
+module is still ``huffman_packer``, with the packer's port names and
+edges and a 64-bit ``lit_data``, and ``LANES`` is 8 by default in the
+copy. It holds 10 SRAMs and is signed
 off at one grade, 1.06 GHz (943 ps, ``signoff/huffman_packer_l8.toml``),
 with the packer's port delays, uncertainty, OCV, ring and shift clocks and
 drop limit. Sections 1 to 11 hold for the derivative except where this
