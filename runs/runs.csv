@@ -82,3 +82,4 @@ tile-10,tile drop fed at the tile's own 20 points alone (outside the sign-off): 
 release-09,release 1.3 and the derivative (commit 4e83701): make signoff SIGNOFF_RELEASE=1 from a clean checkout: four packer configurations and huffman_packer_l8 signed off; both tiles fail ir (open) and their record (power figure new); own steps passed; views and notes rebuilt unchanged,110.9,0.0,9.3,0,0,1584.4,release-09.rst
 l8-05,derivative's layout of l8-04 with its committed views: whole run with --release: SIGNOFF PASS (30 checks) with the die-area goal and the record compared,110.9,0.0,9.3,0,0,1584.4,l8-05.rst
 l8-06,derivative's flow routed with seed 2 (make l8-route-seed2): slack and drop at SS TT FF within 0.3 ps and 0.0002 points of l8-05,110.6,0.0,9.2,0,0,,l8-05.rst
+release-10,release 1.4 (commit 0ef72f7): make signoff SIGNOFF_RELEASE=1 from a clean checkout: four packer configurations and huffman_packer_l8 signed off at the release bars; both tiles fail only ir (open); 39 own steps passed; views of all three layouts and the integration notes rebuilt unchanged,110.9,0.0,9.3,0,0,1584.4,release-10.rst
