@@ -20,7 +20,7 @@ LEVEL_CASES  ?= tests/cases
 # A bench run at this lane count on the level's design must stop.
 LEVEL_OTHER_LANES = $(if $(filter 8,$(LEVEL_LANES)),12,8)
 
-LAYERS_GDS    ?= $(LAYOUT_DIR)/huffman_packer.gds
+LAYERS_GDS    ?= $(LAYOUT_DIR)/$(TOP).gds
 SLVT_NETLIST  ?= $(LAYOUT_NETLIST)
 OUTLINE_DEF   ?= $(LAYOUT_DIR)/1_floorplan.def
 RESET_NETLIST ?=
@@ -41,14 +41,14 @@ define checks_run
 	    exit $$status
 endef
 
-# A bad input must fail, and for the reason planted in it.
+# A bad input must fail, and for the reason planted in it, which is shown.
 define checks_expect_fail
 	@mkdir -p $(CHECKS_DIR)
 	@if timeout $(CHECKS_TIMEOUT) $(2) > $(CHECKS_DIR)/$(1).log 2>&1; then \
 	    cat $(CHECKS_DIR)/$(1).log; echo "$(1) FAIL: the check passed a bad input"; exit 1; fi
 	@if ! grep -q -E '$(3)' $(CHECKS_DIR)/$(1).log; then \
 	    cat $(CHECKS_DIR)/$(1).log; echo "$(1) FAIL: the check failed, but not on '$(3)'"; exit 1; fi
-	@echo "$(1) PASS: failed as it must: $$(grep -E ' FAIL' $(CHECKS_DIR)/$(1).log | tail -n 1)"
+	@echo "$(1) PASS: failed as it must: $$(grep -E '$(3)' $(CHECKS_DIR)/$(1).log | head -n 1)"
 endef
 
 # ------------------------------------------------------------------------------
@@ -95,10 +95,12 @@ check-outline-bad:
 	$(call checks_expect_fail,check-outline-bad-sparse,python3 scripts/check_outline.py $(CHECKS_DIR)/outline/sparse.def,outside 2 points)
 
 # ------------------------------------------------------------------------------
-# Hand-off LEF and Liberty
+# Hand-off views
 # ------------------------------------------------------------------------------
 
-VIEWS_DIR ?= build/flow/views
+VIEWS_DIR ?= $(LAYOUT_DIR)/views
+VIEWS_DEF ?= $(LAYOUT_DIR)/14_final.def
+VIEWS_GDS ?= $(LAYOUT_DIR)/$(TOP).gds
 
 # Level of the views, the packer's unless a level gives its own
 VIEWS_RTL       ?= rtl/huffman_packer.v
@@ -108,11 +110,16 @@ VIEWS_DIE       ?= 172.53 115.02
 VIEWS_PERIODS   ?= 943 833
 VIEWS_SIZE       = --lanes $(VIEWS_LANES) --die $(VIEWS_DIE)
 
-# views_check DIR PERIOD: the views in DIR against the clk period of a grade
-# in ps, 943 at 1.06 GHz and 833 at 1.2 GHz.
-views_check = python3 scripts/check_views.py --lef $(1)/huffman_packer.lef \
-    $(foreach corner,ss tt ff,--liberty $(corner)=$(1)/huffman_packer_$(corner).lib) --clk-period $(2) \
-    --rtl $(VIEWS_RTL) --interface $(VIEWS_INTERFACE) $(VIEWS_SIZE)
+# No view of one level may carry the top of the other.
+VIEWS_OTHER_TOP ?= $(if $(filter huffman_packer,$(TOP)),huffman_packer_l8,huffman_packer)
+
+# views_check DIR PERIOD [DEF GDS]: the views in DIR against the clk period
+# of a grade in ps, 943 at 1.06 GHz and 833 at 1.2 GHz. The DEF and GDS are
+# those of the layout unless given.
+views_check = $(CHECKS_PYTHON) scripts/check_views.py --top $(TOP) --other-top $(VIEWS_OTHER_TOP) \
+    --lef $(1)/$(TOP).lef $(foreach corner,ss tt ff,--liberty $(corner)=$(1)/$(TOP)_$(corner).lib) \
+    --netlist $(1)/$(TOP).v --spef $(1)/$(TOP).spef --def $(or $(3),$(VIEWS_DEF)) --gds $(or $(4),$(VIEWS_GDS)) \
+    --clk-period $(2) --rtl $(VIEWS_RTL) --interface $(VIEWS_INTERFACE) $(VIEWS_SIZE)
 
 # One check of VIEWS_DIR a grade of the level
 define views_grade
@@ -120,30 +127,55 @@ $(call checks_run,views,$(call views_check,$(VIEWS_DIR),$(1)))
 
 endef
 
-.PHONY: check-views check-views-bad
+.PHONY: check-views check-views-bad check-views-bad-name
 check-views:
 	@test -n "$(strip $(VIEWS_PERIODS))" || { echo "views FAIL: VIEWS_PERIODS names no grade"; exit 1; }
 	$(foreach period,$(VIEWS_PERIODS),$(call views_grade,$(period)))
 
-# Small generated views at the level's lane count and die, whole and with
-# one fault each
+# Small generated views at the level's lane count, die and top, whole and
+# with one fault each
+VIEWS_CASES = $(CHECKS_DIR)/views
+views_case  = $(call views_check,$(VIEWS_CASES)/$(1),$(2),$(VIEWS_CASES)/$(1)/14_final.def, \
+    $(VIEWS_CASES)/$(1)/$(TOP).gds)
+
 check-views-bad:
-	@rm -rf $(CHECKS_DIR)/views
-	@for damage in edge m8 hold budget budget1200 scan_en join open; do \
-	    python3 tests/cases/check_views/make_views.py $(CHECKS_DIR)/views/$$damage --damage $$damage $(VIEWS_SIZE) \
-	    || exit 1; done
-	@python3 tests/cases/check_views/make_views.py $(CHECKS_DIR)/views/whole $(VIEWS_SIZE)
-	$(call checks_run,views,$(call views_check,$(CHECKS_DIR)/views/whole,943))
-	$(call checks_run,views,$(call views_check,$(CHECKS_DIR)/views/whole,833))
-	$(call checks_expect_fail,check-views-bad-edge,$(call views_check,$(CHECKS_DIR)/views/edge,943),pk_tdata\[0\] .* off the east edge)
-	$(call checks_expect_fail,check-views-bad-m8,$(call views_check,$(CHECKS_DIR)/views/m8,943),shapes on M8, above M7)
-	$(call checks_expect_fail,check-views-bad-hold,$(call views_check,$(CHECKS_DIR)/views/hold,943),FF Liberty input lit_valid has no hold_rising)
-	$(call checks_expect_fail,check-views-bad-budget,$(call views_check,$(CHECKS_DIR)/views/budget,943),lit_data\[0\]: setup 400.0 ps)
-	$(call checks_run,views,$(call views_check,$(CHECKS_DIR)/views/budget1200,943))
-	$(call checks_expect_fail,check-views-bad-budget1200,$(call views_check,$(CHECKS_DIR)/views/budget1200,833),lit_data\[0\]: setup 250.0 ps .* 833 ps)
-	$(call checks_expect_fail,check-views-bad-scan-en,$(call views_check,$(CHECKS_DIR)/views/scan_en,943),TT Liberty input scan_en has no hold_rising arc to ring_clk)
-	$(call checks_expect_fail,check-views-bad-join,$(call views_check,$(CHECKS_DIR)/views/join,943),M7 obstruction covers the join strip of VDD at 20 0 20.544 1.071)
-	$(call checks_expect_fail,check-views-bad-open,$(call views_check,$(CHECKS_DIR)/views/open,943),M7 obstruction leaves [0-9.]+ um2 of the outline open)
+	@rm -rf $(VIEWS_CASES)
+	@for damage in edge m8 hold budget budget1200 scan_en join open name; do \
+	    $(CHECKS_PYTHON) tests/cases/check_views/make_views.py $(VIEWS_CASES)/$$damage --damage $$damage $(VIEWS_SIZE) \
+	        --top $(TOP) --other $(VIEWS_OTHER_TOP) || exit 1; done
+	@$(CHECKS_PYTHON) tests/cases/check_views/make_views.py $(VIEWS_CASES)/whole $(VIEWS_SIZE) --top $(TOP)
+	$(call checks_run,views,$(call views_case,whole,943))
+	$(call checks_run,views,$(call views_case,whole,833))
+	$(call checks_expect_fail,check-views-bad-edge,$(call views_case,edge,943),pk_tdata\[0\] .* off the east edge)
+	$(call checks_expect_fail,check-views-bad-m8,$(call views_case,m8,943),shapes on M8, above M7)
+	$(call checks_expect_fail,check-views-bad-hold,$(call views_case,hold,943),FF Liberty input lit_valid has no hold_rising)
+	$(call checks_expect_fail,check-views-bad-budget,$(call views_case,budget,943),lit_data\[0\]: setup 400.0 ps)
+	$(call checks_run,views,$(call views_case,budget1200,943))
+	$(call checks_expect_fail,check-views-bad-budget1200,$(call views_case,budget1200,833),lit_data\[0\]: setup 250.0 ps .* 833 ps)
+	$(call checks_expect_fail,check-views-bad-scan-en,$(call views_case,scan_en,943),TT Liberty input scan_en has no hold_rising arc to ring_clk)
+	$(call checks_expect_fail,check-views-bad-join,$(call views_case,join,943),M7 obstruction covers the join strip of VDD at 20 0 20.544 1.071)
+	$(call checks_expect_fail,check-views-bad-open,$(call views_case,open,943),M7 obstruction leaves [0-9.]+ um2 of the outline open)
+	$(call checks_expect_fail,check-views-bad-gds-name,$(call views_case,name,943),GDS .* has the top cell $(VIEWS_OTHER_TOP). not $(TOP))
+
+# Copies of the level's built views, in each of which one view carries the
+# other level's top, must each fail on that view's name.
+VIEWS_NAME_DIR   = $(CHECKS_DIR)/views_name
+VIEWS_NAME_VIEWS = lef ss netlist spef def gds
+views_name_check = $(call views_check,$(VIEWS_NAME_DIR)/$(1),$(firstword $(VIEWS_PERIODS)), \
+    $(VIEWS_NAME_DIR)/$(1)/14_final.def,$(VIEWS_NAME_DIR)/$(1)/$(TOP).gds)
+views_name_fault = $(VIEWS_OTHER_TOP). not $(TOP)
+
+check-views-bad-name:
+	@rm -rf $(VIEWS_NAME_DIR)
+	@for view in $(VIEWS_NAME_VIEWS); do \
+	    $(CHECKS_PYTHON) tests/cases/check_views/plant_name.py $(VIEWS_DIR) $(VIEWS_DEF) $(VIEWS_GDS) \
+	        $(VIEWS_NAME_DIR)/$$view --top $(TOP) --name $(VIEWS_OTHER_TOP) --view $$view || exit 1; done
+	$(call checks_expect_fail,check-views-bad-name-lef,$(call views_name_check,lef),LEF .* names its macro $(views_name_fault))
+	$(call checks_expect_fail,check-views-bad-name-liberty,$(call views_name_check,ss),SS Liberty .* names its cell $(views_name_fault))
+	$(call checks_expect_fail,check-views-bad-name-netlist,$(call views_name_check,netlist),netlist .* has the top module $(views_name_fault))
+	$(call checks_expect_fail,check-views-bad-name-spef,$(call views_name_check,spef),SPEF .* names its design $(views_name_fault))
+	$(call checks_expect_fail,check-views-bad-name-def,$(call views_name_check,def),DEF .* names its design $(views_name_fault))
+	$(call checks_expect_fail,check-views-bad-name-gds,$(call views_name_check,gds),GDS .* has the top cell $(views_name_fault))
 
 # ------------------------------------------------------------------------------
 # Simulation models
@@ -182,7 +214,7 @@ $(CHECKS_MODELS)/fakeram%.v: $(CHECKS_KIT)/verilog/fakeram%.v
 # ------------------------------------------------------------------------------
 
 RESET_CHECK_DESIGN = $(if $(RESET_NETLIST),netlist $(RESET_NETLIST),rtl $(LEVEL_RTL))
-reset_check        = env POPPY=$(POPPY) LANES=$(1) tools/checks/reset.sh
+reset_check        = env POPPY=$(POPPY) LANES=$(1) RESET_TOP=$(TOP) tools/checks/reset.sh
 RESET_CHECK        = $(call reset_check,$(LEVEL_LANES))
 
 .PHONY: check-reset check-reset-bad
@@ -211,7 +243,7 @@ check-reset-bad: checks-models
 
 SCAN_CHECK_DIR     = $(CHECKS_DIR)/scan
 SCAN_CHECK_NETLIST = $(if $(filter %.def,$(SCAN_NETLIST)),$(SCAN_CHECK_DIR)/netlist.v,$(SCAN_NETLIST))
-scan_check         = env POPPY=$(POPPY) LANES=$(1) tools/checks/scan.sh
+scan_check         = env POPPY=$(POPPY) LANES=$(1) SCAN_TOP=$(TOP) tools/checks/scan.sh
 SCAN_CHECK         = $(call scan_check,$(LEVEL_LANES))
 
 # A layout DEF is written out as a netlist first.

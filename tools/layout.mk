@@ -6,7 +6,7 @@ LAYPNR         ?= laypnr
 LAYOUT_THREADS := 8
 LAYOUT_RUN      = $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit
 
-layout_env = FLOW_BUILD=$(LAYOUT_DIR) STACK_DIR=$(STACK_DIR) \
+layout_env = FLOW_BUILD=$(LAYOUT_DIR) STACK_DIR=$(STACK_DIR) TOP=$(TOP) \
     NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC)
 
 # ------------------------------------------------------------------------------
@@ -64,7 +64,9 @@ $(eval $(call layout_stage,12_fill,fill,11_route,Routing))
 $(eval $(call layout_stage,13_eco,eco,12_fill,Placement Corners Clock Routing,$(ROUTED_INPUTS)))
 $(eval $(call layout_stage,14_final,finish,13_eco,Corners Clock,$(ROUTED_INPUTS)))
 
-$(LAYOUT_DIR)/huffman_packer.v $(LAYOUT_DIR)/huffman_packer.spef: $(LAYOUT_DIR)/14_final.odb ;
+# The final stage writes the netlist and parasitics beside its database.
+$(LAYOUT_DIR)/$(TOP).v $(LAYOUT_DIR)/$(TOP).spef: $(LAYOUT_DIR)/14_final.odb
+	@test -s $@ || { echo "layout: $@ is missing beside 14_final.odb"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Timing models and abstract, one corner a session
@@ -72,13 +74,13 @@ $(LAYOUT_DIR)/huffman_packer.v $(LAYOUT_DIR)/huffman_packer.spef: $(LAYOUT_DIR)/
 
 VIEW_DIR     := $(LAYOUT_DIR)/views
 VIEW_CORNERS := ss tt ff
-VIEW_LIBS    := $(patsubst %,$(VIEW_DIR)/huffman_packer_%.lib,$(VIEW_CORNERS))
+VIEW_LIBS    := $(patsubst %,$(VIEW_DIR)/$(TOP)_%.lib,$(VIEW_CORNERS))
 
 # The models read the hand-off parasitics and functional SDC, with four
 # threads, so that they can be written beside other runs.
 VIEW_RUN = $(LAYPNR) -threads 4 -no_splash -exit
 
-$(VIEW_DIR)/huffman_packer_%.lib: $(LAYOUT_DIR)/14_final.odb $(VIEW_DIR)/huffman_packer.spef $(VIEW_DIR)/func.sdc $(FLOW_SRC)/views.tcl
+$(VIEW_DIR)/$(TOP)_%.lib: $(LAYOUT_DIR)/14_final.odb $(VIEW_DIR)/$(TOP).spef $(VIEW_DIR)/func.sdc $(FLOW_SRC)/views.tcl
 	@mkdir -p $(VIEW_DIR) $(LAYOUT_DIR)/logs
 	@echo "layout: views $*"
 	@$(layout_env) $(view_commit_env) VIEW_CORNER=$$(echo $* | tr a-z A-Z) VIEW_DIR=$(VIEW_DIR) SDC=$(VIEW_DIR)/func.sdc \
@@ -86,4 +88,4 @@ $(VIEW_DIR)/huffman_packer_%.lib: $(LAYOUT_DIR)/14_final.odb $(VIEW_DIR)/huffman
 	    || { grep -E "ERROR|^Error" $(LAYOUT_DIR)/logs/views_$*.log | head -n 20; exit 1; }
 	@test -s $@
 
-$(VIEW_DIR)/model/huffman_packer.lef: $(VIEW_DIR)/huffman_packer_ss.lib ;
+$(VIEW_DIR)/model/$(TOP).lef: $(VIEW_DIR)/$(TOP)_ss.lib ;

@@ -32,9 +32,10 @@ lanes8:
 	tests/lanes8/lanes8_rtl.sh $(SIM_BUILD)/lanes8/rtl
 	tools/sim/run_bench.sh poppy $(SIM_BUILD)/lanes8 --rtl-dir $(SIM_BUILD)/lanes8/rtl --lanes 8
 
-# The level's lane count, RTL, design description and cases (see checks.mk)
+# The level's top, lane count, RTL, design description and cases (see
+# checks.mk)
 latency:
-	tools/sim/run_latency.sh $(SIM_BUILD)/latency --lanes $(LEVEL_LANES) --rtl-dir $(LEVEL_RTL) \
+	tools/sim/run_latency.sh $(SIM_BUILD)/latency --top $(TOP) --lanes $(LEVEL_LANES) --rtl-dir $(LEVEL_RTL) \
 	    --design $(LEVEL_DESIGN) --cases $(LEVEL_CASES)
 
 # The same measurement on the patched copy of the ECO
@@ -45,8 +46,8 @@ eco-latency: $(ECO_SRC)/design.json
 # The bench at the other lane count must stop on the port width, and a limit
 # of 5 cycles, below the shortest path to the accumulator, must fail.
 LATENCY_BAD   = $(SIM_BUILD)/latency_bad
-latency_level = tools/sim/run_latency.sh $(LATENCY_BAD)/$(1) --rtl-dir $(LEVEL_RTL) --design $(LEVEL_DESIGN) \
-    --cases $(LEVEL_CASES) $(2)
+latency_level = tools/sim/run_latency.sh $(LATENCY_BAD)/$(1) --top $(TOP) --rtl-dir $(LEVEL_RTL) \
+    --design $(LEVEL_DESIGN) --cases $(LEVEL_CASES) $(2)
 
 latency-bad:
 	$(call checks_expect_fail,latency-bad-lanes,$(call latency_level,lanes,--lanes $(LEVEL_OTHER_LANES)),lit_data has [0-9]+ bits)

@@ -4,7 +4,7 @@
 
 set rtl_files [lassign $argv sdc_file out_dir]
 
-set top      huffman_packer
+set top      $::env(SYNTH_TOP)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 set_thread_count 8
@@ -118,3 +118,43 @@ foreach vt {R L SL} name {RVT LVT SLVT} {
     puts $summary [format "%-24s %10d %6.1f%%" "$name cells" $count($vt) $share]
 }
 close $summary
+
+# ------------------------------------------------------------------------------
+# Clocks as timed
+# ------------------------------------------------------------------------------
+
+# Setup slack in ps of the worst register paths of one clock, by endpoint
+proc register_slacks {clock file} {
+    report_checks -from [all_registers -clock $clock -clock_pins] -to [all_registers -clock $clock -data_pins] \
+        -group_path_count 20 -format end > $file
+    set stream [open $file]
+    set slacks {}
+    foreach {line pin slack} [regexp -all -inline -line {^Endpoint (\S+), slack (-?[0-9.]+),} [read $stream]] {
+        dict set slacks $pin $slack
+    }
+    close $stream
+    file delete $file
+    return $slacks
+}
+
+# The timer has no property for the uncertainty, so the setup uncertainty
+# of a clock is read as the slack that its register paths gain when it is
+# set to zero. This changes the constraints, so it comes after every output.
+# The one SDC is named mode default, as a layout stage of one SDC names it.
+set report [open $out_dir/clocks.txt w]
+puts $report [format "%-8s %-10s %10s %10s" mode clock period_ps setup_ps]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set before [register_slacks $name $out_dir/clocks_paths.txt]
+    set_clock_uncertainty -setup 0 $clock
+    set after [register_slacks $name $out_dir/clocks_paths.txt]
+    set gains {}
+    dict for {pin slack} $before {
+        if {[dict exists $after $pin]} {
+            lappend gains [format %.1f [expr {[dict get $after $pin] - $slack}]]
+        }
+    }
+    set setup [expr {[llength [lsort -unique $gains]] == 1 ? [lindex $gains 0] : "-"}]
+    puts $report [format "%-8s %-10s %10.1f %10s" default $name [get_property $clock period] $setup]
+}
+close $report

@@ -25,7 +25,7 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES)
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl $(SYNTH_SDC) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_TOP=$(TOP) $(GATESYN) tools/synth.tcl $(SYNTH_SDC) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040\|FLOW-046" $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/summary.txt

@@ -3,17 +3,18 @@
 # reset.sh: four-state reset simulation of the RTL or a netlist
 # ==============================================================================
 # Usage: reset.sh OUT MODELS rtl RTL_DIR | netlist NETLIST
-# A level of another lane count names it in LANES.
+# A level of another top or lane count names it in RESET_TOP or LANES.
 
 set -u
 out=$1
 models=$2
 kind=$3
 design=$4
+top=${RESET_TOP:-huffman_packer}
 lanes=${LANES:-12}
 mkdir -p "$out"
-label="RTL in $design, $lanes lanes"
-[ "$kind" = netlist ] && label="netlist $design, $lanes lanes"
+label="RTL in $design, $top, $lanes lanes"
+[ "$kind" = netlist ] && label="netlist $design, $top, $lanes lanes"
 
 # File list
 case $kind in
@@ -40,8 +41,8 @@ tests/reset/reset_tb.sv
 LIST
 
 # Simulation from an unknown start
-timeout 900 ${POPPY:-poppy} sim -f "$out/files.f" --top reset_tb -G LANES="$lanes" --timescale 1ns/1ps \
-    -nospecify --threads 1 --build-threads 3 --seed 1 > "$out/sim.log" 2>&1
+timeout 900 ${POPPY:-poppy} sim -f "$out/files.f" --top reset_tb -D RESET_TOP="$top" -G LANES="$lanes" \
+    --timescale 1ns/1ps -nospecify --threads 1 --build-threads 3 --seed 1 > "$out/sim.log" 2>&1
 status=$?
 grep '^reset: ' "$out/sim.log" | head -n 8
 result=$(grep -E '^reset (PASS|FAIL)' "$out/sim.log" | tail -n 1)

@@ -3,8 +3,8 @@
 # scan.sh: scan shift simulation of a stitched netlist
 # ==============================================================================
 # Usage: scan.sh OUT MODELS NETLIST CHAINS [SOURCE]
-# A parent names its top in SCAN_TOP and its blocks' netlists in SCAN_BLOCKS,
-# and a level of another lane count names it in LANES.
+# A parent or a level names its top in SCAN_TOP, a parent its blocks' netlists
+# in SCAN_BLOCKS, and a level of another lane count names it in LANES.
 
 set -u
 out=$1
@@ -15,7 +15,7 @@ source=${5:-$netlist}
 top=${SCAN_TOP:-huffman_packer}
 blocks=${SCAN_BLOCKS:-}
 lanes=${LANES:-12}
-label="$source, $lanes lanes"
+label="$source, $top, $lanes lanes"
 mkdir -p "$out"
 for file in "$netlist" "$chains" $blocks; do
     test -f "$file" || { echo "scan FAIL: no file $file"; exit 1; }

@@ -2,11 +2,12 @@
 # ==============================================================================
 # run_latency.sh: latency from acceptance to the accumulator
 # ==============================================================================
-# Usage: run_latency.sh OUT [--limit N] [--lanes N] [--rtl-dir DIR] [--design JSON] [--cases DIR]
+# Usage: run_latency.sh OUT [--top NAME] [--limit N] [--lanes N] [--rtl-dir DIR] [--design JSON] [--cases DIR]
 
 set -u
 out=$1
 shift
+top=huffman_packer
 limit=9
 lanes=12
 rtl_dir=rtl
@@ -14,6 +15,7 @@ design=design.json
 cases=tests/cases
 while [ $# -gt 0 ]; do
     case $1 in
+        --top)     top=$2; shift 2 ;;
         --limit)   limit=$2; shift 2 ;;
         --lanes)   lanes=$2; shift 2 ;;
         --rtl-dir) rtl_dir=$2; shift 2 ;;
@@ -23,12 +25,12 @@ while [ $# -gt 0 ]; do
     esac
 done
 log="$out/latency.log"
-label="$lanes lanes, RTL in $rtl_dir"
+label="$top, $lanes lanes, RTL in $rtl_dir"
 
 tools/sim/prepare.sh "$out" "$rtl_dir" "$design" || exit 1
 sed 's#^tb/huffman_packer_tb.sv$#tests/latency/latency_tb.sv#' "$out/files.f" > "$out/latency.f"
-poppy sim -f "$out/latency.f" --top latency_tb -G LANES="$lanes" --timescale 1ns/1ps --threads 1 --build-threads 4 \
-    --seed 1 +latency_limit="$limit" +case_dir="$cases/doubles/" > "$log" 2>&1
+poppy sim -f "$out/latency.f" --top latency_tb -D LATENCY_TOP="$top" -G LANES="$lanes" --timescale 1ns/1ps \
+    --threads 1 --build-threads 4 --seed 1 +latency_limit="$limit" +case_dir="$cases/doubles/" > "$log" 2>&1
 status=$?
 
 measured=$(sed -n 's/^latency max \([0-9]*\) .*/\1/p' "$log")
