@@ -18,7 +18,8 @@ STACK_DIR      := build/stack
 LAYOUT_DIR     := build/flow
 FLOW_SRC       ?= flow
 comma          := ,
-LAYOUT_NETLIST ?= build/synth/huffman_packer.v
+TOP            ?= huffman_packer
+LAYOUT_NETLIST ?= build/synth/$(TOP).v
 LAYOUT_SDC     ?= constraints/func_1200.sdc
 STAMP_DIR      := build/flow/stamps
 ECO_DIR        := build/eco
@@ -123,7 +124,7 @@ CI_TARGETS += check-floorplan check-floorplan-bad early
 # ------------------------------------------------------------------------------
 
 FINAL_DEF  := $(LAYOUT_DIR)/14_final.def
-FINAL_GDS  := $(LAYOUT_DIR)/huffman_packer.gds
+FINAL_GDS  := $(LAYOUT_DIR)/$(TOP).gds
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 GDS_CELLS  := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_LEFS   := $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -135,15 +136,15 @@ route: $(LAYOUT_DIR)/12_fill.def
 eco: $(LAYOUT_DIR)/13_eco.def
 final: $(FINAL_DEF) $(FINAL_GDS)
 gds: $(FINAL_GDS)
-views: $(FINAL_GDS) $(VIEW_LIBS) $(VIEW_DIR)/huffman_packer.lef $(VIEW_DIR)/huffman_packer.v \
-    $(VIEW_DIR)/huffman_packer.spef
+views: $(FINAL_GDS) $(VIEW_LIBS) $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v \
+    $(VIEW_DIR)/$(TOP).spef
 
 # The kit has no layout of the SRAMs, so they stay empty cells, black boxes
 # to the decks.
 define gds_merge
 	$(GDS_PYTHON) flow/gds.py --tech $(STACK_DIR)/asap7_m7.lyt --def $< \
 	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --cells ,$(GDS_CELLS)) \
-	    --allow-empty 'fakeram.*' --top huffman_packer $@
+	    --allow-empty 'fakeram.*' --top $(TOP) $@
 endef
 
 $(FINAL_GDS): $(FINAL_DEF) flow/gds.py $(STACK_DIR)/asap7_m7.lyt
@@ -193,28 +194,28 @@ $(VIEW_LIBERTY)/%.lib: $(KIT_DIR)/lib/NLDM/%.lib
 	mv $@.tmp $@
 
 # One extraction serves every corner, because the kit has one set of RC rules.
-$(VIEW_DIR)/huffman_packer.spef: $(FINAL_DEF) flow/views_netlist.tcl $(STACK_DIR)/check.txt
+$(VIEW_DIR)/$(TOP).spef: $(FINAL_DEF) flow/views_netlist.tcl $(STACK_DIR)/check.txt
 	@mkdir -p $(@D) $(LAYOUT_DIR)/logs
-	FLOW_BUILD=$(LAYOUT_DIR) STACK_DIR=$(STACK_DIR) VIEW_DIR=$(VIEW_DIR) \
+	FLOW_BUILD=$(LAYOUT_DIR) STACK_DIR=$(STACK_DIR) VIEW_DIR=$(VIEW_DIR) TOP=$(TOP) \
 	    $(VIEW_OPENROAD) flow/views_netlist.tcl > $(LAYOUT_DIR)/logs/views_netlist.log 2>&1 \
 	    || { grep -E "ERROR|^Error" $(LAYOUT_DIR)/logs/views_netlist.log | head -n 20; exit 1; }
 	test -s $@
 
-$(VIEW_DIR)/huffman_packer.v: $(VIEW_DIR)/huffman_packer.spef ;
+$(VIEW_DIR)/$(TOP).v: $(VIEW_DIR)/$(TOP).spef ;
 
 # The parent joins its M7 grid to the end of each supply strap, so the
 # abstract leaves the strip between strap end and outline unobstructed on
 # M7. The GDS must show each strip free of M7 and V6 first.
-$(VIEW_DIR)/huffman_packer.lef: $(VIEW_DIR)/model/huffman_packer.lef $(FINAL_GDS) flow/views_lef.py \
+$(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/model/$(TOP).lef $(FINAL_GDS) flow/views_lef.py \
         $(STACK_DIR)/check.txt
 	$(GDS_PYTHON) flow/views_lef.py --gds $(FINAL_GDS) --tech $(STACK_DIR)/asap7_m7.lyt \
-	    --commit-folder $(VIEW_COMMIT_FOLDER) --commit-rule $(VIEW_COMMIT_RULE) $< $@
+	    --commit-folder $(VIEW_COMMIT_FOLDER) --commit-rule $(VIEW_COMMIT_RULE) --top $(TOP) $< $@
 
 # The stem is the mode and the corner, as in func_ss.
-$(VIEW_DIR)/reference/%.tsv: $(VIEW_DIR)/huffman_packer.spef flow/views_reference.tcl flow/views_libraries.tcl \
+$(VIEW_DIR)/reference/%.tsv: $(VIEW_DIR)/$(TOP).spef flow/views_reference.tcl flow/views_libraries.tcl \
         $(patsubst %,constraints/%.sdc,$(VIEW_MODES)) $(VIEW_SEQ_LIBS)
 	@mkdir -p $(@D)
-	FLOW_BUILD=$(LAYOUT_DIR) STACK_DIR=$(STACK_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_LIBERTY=$(VIEW_LIBERTY) \
+	FLOW_BUILD=$(LAYOUT_DIR) STACK_DIR=$(STACK_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_LIBERTY=$(VIEW_LIBERTY) TOP=$(TOP) \
 	    VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$$(echo $(lastword $(subst _, ,$*)) | tr a-z A-Z) \
 	    SDC=constraints/$(firstword $(subst _, ,$*)).sdc \
 	    $(VIEW_OPENROAD) flow/views_reference.tcl > $(LAYOUT_DIR)/logs/views_reference_$*.log 2>&1 \
@@ -256,7 +257,7 @@ CI_TARGETS += views-lef-bad
 # The small views are committed under views/ for integration. Only this
 # target copies them, so that the sign-off run can hold the committed copies
 # equal to the ones that make views has just built.
-VIEW_COMMITTED := huffman_packer.lef $(notdir $(VIEW_LIBS)) $(addsuffix .sdc,$(VIEW_SDC_MODES))
+VIEW_COMMITTED := $(TOP).lef $(notdir $(VIEW_LIBS)) $(addsuffix .sdc,$(VIEW_SDC_MODES))
 
 .PHONY: views-commit
 views-commit: $(addprefix $(VIEW_DIR)/,$(VIEW_COMMITTED))
@@ -282,10 +283,10 @@ views-timing: $(VIEW_DIR)/timing.txt
 $(VIEW_DIR)/timing.txt: $(VIEW_TIMING)
 	cat $^ | tee $@
 
-$(VIEW_DIR)/timing/%.txt: $(VIEW_DIR)/huffman_packer.v $(VIEW_DIR)/huffman_packer.spef \
+$(VIEW_DIR)/timing/%.txt: $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef \
         $(patsubst %,$(VIEW_DIR)/%.sdc,$(VIEW_SDC_MODES)) $(VIEW_SEQ_LIBS) flow/views_timing.tcl flow/views_libraries.tcl
 	@mkdir -p $(@D)
-	STACK_DIR=$(STACK_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_LIBERTY=$(VIEW_LIBERTY) VIEW_REPORT=$@ \
+	STACK_DIR=$(STACK_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_LIBERTY=$(VIEW_LIBERTY) VIEW_REPORT=$@ TOP=$(TOP) \
 	    VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$$(echo $(call view_corner,$*) | tr a-z A-Z) \
 	    sta -no_splash -threads $(VIEW_THREADS) -exit flow/views_timing.tcl > $(@D)/$*.log 2>&1 \
 	    || { tail -n 5 $(@D)/$*.log; exit 1; }
@@ -323,7 +324,7 @@ CI_TARGETS := signoff-function lanes8 latency $(CI_TARGETS) equivalence-layout e
 # own checks on the final netlist, DEF and GDS. One layout serves both
 # grades: huffman_packer at 1.06 GHz and huffman_packer_1200 at 1.2 GHz.
 # Every step runs even when one fails.
-FINAL_NETLIST  := $(LAYOUT_DIR)/huffman_packer.v
+FINAL_NETLIST  := $(LAYOUT_DIR)/$(TOP).v
 BLOCK_GRADES   := huffman_packer huffman_packer_1200 huffman_packer_eco huffman_packer_1200_eco
 TILE_GRADES    := packer_tile packer_tile_1200
 SIGNOFF_GRADES := $(BLOCK_GRADES) $(TILE_GRADES)
@@ -331,7 +332,7 @@ SIGNOFF_RUNS   := $(foreach grade,$(BLOCK_GRADES),signoff-layout-$(grade) signof
                   $(addprefix signoff-layout-,$(TILE_GRADES))
 SIGNOFF_JOBS   ?= 4
 SIGNOFF_STEPS  := signoff-runs final-check-scan final-check-reset final-check-layers final-check-slvt \
-                  check-outline check-views latency eco-check-edit eco-final-check-scan eco-final-check-reset \
+                  check-outline check-views check-views-bad-name latency eco-check-edit eco-final-check-scan eco-final-check-reset \
                   eco-final-check-layers eco-final-check-slvt eco-check-views eco-latency \
                   tile-final-check-layers tile-check-scan tile-check-drop tile-check-drop-bad tile-check-scan-bad \
                   tile-levels-bad tile-flat tile-flat-bad
@@ -398,7 +399,8 @@ eco-final-check-slvt:
 	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=$(ECO_FINAL_NETLIST)
 
 eco-check-views:
-	$(MAKE) --no-print-directory check-views VIEWS_DIR=$(ECO_DIR)/flow/views
+	$(MAKE) --no-print-directory check-views VIEWS_DIR=$(ECO_DIR)/flow/views \
+	    VIEWS_DEF=$(ECO_DIR)/flow/14_final.def VIEWS_GDS=$(ECO_DIR)/flow/$(TOP).gds
 
 # The same layer check on the tile's GDS
 .PHONY: tile-final-check-layers
@@ -436,17 +438,26 @@ $(ECO_SRC)/design.json: $(ECO_PATCHES) $(shell find $(ECO_SOURCES) -type f) scri
 
 # The derivative is built from a copy of the sources and the flow, with the
 # ECO's patches applied first and then its own in l8/. Each hunk of its own
-# patches must match its file exactly once before it is applied.
+# patches must match its file exactly once before it is applied. Every
+# module of the copy then takes the suffix _l8, so that a parent can hold
+# both blocks. When the copy's content changes, everything built from it
+# goes, so that no rule can judge a layout of an earlier copy.
 L8_DIR      := build/l8
 L8_SRC      := $(L8_DIR)/src
+L8_TOP      := huffman_packer_l8
 L8_PATCHES  := $(sort $(wildcard l8/*.patch))
 L8_SOURCES  := $(ECO_SOURCES) flow
+L8_BUILT    := $(addprefix $(L8_DIR)/,synth flow tb checks aside seed2 constraints)
+l8_source_sums = (cd $(L8_SRC) && find . -type f | LC_ALL=C sort | xargs sha256sum) > $(1)
 
 .PHONY: l8-source
 l8-source: $(L8_SRC)/design.json
 
 $(L8_SRC)/design.json: $(ECO_PATCHES) $(L8_PATCHES) $(shell find $(L8_SOURCES) -type f) scripts/eco_design.py \
-        scripts/patch_once.py
+        scripts/patch_once.py scripts/rename_modules.py
+	mkdir -p $(L8_DIR)
+	rm -f $(L8_DIR)/source_before.sum
+	test ! -f $@ || $(call l8_source_sums,$(L8_DIR)/source_before.sum)
 	rm -rf $(L8_SRC)
 	mkdir -p $(L8_SRC)/doc $(L8_SRC)/tests
 	cp -r rtl tb model flow $(L8_SRC)/
@@ -458,7 +469,11 @@ $(L8_SRC)/design.json: $(ECO_PATCHES) $(L8_PATCHES) $(shell find $(L8_SOURCES) -
 	for patch in $(L8_PATCHES); do \
 	    python3 scripts/patch_once.py $$patch $(L8_SRC) > /dev/null || exit 1; \
 	    patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(L8_SRC) < $$patch || exit 1; done
+	python3 scripts/rename_modules.py $(L8_SRC) _l8
 	python3 scripts/eco_design.py $(L8_SRC) $@
+	$(call l8_source_sums,$(L8_DIR)/source.sum)
+	cmp -s $(L8_DIR)/source_before.sum $(L8_DIR)/source.sum || rm -rf $(L8_BUILT)
+	rm -f $(L8_DIR)/source_before.sum
 
 # A hunk whose old text stands twice in its file, and one whose text is
 # missing, must each stop the copy.
@@ -477,9 +492,9 @@ l8-patch-bad: $(ECO_SRC)/design.json
 # the RTL and of the flow. The ECO's rules are moved aside in those runs,
 # since they name the same files.
 L8_CONFIG   := signoff/huffman_packer_l8.toml
-L8_NETLIST  := $(L8_DIR)/synth/huffman_packer.v
+L8_NETLIST  := $(L8_DIR)/synth/$(L8_TOP).v
 L8_LAYOUT   := $(L8_DIR)/flow
-L8_MAKE      = $(MAKE) --no-print-directory LAYOUT_DIR=$(L8_LAYOUT) STAMP_DIR=$(L8_LAYOUT)/stamps \
+L8_MAKE      = $(MAKE) --no-print-directory TOP=$(L8_TOP) LAYOUT_DIR=$(L8_LAYOUT) STAMP_DIR=$(L8_LAYOUT)/stamps \
                    FLOW_SRC=$(L8_SRC)/flow SYNTH_DIR=$(L8_DIR)/synth LAYOUT_NETLIST=$(L8_NETLIST) \
                    RTL_FILES="$(sort $(wildcard $(L8_SRC)/rtl/*.v))" ECO_DIR=$(L8_DIR)/aside \
                    CHECKS_DIR=$(L8_DIR)/checks
@@ -521,8 +536,8 @@ l8-final: l8-place
 # The packer's own checks at eight lanes, on the copy's RTL, design
 # description and cases and on the derivative's layout files
 L8_FINAL_DEF     := $(L8_LAYOUT)/14_final.def
-L8_FINAL_NETLIST := $(L8_LAYOUT)/huffman_packer.v
-L8_FINAL_GDS     := $(L8_LAYOUT)/huffman_packer.gds
+L8_FINAL_NETLIST := $(L8_LAYOUT)/$(L8_TOP).v
+L8_FINAL_GDS     := $(L8_LAYOUT)/$(L8_TOP).gds
 L8_FLOORPLAN_DEF := $(L8_LAYOUT)/1_floorplan.def
 L8_CHECK_MAKE     = $(L8_MAKE) LEVEL_LANES=8 LEVEL_RTL=$(L8_SRC)/rtl LEVEL_DESIGN=$(L8_SRC)/design.json \
                         LEVEL_CASES=$(L8_SRC)/tests/cases SIM_BUILD=$(L8_DIR)/tb
@@ -533,7 +548,7 @@ L8_CHECK_STEPS   := l8-latency l8-latency-bad l8-check-reset l8-check-reset-bad 
 # sign-off run, with the release bars where the packer's have them, its
 # drop runs at SS and FF, and its own checks.
 SIGNOFF_RUNS  += signoff-layout-huffman_packer_l8 signoff-drop-huffman_packer_l8-SS signoff-drop-huffman_packer_l8-FF
-SIGNOFF_STEPS += l8-check-floorplan l8-check-floorplan-bad $(L8_CHECK_STEPS) l8-check-views l8-check-views-bad \
+SIGNOFF_STEPS += l8-check-floorplan l8-check-floorplan-bad $(L8_CHECK_STEPS) l8-check-views l8-check-views-bad l8-check-views-bad-name \
                  l8-beat-width-12 l8-beat-width-12-bad
 
 # The router's spread: the derivative's flow once more with the second
@@ -621,12 +636,12 @@ doc/layout/routed_l8.png: $(L8_LAYOUT)/14_final.def flow/routed_picture.tcl
 # folder with its final database taken as built.
 .PHONY: l8-views l8-check-views l8-check-views-bad
 l8-views: l8-final $(L8_SRC)/design.json
-	$(L8_MAKE) -o $(L8_LAYOUT)/14_final.odb -o $(L8_LAYOUT)/14_final.def -o $(L8_LAYOUT)/huffman_packer.gds \
+	$(L8_MAKE) -o $(L8_LAYOUT)/14_final.odb -o $(L8_LAYOUT)/14_final.def -o $(L8_LAYOUT)/$(L8_TOP).gds \
 	    VIEW_COMMIT_FOLDER=views/l8/ VIEW_COMMIT_RULE=l8-views-commit VIEW_GRADES= views
 
 # The derivative's small views are committed under views/l8/ by this
 # target alone, at its one grade.
-L8_VIEW_COMMITTED := huffman_packer.lef $(notdir $(VIEW_LIBS)) $(addsuffix .sdc,$(VIEW_MODES))
+L8_VIEW_COMMITTED := $(L8_TOP).lef $(patsubst %,$(L8_TOP)_%.lib,$(VIEW_CORNERS)) $(addsuffix .sdc,$(VIEW_MODES))
 
 .PHONY: l8-views-commit
 l8-views-commit:
@@ -637,11 +652,20 @@ l8-views-commit:
 # 149.04 x 99.36 um), to the copy's top and port table at eight lanes, and
 # to its one grade.
 L8_DIE        := 152.28 101.52
-L8_VIEW_LEVEL := VIEWS_RTL=$(L8_SRC)/rtl/huffman_packer.v VIEWS_INTERFACE=$(L8_SRC)/doc/interface.rst \
-                 VIEWS_LANES=8 VIEWS_DIE="$(L8_DIE)" VIEWS_PERIODS=943 CHECKS_DIR=$(L8_DIR)/checks
+L8_VIEW_LEVEL  := TOP=$(L8_TOP) VIEWS_RTL=$(L8_SRC)/rtl/huffman_packer.v \
+                  VIEWS_INTERFACE=$(L8_SRC)/doc/interface.rst VIEWS_LANES=8 VIEWS_DIE="$(L8_DIE)" \
+                  VIEWS_PERIODS=943 CHECKS_DIR=$(L8_DIR)/checks
+L8_VIEW_LAYOUT := VIEWS_DIR=$(L8_LAYOUT)/views VIEWS_DEF=$(L8_LAYOUT)/14_final.def \
+                  VIEWS_GDS=$(L8_LAYOUT)/$(L8_TOP).gds
 
 l8-check-views: $(L8_SRC)/design.json
-	$(MAKE) --no-print-directory check-views VIEWS_DIR=$(L8_LAYOUT)/views $(L8_VIEW_LEVEL)
+	$(MAKE) --no-print-directory check-views $(L8_VIEW_LAYOUT) $(L8_VIEW_LEVEL)
+
+# Each view of the derivative, renamed in turn to the packer's top, must
+# fail the check.
+.PHONY: l8-check-views-bad-name
+l8-check-views-bad-name: $(L8_SRC)/design.json
+	$(MAKE) --no-print-directory check-views-bad-name $(L8_VIEW_LAYOUT) $(L8_VIEW_LEVEL)
 
 # The damaged views of the packer, drawn at eight lanes on the derivative's
 # die, must each fail the derivative's check. Views of either level must
@@ -649,13 +673,14 @@ l8-check-views: $(L8_SRC)/design.json
 # must fail at eight lanes.
 L8_VIEW_PACKER := $(L8_DIR)/checks/views_packer
 L8_VIEW_WHOLE  := $(L8_DIR)/checks/views/whole
-l8_views_check  = $(MAKE) --no-print-directory check-views VIEWS_DIR=$(1) $(2)
+l8_views_check  = $(MAKE) --no-print-directory check-views VIEWS_DIR=$(1) VIEWS_DEF=$(1)/14_final.def \
+                      VIEWS_GDS=$(1)/$(L8_TOP).gds TOP=$(L8_TOP) $(2)
 
 l8-check-views-bad: CHECKS_DIR := $(L8_DIR)/checks
 l8-check-views-bad: $(L8_SRC)/design.json
 	$(MAKE) --no-print-directory check-views-bad $(L8_VIEW_LEVEL)
 	@rm -rf $(L8_VIEW_PACKER)
-	@python3 tests/cases/check_views/make_views.py $(L8_VIEW_PACKER)
+	@$(CHECKS_PYTHON) tests/cases/check_views/make_views.py $(L8_VIEW_PACKER) --top $(L8_TOP)
 	$(call checks_expect_fail,l8-check-views-bad-packer-size,$(call l8_views_check,$(L8_VIEW_PACKER),$(L8_VIEW_LEVEL)) \
 	    ,LEF size 172.53 x 115.02 um, not )
 	$(call checks_expect_fail,l8-check-views-bad-packer-pins,$(call l8_views_check,$(L8_VIEW_PACKER),$(L8_VIEW_LEVEL)) \
@@ -974,10 +999,10 @@ $(TILE_SRC)/design.json: tile/design.json $(ECO_SRC)/design.json scripts/tile_de
 
 # Mean register arrival behind the block's clock pins, from the hand-off
 # netlist, parasitics and SDC of the release 1.2 layout, one corner a run.
-$(TILE_DIR)/block_insertion_%.tsv: scripts/block_insertion.tcl $(ECO_DIR)/flow/views/huffman_packer.v \
-        $(ECO_DIR)/flow/views/huffman_packer.spef $(ECO_DIR)/flow/views/func.sdc
+$(TILE_DIR)/block_insertion_%.tsv: scripts/block_insertion.tcl $(ECO_DIR)/flow/views/$(TOP).v \
+        $(ECO_DIR)/flow/views/$(TOP).spef $(ECO_DIR)/flow/views/func.sdc
 	mkdir -p $(@D)
-	CORNER=$* BLOCK_VIEWS=$(ECO_DIR)/flow/views OUTPUT=$@.new \
+	CORNER=$* BLOCK_VIEWS=$(ECO_DIR)/flow/views BLOCK_TOP=$(TOP) OUTPUT=$@.new \
 	    sta -no_splash -exit scripts/block_insertion.tcl > $(TILE_DIR)/block_insertion_$*.log 2>&1 \
 	    || { tail -n 5 $(TILE_DIR)/block_insertion_$*.log; exit 1; }
 	mv $@.new $@

@@ -39,11 +39,11 @@ set ::env(SDC) $sdc
 
 load_stage 14_final
 read_constraints
-read_spef $view_dir/huffman_packer.spef
+read_spef $view_dir/$::env(TOP).spef
 
-set model  $view_dir/model/huffman_packer_$corner.lib
-set lib    $view_dir/huffman_packer_$corner.lib
-write_timing_model -library_name huffman_packer_$corner $model
+set model  $view_dir/model/$::env(TOP)_$corner.lib
+set lib    $view_dir/$::env(TOP)_$corner.lib
+write_timing_model -library_name $::env(TOP)_$corner $model
 
 # ------------------------------------------------------------------------------
 # Model header
@@ -209,5 +209,5 @@ close $stream
 # target, and gets its header and the cuts for the supply join in
 # flow/views_lef.py, which reads the GDS.
 if {$lib_corner eq [lindex $timing_corners 0]} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/model/huffman_packer.lef
+    write_abstract_lef -bloat_occupied_layers $view_dir/model/$::env(TOP).lef
 }

@@ -23,10 +23,10 @@ STRAP_CLEARANCE = 0.072
 
 
 
-def header(folder, rule):
+def header(folder, rule, top):
     return [
         "# " + "=" * 78,
-        "# huffman_packer.lef: abstract of the packer",
+        f"# {top}.lef: abstract of the packer",
         "# " + "=" * 78,
         "#",
         f"# Written by make views from the routed layout, and copied into {folder}",
@@ -273,7 +273,7 @@ def main():
 
     lines = [line for line in text.rstrip().split("\n") if not line.lstrip().startswith("#")]
     with open(args.output + ".tmp", "w") as file:
-        file.write("\n".join(header(args.commit_folder, args.commit_rule) + lines) + "\n")
+        file.write("\n".join(header(args.commit_folder, args.commit_rule, args.top) + lines) + "\n")
     os.replace(args.output + ".tmp", args.output)
     print(f"views_lef: {len(strips)} join strips at the ends of {len(straps)} supply straps, free of "
           f"{JOIN_LAYER} and {VIA_LAYER} in the GDS; the {JOIN_LAYER} obstruction is {after} rectangles "

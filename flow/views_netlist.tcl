@@ -14,7 +14,7 @@ read_def $build_dir/14_final.def
 # Fillers and taps have no signal pin and no timing view, so the netlist
 # leaves them to the GDS.
 write_verilog -remove_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_* TAPCELL_ASAP7_75t_*} \
-    $view_dir/huffman_packer.v
+    $view_dir/$::env(TOP).v
 
 # The via resistances are set from the stack's RC table before extraction,
 # because the technology LEF gives the cut layers none.
@@ -23,7 +23,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 
 # The date line is cleared, so that two runs on one layout give one file.
-set spef $view_dir/huffman_packer.spef
+set spef $view_dir/$::env(TOP).spef
 write_spef $spef.tmp
 set input [open $spef.tmp]
 set output [open $spef w]

@@ -19,7 +19,7 @@ foreach macro $macro_masters {
     read_lef $kit_dir/lef/$macro.lef
 }
 read_def $build_dir/14_final.def
-read_spef $view_dir/huffman_packer.spef
+read_spef $view_dir/$::env(TOP).spef
 
 # The mode's own SDC places its port delays against the register nearest
 # the mean clock arrival of this corner. That choice and the clock arrival

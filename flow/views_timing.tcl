@@ -13,9 +13,9 @@ read_view_libraries $corner
 
 # The netlist, parasitics and constraints must read without a message.
 sta::redirect_string_begin
-read_verilog $view_dir/huffman_packer.v
-link_design huffman_packer
-read_spef $view_dir/huffman_packer.spef
+read_verilog $view_dir/$::env(TOP).v
+link_design $::env(TOP)
+read_spef $view_dir/$::env(TOP).spef
 read_sdc $view_dir/$mode.sdc
 set messages [sta::redirect_string_end]
 puts -nonewline $messages

@@ -2,8 +2,8 @@
 # block_insertion.tcl: mean register arrival behind the block's clock pins
 # ==============================================================================
 
-# Run by sta with CORNER, BLOCK_VIEWS (netlist, parasitics, hand-off SDC)
-# and OUTPUT set. The arrival counts from the block's clock pin: the SDC's
+# Run by sta with CORNER, BLOCK_VIEWS (netlist, parasitics, hand-off SDC),
+# BLOCK_TOP and OUTPUT set. The arrival counts from the block's clock pin: the SDC's
 # set_driving_cell lines are left out, so the modelled port driver adds
 # nothing. Each register counts midway between its early and late arrival,
 # as the integration notes count it.
@@ -11,6 +11,7 @@
 set kit_dir $::env(FLOW_HOME)/platforms/asap7
 set corner  $::env(CORNER)
 set views   $::env(BLOCK_VIEWS)
+set top     $::env(BLOCK_TOP)
 
 foreach vt {R L SL} {
     foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz
@@ -20,9 +21,9 @@ foreach vt {R L SL} {
 }
 read_liberty $kit_dir/lib/NLDM/fakeram7_256x32.lib
 read_liberty $kit_dir/lib/NLDM/fakeram_256x128.lib
-read_verilog $views/huffman_packer.v
-link_design huffman_packer
-read_spef $views/huffman_packer.spef
+read_verilog $views/$top.v
+link_design $top
+read_spef $views/$top.spef
 
 set stream [open $views/func.sdc]
 set lines [split [read $stream] \n]

@@ -1,21 +1,24 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# check_views.py: ports, edges, layers and arcs of the hand-off views
+# check_views.py: names, ports, edges, layers and arcs of hand-off views
 # ==============================================================================
 #
-# python3 scripts/check_views.py --lef LEF --liberty SS=LIB --liberty TT=LIB --liberty FF=LIB
+# $PYTHON_EXE scripts/check_views.py --lef LEF --liberty SS=LIB --liberty TT=LIB --liberty FF=LIB
+#     [--top huffman_packer] [--other-top NAME ...] [--netlist V] [--spef SPEF] [--def DEF] [--gds GDS]
 #     [--clk-period PS] [--rtl rtl/huffman_packer.v] [--interface doc/interface.rst] [--tech KIT_TECH_LEF]
 #     [--lanes 12] [--die 172.53 115.02]
 #
 # The clk period is that of the 1.06 GHz grade unless --clk-period names
 # another grade's (833 ps at 1.2 GHz); the port budgets are the same in both.
-# The lane count and die are the packer's unless a level gives its own.
+# The top, lane count and die are the packer's unless a level gives its own.
+# Reading the GDS needs the klayout module.
 
 import argparse
 import os
 import re
 import sys
 
+PACKER = "huffman_packer"
 DIE = (172.53, 115.02)
 DIE_TOLERANCE = 0.0005
 LANES = 12
@@ -53,15 +56,37 @@ class Unreadable(Exception):
 
 
 # ------------------------------------------------------------------------------
+# Names
+# ------------------------------------------------------------------------------
+
+# A view that holds one other name is still checked under that name, so
+# that a renamed view reports its other faults as well.
+def pick_name(view, path, kind, names, top, faults):
+    if top in names:
+        return top
+    if len(names) != 1:
+        found = ", ".join(names) if names else "none"
+        raise Unreadable(f"{view} {path} has no {kind} {top} (found {found})")
+    faults.append(f"{view} {path} names its {kind} {names[0]}, not {top}")
+    return names[0]
+
+
+def check_others(view, path, kind, names, others, faults):
+    for name in sorted(set(names) & set(others)):
+        faults.append(f"{view} {path} holds a {kind} {name}, the top of another level")
+
+
+# ------------------------------------------------------------------------------
 # RTL ports and the interface table
 # ------------------------------------------------------------------------------
 
-def read_rtl_ports(path):
+def read_rtl_ports(path, top, faults):
     with open(path) as file:
         text = re.sub(r"//[^\n]*", "", file.read())
-    header = re.search(r"\bmodule\s+huffman_packer\s*(#\s*\((.*?)\))?\s*\((.*?)\)\s*;", text, flags=re.S)
+    name = pick_name("RTL", path, "module", re.findall(r"\bmodule\s+(\w+)", text), top, faults)
+    header = re.search(rf"\bmodule\s+{name}\s*(#\s*\((.*?)\))?\s*\((.*?)\)\s*;", text, flags=re.S)
     if not header:
-        raise Unreadable(f"no module huffman_packer in {path}")
+        raise Unreadable(f"cannot read the header of module {name} in {path}")
     parameters = {}
     for name, value in re.findall(r"parameter\s+(?:integer\s+)?(\w+)\s*=\s*([^,\s]+)", header.group(2) or ""):
         parameters[name] = int(value)
@@ -127,13 +152,20 @@ def read_layer_order(path):
     return names
 
 
-def read_lef(path):
+def read_lef(path, top, others, faults):
     with open(path) as file:
         text = re.sub(r"#[^\n]*", "", file.read())
-    macro = re.search(r"^\s*MACRO\s+huffman_packer\s*$(.*?)^\s*END\s+huffman_packer\s*$", text, flags=re.S | re.M)
+    macros = re.findall(r"^\s*MACRO\s+(\S+)\s*$", text, flags=re.M)
+    name = pick_name("LEF", path, "macro", macros, top, faults)
+    check_others("LEF", path, "macro", [macro for macro in macros if macro != name], others, faults)
+    macro = re.search(rf"^\s*MACRO\s+{re.escape(name)}\s*$(.*?)^\s*END\s+{re.escape(name)}\s*$", text,
+                      flags=re.S | re.M)
     if not macro:
-        raise Unreadable(f"no MACRO huffman_packer in {path}")
+        raise Unreadable(f"macro {name} of {path} has no END")
     body = macro.group(1)
+    foreign = re.search(r"^\s*FOREIGN\s+(\S+)", body, flags=re.M)
+    if foreign and foreign.group(1) != top:
+        faults.append(f"LEF {path} gives macro {name} the FOREIGN cell {foreign.group(1)}, not {top}")
     size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, flags=re.M)
     if not size:
         raise Unreadable("the macro has no SIZE")
@@ -197,8 +229,8 @@ def edge_of(box, size):
     return touched
 
 
-def check_lef(path, die, ports, interface, layers, faults):
-    size, pins, obstructions = read_lef(path)
+def check_lef(path, top, others, die, ports, interface, layers, faults):
+    size, pins, obstructions = read_lef(path, top, others, faults)
     if any(abs(got - want) > DIE_TOLERANCE for got, want in zip(size, die)):
         faults.append(f"LEF size {size[0]:g} x {size[1]:g} um, not {die[0]:g} x {die[1]:g}")
 
@@ -357,7 +389,7 @@ def parse_group(tokens, at):
     return (kind, arguments, attributes, children), at + 1
 
 
-def read_liberty(path):
+def read_liberty(path, corner, top, others, faults):
     with open(path) as file:
         tokens = tokenize(file.read())
     try:
@@ -370,9 +402,16 @@ def read_liberty(path):
     scale = {"1ps": 1.0, "1ns": 1000.0}.get(units)
     if scale is None:
         raise Unreadable(f"time unit '{units}' not understood")
-    cells = [child for child in library[3] if child[0] == "cell" and child[1] == ["huffman_packer"]]
+    view = f"{corner} Liberty"
+    expected = f"{top}_{corner.lower()}"
+    if library[1] != [expected]:
+        faults.append(f"{view} {path} names its library {' '.join(library[1]) or 'nothing'}, not {expected}")
+    names = [child[1][0] for child in library[3] if child[0] == "cell" and len(child[1]) == 1]
+    name = pick_name(view, path, "cell", names, top, faults)
+    check_others(view, path, "cell", [cell for cell in names if cell != name], others, faults)
+    cells = [child for child in library[3] if child[0] == "cell" and child[1] == [name]]
     if len(cells) != 1:
-        raise Unreadable("no single cell huffman_packer")
+        raise Unreadable(f"no single cell {name} in {path}")
     pins = {}
     for child in cells[0][3]:
         members = [child] if child[0] == "pin" else [member for member in child[3] if member[0] == "pin"] \
@@ -407,8 +446,8 @@ def clock_of(name, base, interface):
     return clock if clock in PERIODS else None
 
 
-def check_liberty(corner, path, ports, interface, faults):
-    scale, pins = read_liberty(path)
+def check_liberty(corner, path, top, others, ports, interface, faults):
+    scale, pins = read_liberty(path, corner, top, others, faults)
     budgets = []
     for name, (direction, bus) in sorted(ports.items()):
         base = bus or name
@@ -465,13 +504,118 @@ def check_liberty(corner, path, ports, interface, faults):
 
 
 # ------------------------------------------------------------------------------
+# Netlist, parasitics, DEF and GDS
+# ------------------------------------------------------------------------------
+
+IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
+KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1", "tri"}
+SPEF_HEADER = {"*SPEF", "*DESIGN", "*DATE", "*VENDOR", "*PROGRAM", "*VERSION", "*DESIGN_FLOW", "*DIVIDER",
+               "*DELIMITER", "*BUS_DELIMITER", "*T_UNIT", "*C_UNIT", "*R_UNIT", "*L_UNIT"}
+DEF_HEADER = {"VERSION", "NAMESCASESENSITIVE", "DIVIDERCHAR", "BUSBITCHARS"}
+
+
+# Modules of the netlist, and those that no other module instantiates
+def read_netlist(path):
+    with open(path) as file:
+        text = re.sub(r"(\\\S+)|/\*.*?\*/|//[^\n]*", lambda match: match.group(1) or " ", file.read(), flags=re.S)
+    bodies = re.findall(rf"^\s*module\s+({IDENTIFIER})(.*?)^\s*endmodule\b", text, flags=re.S | re.M)
+    if not bodies:
+        raise Unreadable(f"no module in netlist {path}")
+    if len(bodies) != len(re.findall(r"^\s*module\s", text, flags=re.M)):
+        raise Unreadable(f"a module of netlist {path} has no endmodule")
+    instantiated = set()
+    for _, body in bodies:
+        for cell in re.findall(rf"^\s*({IDENTIFIER})\s+(?:#\s*\(.*?\)\s*)?{IDENTIFIER}\s*\(", body, flags=re.M):
+            if cell not in KEYWORDS:
+                instantiated.add(cell)
+    modules = [name for name, _ in bodies]
+    return modules, [name for name in modules if name not in instantiated]
+
+
+def read_spef_design(path):
+    with open(path) as file:
+        for line in file:
+            words = line.split()
+            if not words or words[0].startswith("//"):
+                continue
+            if words[0] not in SPEF_HEADER:
+                break
+            if words[0] == "*DESIGN":
+                match = re.fullmatch(r'\*DESIGN\s+"([^"\s]+)"', line.strip())
+                if not match:
+                    raise Unreadable(f"unparsed line '{line.strip()}' in SPEF {path}")
+                return match.group(1)
+    raise Unreadable(f"no *DESIGN line in the header of SPEF {path}")
+
+
+def read_def_design(path):
+    with open(path) as file:
+        for line in file:
+            statement = line.split("#")[0].strip()
+            if not statement:
+                continue
+            word = statement.split()[0]
+            if word == "DESIGN":
+                match = re.fullmatch(r"DESIGN\s+(\S+?)\s*;", statement)
+                if not match:
+                    raise Unreadable(f"unparsed statement '{statement}' in DEF {path}")
+                return match.group(1)
+            if word not in DEF_HEADER:
+                break
+    raise Unreadable(f"no DESIGN statement in the header of DEF {path}")
+
+
+# The module is imported here, so that the other views can be checked
+# without it.
+def read_gds_cells(path):
+    try:
+        import klayout.db as db
+    except ImportError:
+        raise Unreadable(f"{sys.executable} has no klayout module to read GDS {path}") from None
+    layout = db.Layout()
+    try:
+        layout.read(path)
+    except Exception as error:
+        raise Unreadable(f"GDS {path} cannot be read: {error}") from None
+    if layout.cells() == 0:
+        raise Unreadable(f"GDS {path} holds no cell")
+    return [cell.name for cell in layout.each_cell()], [cell.name for cell in layout.top_cells()]
+
+
+def check_tops(view, path, kind, names, tops, top, others, faults):
+    if len(tops) == 1 and tops != [top]:
+        faults.append(f"{view} {path} has the top {kind} {tops[0]}, not {top}")
+    elif len(tops) != 1:
+        faults.append(f"{view} {path} has {len(tops)} top {kind}s ({', '.join(tops)}), not {top} alone")
+    check_others(view, path, kind, [name for name in names if name not in tops], others, faults)
+
+
+def check_design(view, path, name, top, faults):
+    if name != top:
+        faults.append(f"{view} {path} names its design {name}, not {top}")
+
+
+# Files of the views are named after the top as well.
+def check_file_names(top, files, faults):
+    for path, name in files:
+        if path and os.path.basename(path) != name:
+            faults.append(f"view {path} is not named {name}")
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--top", default=PACKER)
+    parser.add_argument("--other-top", action="append", metavar="NAME")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--liberty", action="append", required=True, metavar="CORNER=FILE")
+    parser.add_argument("--netlist")
+    parser.add_argument("--spef")
+    parser.add_argument("--def", dest="design_def", metavar="DEF")
+    parser.add_argument("--gds")
     parser.add_argument("--clk-period", type=float, default=PERIODS["clk"], metavar="PS")
     parser.add_argument("--rtl", default="rtl/huffman_packer.v")
     parser.add_argument("--interface", default="doc/interface.rst")
@@ -488,6 +632,11 @@ def main():
         print(f"views FAIL: --lanes {args.lanes} and --die {args.die[0]:g} {args.die[1]:g} must be positive")
         return 1
     PERIODS["clk"] = args.clk_period
+    top = args.top
+    others = [name for name in args.other_top or ([PACKER] if top != PACKER else []) if name != top]
+    if not re.fullmatch(r"\w+", top):
+        print(f"views FAIL: --top '{top}' is not a module name")
+        return 1
 
     corners = {}
     for entry in args.liberty:
@@ -500,10 +649,21 @@ def main():
         print(f"views FAIL: no Liberty file of the {BUDGET_CORNER} corner, which the budgets are judged at")
         return 1
 
+    inputs = [args.rtl, args.interface, args.tech, args.lef, *corners.values(), args.netlist, args.spef,
+              args.design_def, args.gds]
+    missing = [path for path in inputs if path is not None and not os.path.isfile(path)]
+    if missing:
+        print(f"views FAIL: no file {', '.join(missing)}")
+        return 1
+
     faults = []
     summaries = []
+    named = ["RTL", "LEF", f"{len(corners)} Liberty"]
+    check_file_names(top, [(args.lef, f"{top}.lef"), (args.netlist, f"{top}.v"), (args.spef, f"{top}.spef"),
+                           (args.gds, f"{top}.gds")]
+                     + [(path, f"{top}_{corner.lower()}.lib") for corner, path in corners.items()], faults)
     try:
-        ports, parameters = read_rtl_ports(args.rtl)
+        ports, parameters = read_rtl_ports(args.rtl, top, faults)
         check_lanes(args.rtl, parameters, ports, args.lanes, faults)
         interface = read_interface(args.interface)
         for base in sorted({bus or name for name, (_, bus) in ports.items()} - set(interface)):
@@ -512,13 +672,30 @@ def main():
             if interface[bus or name][1] != direction:
                 raise Unreadable(f"{args.interface} gives {bus or name} as {interface[bus or name][1]}, "
                                  f"the RTL as {direction}")
+
+        if args.netlist:
+            modules, tops = read_netlist(args.netlist)
+            check_tops("netlist", args.netlist, "module", modules, tops, top, others, faults)
+            named.append("netlist")
+        if args.spef:
+            check_design("SPEF", args.spef, read_spef_design(args.spef), top, faults)
+            named.append("SPEF")
+        if args.design_def:
+            check_design("DEF", args.design_def, read_def_design(args.design_def), top, faults)
+            named.append("DEF")
+        if args.gds:
+            cells, tops = read_gds_cells(args.gds)
+            check_tops("GDS", args.gds, "cell", cells, tops, top, others, faults)
+            named.append("GDS")
+
         layers = read_layer_order(args.tech)
-        summaries.append(check_lef(args.lef, args.die, ports, interface, layers, faults))
+        summaries.append(check_lef(args.lef, top, others, args.die, ports, interface, layers, faults))
         for corner, path in corners.items():
-            summaries.append(check_liberty(corner, path, ports, interface, faults))
+            summaries.append(check_liberty(corner, path, top, others, ports, interface, faults))
     except (OSError, Unreadable) as error:
         print(f"views FAIL: cannot read the views: {error}")
         return 1
+    summaries.insert(0, f"top {top} in {', '.join(named[:-1])} and {named[-1]}")
 
     for fault in faults[:40]:
         print(f"views: {fault}")

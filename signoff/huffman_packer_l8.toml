@@ -17,21 +17,21 @@ l8_flow      = "build/l8/flow"
 # ------------------------------------------------------------------------------
 
 [files]
-synth = "build/l8/synth/huffman_packer.v"
+synth = "build/l8/synth/huffman_packer_l8.v"
 def   = "$l8_flow/14_final.def"
-gds   = "$l8_flow/huffman_packer.gds"
+gds   = "$l8_flow/huffman_packer_l8.gds"
 
 # ------------------------------------------------------------------------------
 # Committed hand-off views, rebuilt from the final layout
 # ------------------------------------------------------------------------------
 
 [[rebuilt]]
-committed = "views/l8/huffman_packer.lef"
-built     = "build/l8/flow/views/huffman_packer.lef"
+committed = "views/l8/huffman_packer_l8.lef"
+built     = "build/l8/flow/views/huffman_packer_l8.lef"
 
 [[rebuilt]]
-committed = "views/l8/huffman_packer_*.lib"
-built     = "build/l8/flow/views/huffman_packer_*.lib"
+committed = "views/l8/huffman_packer_l8_*.lib"
+built     = "build/l8/flow/views/huffman_packer_l8_*.lib"
 
 [[rebuilt]]
 committed = "views/l8/func.sdc"

@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+// A level under another top name gives it in LATENCY_TOP.
+`ifndef LATENCY_TOP
+`define LATENCY_TOP huffman_packer
+`endif
+
 module latency_tb;
 
   parameter int LANES = 12;
@@ -31,7 +36,7 @@ module latency_tb;
   wire                ring_so;
   wire  [15:0]        scan_out;
 
-  huffman_packer dut (
+  `LATENCY_TOP dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .lit_data    (lit_data),

@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+// A level under another top name gives it in RESET_TOP.
+`ifndef RESET_TOP
+`define RESET_TOP huffman_packer
+`endif
+
 module reset_tb;
 
     parameter int LANES = 12;
@@ -51,7 +56,7 @@ module reset_tb;
     wire         ring_so;
     wire [15:0]  scan_out;
 
-    huffman_packer dut (
+    `RESET_TOP dut (
         .clk         (clk),
         .rst_n       (rst_n),
         .lit_data    (lit_data),

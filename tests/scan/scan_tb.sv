@@ -4,7 +4,8 @@
 
 `timescale 1ns/1ps
 
-// A parent with the packer's ports, such as the tile, is named by SCAN_TOP.
+// A parent with the packer's ports, such as the tile, or a level under
+// another top name is named by SCAN_TOP.
 `ifndef SCAN_TOP
 `define SCAN_TOP huffman_packer
 `endif

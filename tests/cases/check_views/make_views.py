@@ -1,14 +1,18 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# make_views.py: small packer LEF and Liberty, whole or damaged
+# make_views.py: small packer views, whole or damaged
 # ==============================================================================
 #
-# python3 tests/cases/check_views/make_views.py OUT_DIR
-#     [--damage edge|m8|hold|budget|budget1200|scan_en|join|open] [--lanes 12] [--die 172.53 115.02]
+# $PYTHON_EXE tests/cases/check_views/make_views.py OUT_DIR
+#     [--damage edge|m8|hold|budget|budget1200|scan_en|join|open|name] [--lanes 12] [--die 172.53 115.02]
+#     [--top huffman_packer] [--other huffman_packer_l8]
 
 import argparse
 import os
 
+import klayout.db as db
+
+TOP = "huffman_packer"
 DIE = (172.53, 115.02)
 LANES = 12
 
@@ -70,10 +74,10 @@ def pin_box(edge, index, die):
     return "M5", (offset, height - 0.084, offset + 0.024, height)
 
 
-def write_lef(path, damage, lanes, die):
+def write_lef(path, top, damage, lanes, die):
     width, height = die
-    lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', "", "MACRO huffman_packer",
-             "  CLASS BLOCK ;", "  FOREIGN huffman_packer 0 0 ;", f"  SIZE {width} BY {height} ;"]
+    lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', "", f"MACRO {top}",
+             "  CLASS BLOCK ;", f"  FOREIGN {top} 0 0 ;", f"  SIZE {width} BY {height} ;"]
     counts = {}
     for name, edge, direction, _ in bits(lanes):
         if damage == "edge" and name == "pk_tdata[0]":
@@ -103,7 +107,7 @@ def write_lef(path, damage, lanes, die):
                 lines.append(f"     RECT  {left:g} 0 {right:g} {height} ;")
     if damage == "m8":
         lines += ["    LAYER M8 ;", "     RECT  10 10 20 20 ;"]
-    lines += ["  END", "END huffman_packer", "END LIBRARY"]
+    lines += ["  END", f"END {top}", "END LIBRARY"]
     with open(path, "w") as file:
         file.write("\n".join(lines) + "\n")
 
@@ -124,9 +128,9 @@ def arc(clock, kind, value, constraint=True):
     return lines + ["      }"]
 
 
-def write_liberty(path, corner, damage, lanes):
-    lines = [f"library (huffman_packer_{corner.lower()}) {{", "  delay_model : table_lookup;", '  time_unit : "1ps";',
-             "  capacitive_load_unit (1,fF);", '  cell ("huffman_packer") {']
+def write_liberty(path, top, corner, damage, lanes):
+    lines = [f"library ({top}_{corner.lower()}) {{", "  delay_model : table_lookup;", '  time_unit : "1ps";',
+             "  capacitive_load_unit (1,fF);", f'  cell ("{top}") {{']
     for name, _, direction, clock in bits(lanes):
         lines += [f'    pin("{name}") {{', f"      direction : {direction};"]
         if name == "scan_en":
@@ -153,19 +157,69 @@ def write_liberty(path, corner, damage, lanes):
         file.write("\n".join(lines) + "\n")
 
 
+# ------------------------------------------------------------------------------
+# Netlist, parasitics, DEF and GDS
+# ------------------------------------------------------------------------------
+
+# One buffer between two ports is enough to hold the names.
+def write_netlist(path, top):
+    lines = [f"module {top} (clk,", "    rst_n,", "    lit_ready);", " input clk;", " input rst_n;",
+             " output lit_ready;", "", " BUFx2_ASAP7_75t_R u_ready (.A(rst_n),", "    .Y(lit_ready));", "endmodule"]
+    with open(path, "w") as file:
+        file.write("\n".join(lines) + "\n")
+
+
+def write_spef(path, top):
+    lines = ['*SPEF "ieee 1481-1999"', f'*DESIGN "{top}"', '*DATE ""', '*VENDOR ""', '*PROGRAM ""', '*VERSION ""',
+             '*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"', "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER []",
+             "*T_UNIT 1 NS", "*C_UNIT 1 PF", "*R_UNIT 1 KOHM", "*L_UNIT 1 HENRY", "", "*NAME_MAP", "*1 lit_ready",
+             "", "*PORTS", "*1 O", "", "*D_NET *1 0.001", "*CONN", "*P *1 O", "*I u_ready:Y O", "*END"]
+    with open(path, "w") as file:
+        file.write("\n".join(lines) + "\n")
+
+
+def write_def(path, top, die):
+    width, height = (round(value * 1000) for value in die)
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', f"DESIGN {top} ;",
+             "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {width} {height} ) ;", "COMPONENTS 1 ;",
+             "    - u_ready BUFx2_ASAP7_75t_R + PLACED ( 10000 10800 ) N ;", "END COMPONENTS", "END DESIGN"]
+    with open(path, "w") as file:
+        file.write("\n".join(lines) + "\n")
+
+
+# The top holds the outline on M1 and one placed leaf cell.
+def write_gds(path, top, die):
+    layout = db.Layout()
+    layout.dbu = 0.001
+    cell = layout.create_cell(top)
+    leaf = layout.create_cell("BUFx2_ASAP7_75t_R")
+    leaf.shapes(layout.layer(19, 0)).insert(db.Box(0, 0, 540, 36))
+    cell.shapes(layout.layer(19, 0)).insert(db.DBox(0, 0, *die).to_itype(layout.dbu))
+    cell.insert(db.CellInstArray(leaf.cell_index(), db.Trans(db.Vector(10000, 10800))))
+    layout.write(path)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out_dir")
-    parser.add_argument("--damage", choices=["edge", "m8", "hold", "budget", "budget1200", "scan_en", "join", "open"])
+    parser.add_argument("--damage", choices=["edge", "m8", "hold", "budget", "budget1200", "scan_en", "join", "open",
+                                             "name"])
     parser.add_argument("--lanes", type=int, default=LANES)
     parser.add_argument("--die", type=float, nargs=2, default=DIE, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--top", default=TOP)
+    parser.add_argument("--other", default=f"{TOP}_l8")
     args = parser.parse_args()
 
+    top = args.top
     os.makedirs(args.out_dir, exist_ok=True)
-    write_lef(os.path.join(args.out_dir, "huffman_packer.lef"), args.damage, args.lanes, args.die)
+    write_lef(os.path.join(args.out_dir, f"{top}.lef"), top, args.damage, args.lanes, args.die)
     for corner in ("SS", "TT", "FF"):
-        write_liberty(os.path.join(args.out_dir, f"huffman_packer_{corner.lower()}.lib"), corner, args.damage,
+        write_liberty(os.path.join(args.out_dir, f"{top}_{corner.lower()}.lib"), top, corner, args.damage,
                       args.lanes)
+    write_netlist(os.path.join(args.out_dir, f"{top}.v"), top)
+    write_spef(os.path.join(args.out_dir, f"{top}.spef"), top)
+    write_def(os.path.join(args.out_dir, "14_final.def"), top, args.die)
+    write_gds(os.path.join(args.out_dir, f"{top}.gds"), args.other if args.damage == "name" else top, args.die)
 
 
 if __name__ == "__main__":
