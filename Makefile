@@ -694,6 +694,48 @@ l8-check-views-bad: $(L8_SRC)/design.json
 
 CI_TARGETS += l8-check-views-bad
 
+
+# ------------------------------------------------------------------------------
+# Eight-lane derivative: footprint held from release 1.4
+# ------------------------------------------------------------------------------
+
+# A parent placed release 1.4 from its die, pins, SRAMs and feed points, so
+# each new layout of the derivative is held to a reference of them. The
+# reference was written from the layout of run release-10, which a clean
+# build no longer holds, so it is written again only from files named on
+# the command line.
+L8_FOOTPRINT          := doc/layout/l8_footprint.tsv
+L8_FOOTPRINT_DEF      ?=
+L8_FOOTPRINT_FEEDS    ?=
+L8_FOOTPRINT_RUN      ?= release-10 (release 1.4)
+L8_FEED_POINTS        := $(L8_LAYOUT)/reports/5_feed_points.txt
+L8_FOOTPRINT_CHECKS   := $(L8_DIR)/checks/footprint
+l8_footprint_check     = python3 scripts/footprint.py check --reference $(L8_FOOTPRINT) --def $(1) --feeds $(2)
+
+.PHONY: l8-footprint-reference l8-check-footprint l8-check-footprint-bad
+l8-footprint-reference:
+	@test -n "$(L8_FOOTPRINT_DEF)" -a -n "$(L8_FOOTPRINT_FEEDS)" || { echo "footprint FAIL: name the" \
+	    "released layout's L8_FOOTPRINT_DEF and L8_FOOTPRINT_FEEDS"; exit 1; }
+	python3 scripts/footprint.py write --def $(L8_FOOTPRINT_DEF) --feeds $(L8_FOOTPRINT_FEEDS) \
+	    --run "$(L8_FOOTPRINT_RUN)" --rule $@ --out $(L8_FOOTPRINT)
+
+l8-check-footprint l8-check-footprint-bad: CHECKS_DIR := $(L8_FOOTPRINT_CHECKS)
+
+l8-check-footprint:
+	$(call checks_run,footprint,$(call l8_footprint_check,$(L8_FINAL_DEF),$(L8_FEED_POINTS)))
+
+# lit_data[0] moved one M4 track, and one VDD feed point one M7 track,
+# must each fail.
+l8-check-footprint-bad:
+	@mkdir -p $(L8_FOOTPRINT_CHECKS)
+	python3 tests/cases/footprint/move_pin_and_feed.py $(L8_FINAL_DEF) $(L8_FEED_POINTS) $(L8_FOOTPRINT_CHECKS)
+	$(call checks_expect_fail,l8-check-footprint-bad-pin,$(call l8_footprint_check,$(L8_FOOTPRINT_CHECKS)/moved_pin.def \
+	    ,$(L8_FEED_POINTS)),pin lit_data\[0\] moved)
+	$(call checks_expect_fail,l8-check-footprint-bad-feed,$(call l8_footprint_check,$(L8_FINAL_DEF) \
+	    ,$(L8_FOOTPRINT_CHECKS)/moved_feed.txt),feed point VDD M7 [0-9.]+ [0-9.]+ um is missing)
+
+SIGNOFF_STEPS += l8-check-footprint l8-check-footprint-bad
+
 # ------------------------------------------------------------------------------
 # Eight-lane derivative: the beat-width patch at twelve lanes
 # ------------------------------------------------------------------------------
