@@ -497,7 +497,33 @@ L8_LAYOUT   := $(L8_DIR)/flow
 L8_MAKE      = $(MAKE) --no-print-directory TOP=$(L8_TOP) LAYOUT_DIR=$(L8_LAYOUT) STAMP_DIR=$(L8_LAYOUT)/stamps \
                    FLOW_SRC=$(L8_SRC)/flow SYNTH_DIR=$(L8_DIR)/synth LAYOUT_NETLIST=$(L8_NETLIST) \
                    RTL_FILES="$(sort $(wildcard $(L8_SRC)/rtl/*.v))" ECO_DIR=$(L8_DIR)/aside \
-                   CHECKS_DIR=$(L8_DIR)/checks
+                   CHECKS_DIR=$(L8_DIR)/checks SYNTH_SDC=$(L8_FLOW_FUNC) LAYOUT_SDC=$(L8_FLOW_FUNC) \
+                   LAYOUT_MODES="$(L8_FLOW_MODES)" LAYOUT_HOOK=$(L8_LAYOUT_HOOK)
+
+# The routed stages' tool settings of the derivative price area at the
+# tool's default against slack, where the packer's spend it freely.
+L8_LAYOUT_HOOK := tools/layout_hook_l8.tcl
+
+# The derivative's flow times every stage at its own grade, 943 ps, and
+# closes setup to a guard of 2% of the period beyond sign-off. The guard is
+# added to the setup uncertainty of clk in copies of the plain constraints,
+# which every stage reads, the final repair on the routed database
+# included. Sign-off reads the plain constraints, so it should keep about
+# the guard, room for a late change of function at this grade.
+L8_SETUP_GUARD := 19
+L8_FLOW_SDC    := $(L8_DIR)/constraints
+L8_FLOW_FUNC   := $(L8_FLOW_SDC)/func.sdc
+L8_FLOW_MODES  := $(L8_FLOW_FUNC) $(L8_FLOW_SDC)/shift.sdc
+
+$(L8_FLOW_SDC)/%.sdc: constraints/%.sdc $(L8_SRC)/design.json
+	mkdir -p $(@D)
+	awk -v guard=$(L8_SETUP_GUARD) '{ print } \
+	    /^set_clock_uncertainty -setup [0-9]+ \[all_clocks\]$$/ { found++; \
+	        print "set_clock_uncertainty -setup " $$3 + guard " [get_clocks clk]" } \
+	    END { exit found != 1 }' $< > $@.new
+	mv $@.new $@
+
+$(L8_NETLIST): $(L8_FLOW_MODES)
 
 .PHONY: l8-synth l8-place l8-check-floorplan l8-early l8-equivalence l8-equivalence-layout l8-final l8-function
 l8-synth: $(L8_SRC)/design.json
@@ -507,10 +533,14 @@ l8-place: l8-synth
 	$(L8_MAKE) place
 
 # The spare stage covers every register within the packer's reach, which
-# takes 20 clusters in the derivative's core, so spares are a larger share
-# of its fewer cells (plan, section 15.6). Held to the packer's 4%, its
-# placed design must fail.
-L8_SPARE_SHARE_MAX := 5
+# takes 20 clusters of 21 cells in the derivative's core whatever the logic
+# between the registers, so spares are a larger share of its fewer cells
+# (plan, section 15.6). At its own grade synthesis gives 7,689 cells and
+# repair adds fewer buffers, so the 420 spares come to about 5% of the
+# placed cells, more once the logic shrinks further. The bound is 6%, which
+# holds down to 7,000 placed cells. Held to the packer's 4%, its placed
+# design must fail.
+L8_SPARE_SHARE_MAX := 6
 
 l8-check-floorplan: l8-place
 	$(L8_MAKE) check-floorplan SPARE_SHARE_MAX=$(L8_SPARE_SHARE_MAX)
@@ -735,6 +765,52 @@ l8-check-footprint-bad:
 	    ,$(L8_FOOTPRINT_CHECKS)/moved_feed.txt),feed point VDD M7 [0-9.]+ [0-9.]+ um is missing)
 
 SIGNOFF_STEPS += l8-check-footprint l8-check-footprint-bad
+
+
+# ------------------------------------------------------------------------------
+# Eight-lane derivative: the clocks that each stage timed
+# ------------------------------------------------------------------------------
+
+# Synthesis and every layout stage that reads constraints write the period
+# and uncertainty of each clock as their timer holds them, in each mode. A
+# stage of one SDC reads the functional constraints. Every stage must time
+# clk at 943 ps in the functional mode and 10 ns in scan shift, with the
+# setup guard of 19 ps on its 28 ps of setup uncertainty in both modes, and
+# ring_clk at 10 ns with the sign-off uncertainty. Synthesis does not time
+# hold.
+L8_CLOCK_STAGES := 1_floorplan 6_global_place 7_spares 8_placed \
+                   $(addsuffix =func$(comma)shift,9_cts 10_groute 11_route 13_eco 14_final)
+L8_CLOCK_SYNTH  := $(L8_DIR)/synth
+L8_CLOCK_CHECKS := $(L8_DIR)/checks/stage_clocks
+L8_CLOCK_BAD    := $(L8_CLOCK_CHECKS)/bad
+l8_stage_clocks  = python3 scripts/check_stage_clocks.py --synthesis $(1) --layout $(2) \
+                       $(addprefix --stage ,$(L8_CLOCK_STAGES)) \
+                       --period clk=943 --period shift:clk=10000 --period ring_clk=10000 \
+                       --setup clk=47 --setup ring_clk=28 --hold clk=8 --hold ring_clk=8
+
+.PHONY: l8-check-stage-clocks l8-check-stage-clocks-bad
+l8-check-stage-clocks l8-check-stage-clocks-bad: CHECKS_DIR := $(L8_CLOCK_CHECKS)
+
+l8-check-stage-clocks: $(L8_SRC)/design.json
+	$(call checks_run,stage_clocks,$(call l8_stage_clocks,$(L8_CLOCK_SYNTH),$(L8_LAYOUT)))
+
+# A copy of the reports in which 8_placed timed clk at 833 ps must fail, and
+# so must one in which 14_final lost its scan shift mode.
+l8-check-stage-clocks-bad: $(L8_SRC)/design.json
+	rm -rf $(L8_CLOCK_BAD)
+	mkdir -p $(L8_CLOCK_BAD)/synth $(L8_CLOCK_BAD)/flow/reports
+	cp $(L8_CLOCK_SYNTH)/clocks.txt $(L8_CLOCK_BAD)/synth/
+	cp $(L8_LAYOUT)/reports/*_clocks.txt $(L8_CLOCK_BAD)/flow/reports/
+	cp -r $(L8_CLOCK_BAD)/flow $(L8_CLOCK_BAD)/no_shift
+	sed -i -E 's/^(default +clk +)943\.0 /\1833.0 /' $(L8_CLOCK_BAD)/flow/reports/8_placed_clocks.txt
+	grep -q -E '^default +clk +833\.0 ' $(L8_CLOCK_BAD)/flow/reports/8_placed_clocks.txt
+	sed -i '/^shift /d' $(L8_CLOCK_BAD)/no_shift/reports/14_final_clocks.txt
+	$(call checks_expect_fail,l8-check-stage-clocks-bad-833,$(call l8_stage_clocks,$(L8_CLOCK_BAD)/synth \
+	    ,$(L8_CLOCK_BAD)/flow),8_placed +FAIL: default clk period 833 ps)
+	$(call checks_expect_fail,l8-check-stage-clocks-bad-mode,$(call l8_stage_clocks,$(L8_CLOCK_BAD)/synth \
+	    ,$(L8_CLOCK_BAD)/no_shift),14_final +FAIL: mode shift is missing)
+
+SIGNOFF_STEPS += l8-check-stage-clocks l8-check-stage-clocks-bad
 
 # ------------------------------------------------------------------------------
 # Eight-lane derivative: the beat-width patch at twelve lanes
