@@ -56,19 +56,19 @@ huffman_packer_eco,synth_cells,11722
 huffman_packer_eco,timed_endpoints,15194
 huffman_packer_eco,wire_length_um,140187
 huffman_packer_l8,bench_page_cycles,512
-huffman_packer_l8,cell_area_um2,1584.42
+huffman_packer_l8,cell_area_um2,1550.57
 huffman_packer_l8,core_area_um2,14808.6
 huffman_packer_l8,die_area_um2,15459.5
 huffman_packer_l8,excepted_endpoints,28
 huffman_packer_l8,exceptions,16
-huffman_packer_l8,hold_slack_ns,0.009297
+huffman_packer_l8,hold_slack_ns,0.013439
 huffman_packer_l8,max_delays_ns,32.829
 huffman_packer_l8,period_ns,0.943
-huffman_packer_l8,power_mw,52.8074
-huffman_packer_l8,setup_slack_ns,0.110854
-huffman_packer_l8,synth_cells,8073
+huffman_packer_l8,power_mw,52.8944
+huffman_packer_l8,setup_slack_ns,0.048217
+huffman_packer_l8,synth_cells,7689
 huffman_packer_l8,timed_endpoints,10676
-huffman_packer_l8,wire_length_um,87989.2
+huffman_packer_l8,wire_length_um,89072.9
 packer_tile,bench_page_cycles,342
 packer_tile,cell_area_um2,390.102
 packer_tile,core_area_um2,27409.7
