@@ -83,3 +83,9 @@ release-09,release 1.3 and the derivative (commit 4e83701): make signoff SIGNOFF
 l8-05,derivative's layout of l8-04 with its committed views: whole run with --release: SIGNOFF PASS (30 checks) with the die-area goal and the record compared,110.9,0.0,9.3,0,0,1584.4,l8-05.rst
 l8-06,derivative's flow routed with seed 2 (make l8-route-seed2): slack and drop at SS TT FF within 0.3 ps and 0.0002 points of l8-05,110.6,0.0,9.2,0,0,,l8-05.rst
 release-10,release 1.4 (commit 0ef72f7): make signoff SIGNOFF_RELEASE=1 from a clean checkout: four packer configurations and huffman_packer_l8 signed off at the release bars; both tiles fail only ir (open); 39 own steps passed; views of all three layouts and the integration notes rebuilt unchanged,110.9,0.0,9.3,0,0,1584.4,release-10.rst
+l8-07,renamed derivative (huffman_packer_l8) on the flow of release 1.4 at 833 ps: DEF netlist and SPEF equal release-10 once the names are mapped; sign-off without rebuilt: 29 passed with the figures of release-10,110.9,0.0,9.3,0,0,1584.4,l8-07.rst
+l8-08,derivative's flow at 943 ps with a 19 ps setup guard in every stage: sign-off 29 passed; floorplan check fails a register 20.6 um from the nearest spare cluster (17 clusters),45.5,0.0,13.1,0,0,1545.1,l8-08.rst
+l8-09,the one attempt on SRAM against port hold: the root buffer behind each fed-ahead input gate removed at the clock tree; input registers later; SRAM hold buffers 27 to 0 and port 494 to 627; not kept; flow only (slack above the guard),30.4,0.0,7.7,0,0,1554.8,l8-08.rst
+l8-10,spare cover 2 um short of the reach (23 clusters) and the routed stages pricing area at the router's default: sign-off 29 passed with --record,48.2,0.0,13.4,0,0,1550.6,l8-08.rst
+l8-11,layout of l8-10 with its committed views renamed: whole run with --release: SIGNOFF PASS (30 checks) with the die-area and throughput goals and the record,48.2,0.0,13.4,0,0,1550.6,l8-08.rst
+l8-12,derivative's flow routed with seed 2 (make l8-route-seed2): setup +0.1 ps and hold 0.0 ps from l8-11; drop at SS TT FF equal to four decimals,48.3,0.0,13.4,0,0,,l8-08.rst
