@@ -1253,7 +1253,19 @@ The patches of the derivative are listed below.
                               destroyed (section 15.5)
    ``70_feed_points.patch``   the grid stage takes each rail's feed columns from the west edge
                               (section 15.6)
+   ``80_bench_name.patch``    the testbench instantiates ``huffman_packer_l8``, the one change
+                              of the locked bench that the name needs (section 15.9)
+   ``90_flow_name.patch``     the floorplan and final stages take the top from the level
+                              (section 15.9)
+   ``92_stage_clocks.patch``  each stage that reads constraints writes the clocks that it
+                              timed (section 15.11)
+   ``93_spare_cover.patch``   the spare cover stops 2 um short of the reach (section 15.10)
+   ``95_flow_grade.patch``    the routed stages' modes read the constraints of the
+                              derivative's own grade with the flow's guard (section 15.11)
    =========================  ==================================================================
+
+After the patches, every module of the copy takes the suffix ``_l8``
+(section 15.9).
 
 15.2 What changes with eight lanes
 ----------------------------------
@@ -1403,7 +1415,9 @@ core has 78% of the packer's area but 70% of its placed cells, so the
 spares are 4.6% of the 9,048 placed cells. The floorplan check holds the
 derivative's share to at most 5%, and ``make l8-check-floorplan-bad``
 shows that the packer's bound of 4% would fail it. The spares take about
-0.3% of the core area.
+0.3% of the core area. These figures are those of release 1.4. Release
+1.5 places the clusters again, with a cover 2 um short of the reach and a
+share bound of 6% (section 15.10).
 
 15.7 Verification and sign-off
 ------------------------------
@@ -1514,4 +1528,257 @@ A layout closed at 943 ps could give up part of the repair buffers, of
 the rebuilt gates and of their drive strengths, and part of the 2.4% of
 SLVT cells, in area and leakage. That was not tried. It is a change of
 the copy's flow, and it would move a layout whose outline is now frozen,
-so it is listed in the README as a candidate for area and power recovery.
+so it was listed as a candidate for area and power recovery. Release 1.5
+makes that change on the same outline (sections 15.10 to 15.13).
+
+15.9 Name
+---------
+
+A parent or an IP library that holds both blocks must tell them apart, so
+the derivative's top is ``huffman_packer_l8`` and every module of its copy
+ends in ``_l8``, the crossbar and merge unit among them, whose text
+differs from the packer's. A step of the copy after the patches renames
+each module that the copy's RTL declares, in its declaration and at each
+instance, and stops unless each is declared exactly once, each but the top
+is instantiated and no old name is left at a declaration or an instance.
+The design description's top follows. The RTL files keep their names.
+
+The locked testbench instantiates ``huffman_packer``, so the derivative's
+copy changes that one line by ``80_bench_name.patch``, checked like the
+other patches. The bench's cases, checks and parameters are unchanged.
+
+The top is a make variable of each level (``TOP``), ``huffman_packer`` for
+the packer, its ECO and the tile, ``huffman_packer_l8`` for the derivative.
+Synthesis, the layout stages of the copy (``90_flow_name.patch``), the GDS
+merge, the view generators, the block insertion script, the latency, reset
+and scan benches and the view check read it. The views are named after it
+(``views/l8/huffman_packer_l8.lef``, ``huffman_packer_l8_ss.lib`` and so
+on). The view check requires the level's top as the netlist's top module,
+the SPEF and DEF design, the GDS top cell, the LEF macro and each Liberty
+cell and library, and ``make l8-check-views-bad-name`` plants the packer's
+name in each of these views in turn, each of which must fail. When the
+copy's content changes, make removes everything built from the previous
+copy, so no check can judge a layout of release 1.4, and the final
+netlist's rule fails when the final stage left no file.
+
+The renamed copy, laid out with the flow of release 1.4, gave the DEF,
+netlist and SPEF of run release-10 byte for byte once the names are
+mapped, and the sign-off command gave the same figures (run l8-07).
+
+15.10 Footprint held
+--------------------
+
+A parent placed release 1.4 from its die (152.28 um by 101.52 um, the
+locked die-area goal), its pins, the positions and orientations of its
+SRAMs, its grid and the 20 feed points of each rail. A reference of these,
+generated from the final DEF and the grid stage's feed points of run
+release-10, is committed as ``doc/layout/l8_footprint.tsv`` (274 pins in
+291 shapes, 10 SRAMs, 40 feed points). ``make l8-check-footprint`` compares
+each new layout with it, and ``make l8-check-footprint-bad`` requires a
+layout with one pin moved by one track and one with a feed point moved to
+fail. The layout stages up to the grid do not depend on the logic, and the
+new layouts match the reference.
+
+The spare clusters are not part of the footprint. The spare stage places
+them again from the registers of the new placement, with each flavour from
+the worst setup slack within reach in the flow's timing at 943 ps and its
+guard. In the first layout at 943 ps (run l8-08) the cover took 17
+clusters, and the floorplan check failed: a register lay 20.6 um from the
+nearest tie cell, against a reach of 18 um and 2 um allowed for
+legalization, because legalizing a cluster had moved its tie cell 2.8 um
+from its site. The derivative's spare cover now stops 2 um short of the
+reach (``93_spare_cover.patch``), which gives 23 clusters (14 SLVT, 9 LVT)
+of 483 spare cells, every register within 16.3 um of a tie cell. The
+spares are then 5.6% of the 8,590 placed cells. The share bound of the
+derivative's floorplan check was set to 6% before the run: the cluster
+count follows the spread of the registers, not the logic between them,
+so the share rises as the logic shrinks, and 6% holds down to 8,050
+placed cells.
+
+15.11 Timing target of the flow
+-------------------------------
+
+Every place where the copy's flow reads constraints reads the plain 943 ps
+constraints of the packer (``func`` and ``shift``) with one added line,
+which raises the setup uncertainty of ``clk`` from 28 ps to 47 ps. Make
+writes these implementation constraints into ``build/l8/constraints`` from
+``constraints/func.sdc`` and ``shift.sdc`` and the one figure of the guard
+(``L8_SETUP_GUARD``). Synthesis, the floorplan, placement, spare and
+repair stages read them as their SDC, and the routed stages as their
+modes (``95_flow_grade.patch``), so the final repair on the routed
+database closes to the guard as well. Sign-off reads the plain
+constraints.
+
+Each stage that reads constraints writes the period and the setup and
+hold uncertainty of each clock as its timer holds them
+(``92_stage_clocks.patch``, and ``clocks.txt`` of synthesis).
+``make l8-check-stage-clocks`` requires ``clk`` at 943 ps with 47 ps of
+setup uncertainty in every stage and mode (10 ns in ``shift``), and
+``make l8-check-stage-clocks-bad`` requires a stage at 833 ps and a stage
+without its ``shift`` mode to fail.
+
+The margins of the flow are listed below.
+
+.. table:: Margins of the derivative's flow
+
+   ==================================  ==========  ==========================================
+   Margin                              Value       Where
+   ==================================  ==========  ==========================================
+   setup guard                         19 ps       every stage, added to the setup
+                                                   uncertainty of ``clk`` (2% of 943 ps)
+   setup uncertainty of sign-off       28 ps       plain constraints, read by every stage too
+   synthesis derate                    5%          constraints' cell and net derates
+   setup margin of repair              10 ps       placement, clock-tree and global-route
+                                                   repair, above the guard
+   hold margin of repair               5 ps        every hold repair
+   port hold margin                    7 ps        minimum input delays of the layout
+                                                   stages, and the hold mend
+   ==================================  ==========  ==========================================
+
+The hold margins are the packer's, because the hold buffers do not depend
+on the period and the derivative's model has not been compared with flat
+timing in a parent.
+
+The routed stages of the packer spend area on slack freely, at up to 20
+times the share of the period that it gains, because its outline is set
+by the SRAMs. At the derivative's own grade its cells are what the change
+is judged on, so its routed stages price area at the tool's default and
+give slack beyond the target back to area and power. With the packer's
+setting the first layout at 943 ps ended its flow at +42.7 ps above the
+guard with 1,556.0 um2 of cells, and with the derivative's own at +22.3 ps
+with 1,550.6 um2 (run l8-10).
+
+15.12 Hold into the SRAMs
+-------------------------
+
+At 833 ps the flow's own count gave 140 hold buffers on cells into SRAM
+pins. At 943 ps it gave 27 in the first layout (run l8-08), because the
+launching registers came later against the SRAM clock: at FF the literal
+input registers were clocked 38.1 ps after the codebook SRAMs (30.9 ps in
+release 1.4), and the table-load registers 20.9 ps after (16.4 ps). The
+port buffers rose from 321 to 494, since the literal input registers then
+lay 16.2 ps after the mean register arrival, against 5.3 ps. The gate of
+the literal input registers takes the root net already, and behind it the
+tree builder puts a root buffer of its own, which the gate drives slowly
+(47 to 58 ps at FF).
+
+The one attempt at the clock-tree stage removed that root buffer behind
+each fed-ahead input gate, so that each gate drove its leaf buffers, or
+the table-load registers themselves, directly. It was judged at FF
+against the launching registers, and kept only if the sum of port and
+SRAM hold buffers fell (run l8-09). The gates then drove the wires of
+their loads themselves and came later, not earlier: the literal input
+registers at 129.4 ps and the table-load registers at 128.4 ps, against
+125.1 ps and 107.9 ps. The SRAM buffers fell from 27 to 0 and the port
+buffers rose from 494 to 627, so the sum rose from 521 to 627, and the
+change was not kept.
+
+.. table:: Hold buffers of the attempt, flow's count
+
+   ==========================  ===========  ===========  ===========
+   Kind of path                Release 1.4  Before       After
+   ==========================  ===========  ===========  ===========
+   cells into SRAM pins        140          27           0
+   ports into logic            107          75           9
+   ports into registers        169          370          574
+   ports into scan inputs      45           49           44
+   sum of SRAM and port        461          521          627
+   ==========================  ===========  ===========  ===========
+
+15.13 Figures against release 1.4
+---------------------------------
+
+The layout of run l8-10, signed off at the release bars in run l8-11
+(SIGNOFF PASS, 30 checks, with the die-area and throughput goals, the
+record and the committed views), is set against release 1.4 (run
+release-10) below. Both hold the same die, pins, SRAMs, grid and feed
+points.
+
+.. table:: The derivative against release 1.4
+
+   ====================================  =======================  =======================
+   Figure                                Release 1.4, release-10  Release 1.5, l8-11
+   ====================================  =======================  =======================
+   flow's period, setup guard            833 ps, none             943 ps, 19 ps
+   cells, synthesized                    8,073                    7,689
+   cells, final netlist                  9,984                    9,485
+   standard-cell area                    1,584.4 um2              1,550.6 um2
+   SLVT share, logic and spares          2.4% (95 and 147 cells)  3.8% (70 and 294 cells)
+   leakage power, TT                     1.294 mW                 1.295 mW
+   power on the workload, TT             52.81 mW                 52.89 mW
+   of it SRAMs                           47.91 mW                 47.91 mW
+   of it clock tree                      1.13 mW                  1.20 mW
+   of it registers and logic             3.77 mW                  3.79 mW
+   setup at SS                           +110.9 ps                +48.2 ps
+   hold at FF                            +9.3 ps                  +13.4 ps
+   drop at SS, VDD and VSS               2.69%, 1.91%             2.69%, 1.91%
+   drop at TT, VDD and VSS               2.19%, 1.66%             2.19%, 1.56%
+   drop at FF, VDD and VSS               1.83%, 1.60%             1.83%, 1.35%
+   global-route overflow                 0                        0
+   ====================================  =======================  =======================
+
+The cells of the final netlists are counted by kind below
+(``scripts/cell_kinds.py``, on the final netlist of each run).
+
+.. table:: Cells of the final netlist by kind
+
+   ========================================  ===========  ===========
+   Cells                                     Release 1.4  Release 1.5
+   ========================================  ===========  ===========
+   from synthesis, kept or resized           7,331        7,416
+   rebuilt by timing repair                  668          220
+   repair buffers                            433          307
+   port buffers                              253          264
+   hold buffers                              669          549
+   clock tree and SRAM clock buffers         119          131
+   ``scan_en`` tree                          71           92
+   spare cells and their tie cells           440          506
+   total                                     9,984        9,485
+   ========================================  ===========  ===========
+
+The hold buffers are counted by the flow by kind of path
+(``reports/14_hold_buffers.txt``) below.
+
+.. table:: Hold buffers by kind of path
+
+   ==========================  ===========  ===========
+   Kind of path                Release 1.4  Release 1.5
+   ==========================  ===========  ===========
+   cells into SRAM pins        140          13
+   cells into logic            69           0
+   cells into register inputs  15           17
+   cells into scan inputs      124          121
+   ports into logic            107          34
+   ports into register inputs  169          322
+   ports into scan inputs      45           42
+   total                       669          549
+   ==========================  ===========  ===========
+
+Timing repair still rebuilds 220 gates and adds 307 buffers, to the
+setup margin of 10 ps above the guard and to the slew, capacitance and
+fanout limits. How they divide between those causes, stages and paths was
+not counted. The hold buffers follow the clock
+arrival of the registers that the ports and the SRAMs meet (section
+15.12): the literal input registers now lie later against the mean
+arrival, which moves hold from the SRAM inputs onto the literal ports.
+The spare cells are set by the reach, not by the logic (section 15.10).
+
+Figures that got worse, with their causes:
+
+* The spare cells rose from 440 to 506, because the cover now stops 2 um
+  short of the reach, and their flavours follow the slack at 943 ps, where
+  synthesis leaves most paths near their target: 14 of the 23 clusters
+  are SLVT, against 7 of 20. The SLVT share rose from 2.4% to 3.8%,
+  though the logic holds 70 SLVT cells against 95.
+* Power on the workload rose by 0.09 mW (0.16%). The SRAMs take 90.6% of
+  it and did not change. The clock tree took 0.07 mW more: 12 more tree
+  buffers over the new placement and three more spare flip-flops on its
+  leaves. Leakage at TT rose by 0.001 mW, from the SLVT spares.
+* The port buffers rose from 253 to 264 (11 more on inputs) and the
+  ``scan_en`` tree from 71 to 92 buffers. Neither was traced to a cause.
+
+The drop of VSS fell at TT and FF, where its worst point moved from the
+root clock buffer to a codebook SRAM and a logic cell, and the drop of
+VDD is unchanged at its worst point, the SRAM of lane 4. Routed again with
+the router's seed 2 (run l8-12), setup moved by 0.1 ps, hold by 0.0 ps
+and the drop not at all to four decimals.
