@@ -961,28 +961,51 @@ INTEGRATION_TIMING   := $(call integration_timing,$(INTEGRATION_GRADES))
 INTEGRATION_FEEDS    := $(call integration_feeds,$(INTEGRATION_GRADES))
 
 # The derivative's figures name the next release run, which repeats its
-# sign-off and drop runs on the frozen layout.
+# sign-off and drop runs on its layout.
 L8_INTEGRATION_LEVEL  := l8
-L8_INTEGRATION_RUN    ?= release-10
+L8_INTEGRATION_RUN    ?= release-11
 L8_INTEGRATION_GRADES := huffman_packer_l8
 L8_INTEGRATION_LAYOUT := $(L8_LAYOUT)/14_final.def
 L8_INTEGRATION_SDC    := $(L8_LAYOUT)/views/func.sdc
 L8_INTEGRATION_TIMING := $(call integration_timing,$(L8_INTEGRATION_GRADES))
 L8_INTEGRATION_FEEDS  := $(call integration_feeds,$(L8_INTEGRATION_GRADES))
 
-# integration_tables LEVEL,TIMING,FEEDS,NOTES[,LAYOUT[,SDC]]: the generator
-# on the figures of the level whose variables start with LEVEL
+# The derivative's pins come from its final DEF, its scan chains from the
+# scan check's trace of that DEF, its spare clusters from the spare stage's
+# report and the floorplan check, and the timing of its hand-off views from
+# their comparison with its sign-off run.
+L8_INTEGRATION_CHAINS    := $(L8_DIR)/checks/scan/chains.txt
+L8_INTEGRATION_SPARES    := $(L8_LAYOUT)/reports/7_spares.txt
+L8_INTEGRATION_FLOORPLAN := $(L8_LAYOUT)/check_floorplan.txt
+L8_INTEGRATION_HANDOFF   := $(INTEGRATION_DIR)/handoff/$(L8_INTEGRATION_GRADES).tsv
+L8_INTEGRATION_FIGURES   := $(L8_INTEGRATION_CHAINS) $(L8_INTEGRATION_SPARES) $(L8_INTEGRATION_FLOORPLAN) \
+                            $(L8_INTEGRATION_HANDOFF)
+L8_INTEGRATION_OPTIONS   := --chains $(L8_INTEGRATION_CHAINS) --spares $(L8_INTEGRATION_SPARES) \
+                            --floorplan $(L8_INTEGRATION_FLOORPLAN) --handoff $(L8_INTEGRATION_HANDOFF)
+
+# integration_tables LEVEL,TIMING,FEEDS,NOTES[,LAYOUT[,SDC[,OPTIONS]]]: the
+# generator on the figures of the level whose variables start with LEVEL.
+# OPTIONS come last, so that each replaces the level's own of its name.
 integration_tables = python3 scripts/integration_tables.py --level $($(1)INTEGRATION_LEVEL) \
                          --run $($(1)INTEGRATION_RUN) --grades $($(1)INTEGRATION_GRADES) --timing $(2) \
                          --feeds $(3) --reference $(or $(6),$($(1)INTEGRATION_SDC)) --notes $(4) \
-                         --layout $(or $(5),$($(1)INTEGRATION_LAYOUT))
+                         --layout $(or $(5),$($(1)INTEGRATION_LAYOUT)) $($(1)INTEGRATION_OPTIONS) $(7)
 
 # Both levels write into the same notes, one after the other.
 .PHONY: integration-notes
 integration-notes: $(INTEGRATION_TIMING) $(INTEGRATION_FEEDS) $(INTEGRATION_SDC) \
-        $(L8_INTEGRATION_TIMING) $(L8_INTEGRATION_FEEDS) $(L8_INTEGRATION_SDC) scripts/integration_tables.py
+        $(L8_INTEGRATION_TIMING) $(L8_INTEGRATION_FEEDS) $(L8_INTEGRATION_SDC) $(L8_INTEGRATION_FIGURES) \
+        scripts/integration_tables.py
 	$(call integration_tables,,$(INTEGRATION_TIMING),$(INTEGRATION_FEEDS),$(INTEGRATION_NOTES))
 	$(call integration_tables,L8_,$(L8_INTEGRATION_TIMING),$(L8_INTEGRATION_FEEDS),$(INTEGRATION_NOTES))
+
+# The chains are those that the scan check traced, and the spare figures
+# those of a floorplan check that passed, on the derivative's layout.
+$(L8_INTEGRATION_CHAINS): $(L8_FINAL_DEF)
+	$(MAKE) --no-print-directory l8-check-scan
+
+$(L8_INTEGRATION_FLOORPLAN): $(L8_LAYOUT)/8_placed.def
+	$(MAKE) --no-print-directory l8-check-floorplan
 
 # Timing stems are the session and the corner, as in model-SS. The drop at TT
 # is that of the whole sign-off run, the others those of the drop runs.
@@ -1005,6 +1028,8 @@ $(INTEGRATION_DIR)/feeds/$(1)-%.tsv: $(INTEGRATION_RUNS)/drop_$(1)-%/report.json
 endef
 
 $(foreach grade,$(INTEGRATION_GRADES) $(L8_INTEGRATION_GRADES),$(eval $(call integration_grade,$(grade))))
+
+# 
 
 # Damaged copies of the figures, the notes and the runs must each stop the
 # notes, for the reason planted in them, and so must the layout of another
@@ -1053,8 +1078,10 @@ integration-notes-bad: $(INTEGRATION_TIMING) $(INTEGRATION_FEEDS) $(INTEGRATION_
 
 # The derivative's figures must stop on the packer's layout, on the packer's
 # figures, and on damaged copies of its own timing figures, feed table,
-# hand-off SDC and notes. Their runs are made only by make signoff, so
-# these checks, and the packer's, are its steps and not CI's.
+# hand-off SDC and notes, of its final DEF, scan chains, spare report and
+# floorplan check, and of the timing of its views. Their runs are made only
+# by make signoff, so these checks, and the packer's, are its steps and not
+# CI's.
 L8_INTEGRATION_BAD    := $(INTEGRATION_DIR)/bad_l8
 L8_INTEGRATION_FIRST  := $(firstword $(L8_INTEGRATION_GRADES))
 L8_PACKER_TIMING      := $(call integration_timing,$(INTEGRATION_FIRST))
@@ -1062,9 +1089,17 @@ L8_PACKER_FEEDS       := $(call integration_feeds,$(INTEGRATION_FIRST))
 
 SIGNOFF_STEPS += integration-notes-bad l8-integration-notes-bad
 
+# The pin fault is planted in a layout that the runs judged: copies of the
+# three reports give the damaged DEF its checksum, and copies of the figures
+# name those reports.
+L8_INTEGRATION_JUDGES := $(L8_INTEGRATION_FIRST) $(addprefix drop_$(L8_INTEGRATION_FIRST)-,SS FF)
+L8_INTEGRATION_MOVED  := $(L8_INTEGRATION_BAD)/moved_pin.def
+L8_INTEGRATION_SLACK   = python3 scripts/views_slack.py $(INTEGRATION_RUNS)/$(L8_INTEGRATION_FIRST) \
+                             --sdc $(L8_VIEW_SDC) --out $(L8_INTEGRATION_BAD)/slack.tsv --timing
+
 .PHONY: l8-integration-notes-bad
 l8-integration-notes-bad: $(L8_INTEGRATION_TIMING) $(L8_INTEGRATION_FEEDS) $(L8_INTEGRATION_SDC) \
-        $(L8_PACKER_TIMING) $(L8_PACKER_FEEDS)
+        $(L8_INTEGRATION_FIGURES) $(L8_VIEW_TIMING) $(L8_PACKER_TIMING) $(L8_PACKER_FEEDS)
 	rm -rf $(L8_INTEGRATION_BAD)
 	mkdir -p $(L8_INTEGRATION_BAD)/timing $(L8_INTEGRATION_BAD)/feeds
 	cp $(INTEGRATION_NOTES) $(L8_INTEGRATION_BAD)/integration.rst
@@ -1087,14 +1122,53 @@ l8-integration-notes-bad: $(L8_INTEGRATION_TIMING) $(L8_INTEGRATION_FEEDS) $(L8_
 	$(call checks_expect_fail,l8-integration-bad-feeds,$(call integration_tables,L8_,$(L8_INTEGRATION_TIMING) \
 	    ,$(L8_INTEGRATION_FEEDS:$(INTEGRATION_DIR)/%=$(L8_INTEGRATION_BAD)/%),$(L8_INTEGRATION_BAD)/integration.rst) \
 	    ,the VDD feed points differ)
-	sed 's/entry2\[86\]/entry2[999]/g' $(L8_INTEGRATION_SDC) > $(L8_INTEGRATION_BAD)/func.sdc
+	sed -E 's|(-reference_pin \[get_pins \{)[^}]+/CLK\}|\1no_such_register/CLK}|' $(L8_INTEGRATION_SDC) \
+	    > $(L8_INTEGRATION_BAD)/func.sdc
 	! cmp -s $(L8_INTEGRATION_SDC) $(L8_INTEGRATION_BAD)/func.sdc
 	$(call checks_expect_fail,l8-integration-bad-sdc,$(call integration_tables,L8_,$(L8_INTEGRATION_TIMING) \
 	    ,$(L8_INTEGRATION_FEEDS),$(L8_INTEGRATION_BAD)/integration.rst,,$(L8_INTEGRATION_BAD)/func.sdc) \
-	    ,is no cell of $(L8_INTEGRATION_LAYOUT))
+	    ,no_such_register is no cell of $(L8_INTEGRATION_LAYOUT))
 	grep -v -x -E '.. (begin|end) figures l8-drop' $(INTEGRATION_NOTES) > $(L8_INTEGRATION_BAD)/place.rst
 	$(call checks_expect_fail,l8-integration-bad-place,$(call integration_tables,L8_,$(L8_INTEGRATION_TIMING) \
 	    ,$(L8_INTEGRATION_FEEDS),$(L8_INTEGRATION_BAD)/place.rst),has no place for the figures l8-drop)
+	awk '/^    - lit_data\[0\] / { pin = 1 } pin && sub(/FIXED \( 42 /, "FIXED ( 1042 ") { pin = 0; moved++ } \
+	    { print } END { exit moved != 1 }' $(L8_INTEGRATION_LAYOUT) > $(L8_INTEGRATION_MOVED)
+	for run in $(L8_INTEGRATION_JUDGES); do mkdir -p $(L8_INTEGRATION_BAD)/runs/$$run && \
+	    $(call integration_report,report["inputs"]["$(L8_INTEGRATION_MOVED)"] = \
+	        __import__("hashlib").sha256(open(sys.argv[3]$(comma) "rb").read()).hexdigest()) \
+	        $(INTEGRATION_RUNS)/$$run/report.json $(L8_INTEGRATION_BAD)/runs/$$run/report.json \
+	        $(L8_INTEGRATION_MOVED) || exit 1; done
+	for file in $(L8_INTEGRATION_TIMING) $(L8_INTEGRATION_FEEDS); do copy=$(L8_INTEGRATION_BAD)/pin/$${file#$(INTEGRATION_DIR)/}; \
+	    mkdir -p $$(dirname $$copy) && sed 's|^run\t.*/|run\t$(abspath $(L8_INTEGRATION_BAD))/runs/|' $$file > $$copy \
+	    || exit 1; done
+	$(call checks_expect_fail,l8-integration-bad-pin,$(call integration_tables,L8_, \
+	    $(L8_INTEGRATION_TIMING:$(INTEGRATION_DIR)/%=$(L8_INTEGRATION_BAD)/pin/%) \
+	    ,$(L8_INTEGRATION_FEEDS:$(INTEGRATION_DIR)/%=$(L8_INTEGRATION_BAD)/pin/%),$(L8_INTEGRATION_BAD)/integration.rst \
+	    ,$(L8_INTEGRATION_MOVED)),pin lit_data\[0\] at x = 1.042 um.* is not on the west edge)
+	awk '$$2 == 0 { $$4 += 1 } 1' $(L8_INTEGRATION_CHAINS) > $(L8_INTEGRATION_BAD)/chains.txt
+	$(call checks_expect_fail,l8-integration-bad-chains,$(call integration_tables,L8_,$(L8_INTEGRATION_TIMING) \
+	    ,$(L8_INTEGRATION_FEEDS),$(L8_INTEGRATION_BAD)/integration.rst,,,--chains $(L8_INTEGRATION_BAD)/chains.txt) \
+	    ,the chains hold [^ ]+ flip-flops$(comma) but .* has [^ ]+ scan flip-flops)
+	awk 'NR == 2 { NF = 4 } 1' $(L8_INTEGRATION_SPARES) > $(L8_INTEGRATION_BAD)/7_spares.txt
+	$(call checks_expect_fail,l8-integration-bad-spares,$(call integration_tables,L8_,$(L8_INTEGRATION_TIMING) \
+	    ,$(L8_INTEGRATION_FEEDS),$(L8_INTEGRATION_BAD)/integration.rst,,,--spares $(L8_INTEGRATION_BAD)/7_spares.txt) \
+	    ,7_spares.txt:2: unparsed line)
+	grep -v -x 'check_floorplan: pass' $(L8_INTEGRATION_FLOORPLAN) > $(L8_INTEGRATION_BAD)/check_floorplan.txt
+	$(call checks_expect_fail,l8-integration-bad-floorplan,$(call integration_tables,L8_,$(L8_INTEGRATION_TIMING) \
+	    ,$(L8_INTEGRATION_FEEDS),$(L8_INTEGRATION_BAD)/integration.rst,,,--floorplan $(L8_INTEGRATION_BAD)/check_floorplan.txt) \
+	    ,is not the report of a passing floorplan check)
+	awk -F '\t' -v OFS='\t' '$$1 == "func.SS.setup.views" { $$2 += 10 } 1' $(L8_INTEGRATION_HANDOFF) \
+	    > $(L8_INTEGRATION_BAD)/handoff.tsv
+	$(call checks_expect_fail,l8-integration-bad-handoff,$(call integration_tables,L8_,$(L8_INTEGRATION_TIMING) \
+	    ,$(L8_INTEGRATION_FEEDS),$(L8_INTEGRATION_BAD)/integration.rst,,,--handoff $(L8_INTEGRATION_BAD)/handoff.tsv) \
+	    ,func SS setup differs by 1[0-9.]+ ps$(comma) above 1 ps)
+	awk '$$3 == "setup" { $$4 = sprintf("%.2f"$(comma) $$4 + 10) } 1' $(filter %/func_ss.txt,$(L8_VIEW_TIMING)) \
+	    > $(L8_INTEGRATION_BAD)/func_ss.txt
+	$(call checks_expect_fail,l8-integration-bad-views-slack,$(L8_INTEGRATION_SLACK) \
+	    $(filter-out %/func_ss.txt,$(L8_VIEW_TIMING)) $(L8_INTEGRATION_BAD)/func_ss.txt \
+	    ,func SS setup: views .* 1[0-9.]+ ps apart)
+	$(call checks_expect_fail,l8-integration-bad-views-corner,$(L8_INTEGRATION_SLACK) \
+	    $(filter-out %/shift_ff.txt,$(L8_VIEW_TIMING)),the views timing gives no slack of shift FF setup)
 
 # ------------------------------------------------------------------------------
 # CI

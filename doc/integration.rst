@@ -936,24 +936,34 @@ loses under 4 ps to it.
 ``huffman_packer_l8`` is the packer with eight lanes, for a lower-cost
 engine. It is a layout of its own, built from a copy of the ECO's sources
 with the derivative's patches applied ("Huffman Literal Packer: Design
-Plan", section 15), and its function is that of release 1.2. The top
-module is still ``huffman_packer``, with the packer's port names and
-edges and a 64-bit ``lit_data``, and ``LANES`` is 8 by default in the
-copy. It holds 10 SRAMs and is signed
-off at one grade, 1.06 GHz (943 ps, ``signoff/huffman_packer_l8.toml``),
-with the packer's port delays, uncertainty, OCV, ring and shift clocks and
-drop limit. Sections 1 to 11 hold for the derivative except where this
-section says otherwise.
+Plan", section 15), and its function is that of release 1.2. Its top
+module, the macro of its abstract, the cell of each timing model, the top
+cell of its GDS and the design of its netlist and SPEF are all named
+``huffman_packer_l8``, and every module below the top takes the suffix
+``_l8``, so that a parent can hold the packer and the derivative side by
+side, as RTL or as views. The ports keep the packer's names and edges,
+with a 64-bit ``lit_data``, and ``LANES`` is 8 by default in the copy. It
+holds 10 SRAMs and is signed off at one grade, 1.06 GHz (943 ps,
+``signoff/huffman_packer_l8.toml``), with the packer's port delays,
+uncertainty, OCV, ring and shift clocks and drop limit. Sections 1 to 11
+hold for the derivative except where this section says otherwise.
+
+These notes describe release 1.5 of the derivative. Its layout keeps the
+footprint of release 1.4, and its logic is placed and routed again by a
+flow that closes at the derivative's own grade (section 13.4), with its
+spare cells placed again (section 13.13). The name, the footprint and the
+flow are planned in "Huffman Literal Packer: Design Plan", sections 15.9
+to 15.11.
 
 .. begin figures l8-sources
 
 The derivative's layout has a die of 152.28 um by 101.52 um and a core of
-149.04 um by 99.36 um. The figures of sections 13.5, 13.7, 13.11 and 13.12
-are from run release-10: the sign-off run ``huffman_packer_l8`` (943 ps),
-SIGNOFF PASS at the release bars, and its runs of the drop check alone at
-SS and FF. Every one of them judged the same layout, whose final DEF has
-the SHA-256 checksum cb26f9fb778caac7. ``make integration-notes`` writes
-them into these notes from those runs (section 13.14).
+149.04 um by 99.36 um. The figures of sections 13.5, 13.7, 13.11, 13.12 and
+13.14 are from run release-11: the sign-off run ``huffman_packer_l8``
+(943 ps), SIGNOFF PASS at the release bars, and its runs of the drop check
+alone at SS and FF. Every one of them judged the same layout, whose final
+DEF has the SHA-256 checksum 8a5ee02f7dc9b2c5. ``make integration-notes``
+writes them into these notes from those runs (section 13.14).
 
 .. end figures l8-sources
 
@@ -964,6 +974,8 @@ What a parent sees differently at eight lanes is listed below.
    ===========================  =======================  =================================
    Item                         Packer                   Derivative
    ===========================  =======================  =================================
+   name of the block            ``huffman_packer``       ``huffman_packer_l8``, and
+                                                         ``_l8`` on every module below it
    ``lit_data``                 96 bits                  64 bits, lane ``k`` is
                                                          ``lit_data[8k+7:8k]``
    beats and cycles a page      342                      512
@@ -974,8 +986,46 @@ What a parent sees differently at eight lanes is listed below.
    die                          172.53 um x 115.02 um    152.28 um x 101.52 um
    codebook SRAMs               12                       8
    feed points a rail           24, centred on the core  20, on the west set of straps
-   spare clusters               23                       20, 420 cells
    ===========================  =======================  =================================
+
+A parent that placed release 1.4 of the derivative keeps its floorplan,
+its wiring to the pins and its supply joins, but must read the block
+again under its new name. What changes and what does not is listed below.
+
+.. table:: Release 1.5 against release 1.4 of the derivative
+
+   ====================================  ==========================================  =====================================
+   Item                                  Release 1.5                                 Parent's action
+   ====================================  ==========================================  =====================================
+   module of the instance, LEF macro,    ``huffman_packer_l8``, was                  rename the instance's cell in the
+   Liberty cell, GDS top cell, SPEF      ``huffman_packer``                          netlist, floorplan and GDS merge
+   design
+   modules below the top                 each with the suffix ``_l8``                rename any that the parent's own
+                                                                                     files name
+   view files                            named ``huffman_packer_l8`` (section        read the new files, and drop those
+                                         13.2)                                       of release 1.4
+   timing models                         written again from the new layout           read again
+   hand-off SDC                          new reference registers and distances       read again
+                                         (section 13.7)
+   insertion delay and SRAM clock lead   new figures (section 13.5)                  balance the parent's tree again
+   port slack inside the block           new figures (section 13.7)                  none, the port budgets are unchanged
+   feed currents and drop share          new figures (sections 13.11 and 13.12)      check the parent's own drop again
+   spare cells                           placed again (section 13.13)                none
+   die, pin names, layers and positions  unchanged                                   none
+   SRAM positions and orientations, and  unchanged                                   none
+   the keep-outs around them
+   supply straps, their join strips and  unchanged                                   none
+   the 20 feed points of each rail
+   ====================================  ==========================================  =====================================
+
+The unchanged items are held by a check of the project's own.
+``make l8-check-footprint`` compares the final DEF of each new layout, and
+the feed points that its grid stage lists, with a reference written from
+the layout of release 1.4 (run release-10) and committed as
+``doc/layout/l8_footprint.tsv``. It fails on another die, or on a pin,
+supply strap, SRAM or feed point that has moved or changed, and
+``make l8-check-footprint-bad`` shows it failing on a pin moved by one M4
+track and on a feed point moved by one M7 track.
 
 13.2 Views
 ----------
@@ -990,55 +1040,64 @@ and the others are built.
    ==========================  ================================================  =========
    View                        File                                              Kept
    ==========================  ================================================  =========
-   layout (GDS)                ``build/l8/flow/huffman_packer.gds``              built
-   abstract (LEF)              ``views/l8/huffman_packer.lef``                   committed
-   timing model, SS (Liberty)  ``views/l8/huffman_packer_ss.lib``                committed
-   timing model, TT (Liberty)  ``views/l8/huffman_packer_tt.lib``                committed
-   timing model, FF (Liberty)  ``views/l8/huffman_packer_ff.lib``                committed
+   layout (GDS)                ``build/l8/flow/huffman_packer_l8.gds``           built
+   abstract (LEF)              ``views/l8/huffman_packer_l8.lef``                committed
+   timing model, SS (Liberty)  ``views/l8/huffman_packer_l8_ss.lib``             committed
+   timing model, TT (Liberty)  ``views/l8/huffman_packer_l8_tt.lib``             committed
+   timing model, FF (Liberty)  ``views/l8/huffman_packer_l8_ff.lib``             committed
    constraints at 943 ps       ``views/l8/func.sdc``, ``views/l8/shift.sdc``     committed
-   gate netlist                ``build/l8/flow/views/huffman_packer.v``          built
-   parasitics (SPEF)           ``build/l8/flow/views/huffman_packer.spef``       built
+   gate netlist                ``build/l8/flow/views/huffman_packer_l8.v``       built
+   parasitics (SPEF)           ``build/l8/flow/views/huffman_packer_l8.spef``    built
    reduced metal stack         ``flow/stack.tcl``, which writes                  committed
                                ``build/stack/asap7_tech_m7.lef``
    ==========================  ================================================  =========
 
 ``make l8-views`` builds them in ``build/l8/flow/views``, and ``make
 l8-views-commit`` copies the LEF, Liberty and SDC files into ``views/l8/``.
-The Liberty models and the SDC carry the treatment of sections 11.1 and
-11.2 unchanged.
+The files of release 1.4, named ``huffman_packer``, are no longer
+committed. The Liberty models and the SDC carry the treatment of sections
+11.1 and 11.2 unchanged.
 
 13.3 Pins
 ---------
 
+The pins are those of release 1.4, which the footprint check holds
+(section 13.1).
+
+.. begin figures l8-pins
+
 The pin groups keep the edges, layers and order of section 2, with 64
 literal pins in place of 96. They are listed below with the span of their
-centres in die coordinates, as the final DEF of the derivative places
-them. Each signal pin is a shape of 0.024 um by 0.084 um at the die edge.
+centres in die coordinates, as the final DEF of the layout that run
+release-11 judged places them. Each signal pin is a shape of 0.024 um by
+0.084 um at the die edge.
 
 .. table:: Pin groups of the derivative
 
-   =====  =====  ==============  =====================  ==================================
-   Edge   Layer  Order           Span of centres (um)   Pins, in order
-   =====  =====  ==============  =====================  ==================================
-   west   M4     north to south  y = 96.540 to 36.444   ``lit_data[0:63]``, ``lit_valid``,
-                                                        ``lit_ready``
-   west   M4     north to south  y = 35.484 to 5.004    ``tbl_data[0:31]``, ``tbl_valid``,
-                                                        ``tbl_ready``
-   east   M4     north to south  y = 96.540 to 5.004    ``pk_tdata[0:127]``, ``pk_tvalid``,
-                                                        ``pk_tlast``, ``pk_tready``
-   north  M5     west to east    x = 3.564 to 148.716   ``scan_in[k]`` and ``scan_out[k]``
-                                                        of chains 0 to 7, ``clk``,
-                                                        ``rst_n``, ``scan_en``, chains 8
-                                                        to 14, chain 15
-   south  M5     west to east    x = 72.108 to 78.828   ``ring_clk``, ``ring_rst_n``,
-                                                        ``ring_si``, ``ring_shift``,
-                                                        ``ring_update``, ``ring_so``
-   =====  =====  ==============  =====================  ==================================
+   =====  =====  ==============  ====================  ===================================
+   Edge   Layer  Order           Span of centres (um)  Pins, in order
+   =====  =====  ==============  ====================  ===================================
+   west   M4     north to south  y = 96.540 to 36.444  ``lit_data[0:63]``, ``lit_valid``,
+                                                       ``lit_ready``
+   west   M4     north to south  y = 35.484 to 5.004   ``tbl_data[0:31]``, ``tbl_valid``,
+                                                       ``tbl_ready``
+   east   M4     north to south  y = 96.540 to 5.004   ``pk_tdata[0:127]``, ``pk_tvalid``,
+                                                       ``pk_tlast``, ``pk_tready``
+   north  M5     west to east    x = 3.564 to 148.716  ``scan_in[k]`` and ``scan_out[k]``
+                                                       of chains 0 to 7, ``clk``,
+                                                       ``rst_n``, ``scan_en``, chains 8 to
+                                                       14, chain 15
+   south  M5     west to east    x = 72.108 to 78.828  ``ring_clk``, ``ring_rst_n``,
+                                                       ``ring_si``, ``ring_shift``,
+                                                       ``ring_update``, ``ring_so``
+   =====  =====  ==============  ====================  ===================================
 
 The west pins stand about 0.92 um apart and the east pins about 0.70 um
-apart. ``clk`` lies at x = 72.108 um, ``rst_n`` at 76.140 um and
-``scan_en`` at 80.172 um on the north edge, and ``ring_clk`` at
+apart. ``clk`` lies at x = 72.108 um, ``rst_n`` at x = 76.140 um and
+``scan_en`` at x = 80.172 um on the north edge, and ``ring_clk`` at
 x = 72.108 um on the south edge.
+
+.. end figures l8-pins
 
 13.4 Clocks
 -----------
@@ -1060,6 +1119,20 @@ crossing and reset bounds at 943 ps. A parent therefore declares what
 section 3.4 states, and nothing between ``clk`` and ``ring_clk`` for the
 block.
 
+The derivative's own flow closes at the same grade. Synthesis and every
+layout stage, the final repair on the routed database included, read
+copies of those constraints (``build/l8/constraints/func.sdc`` and
+``shift.sdc``) in which the setup uncertainty of ``clk`` carries a guard of
+19 ps, 2% of the period, on top of its 28 ps. Sign-off and the views read
+the plain constraints, so the guard remains as setup slack, room for a
+later change of function at this grade, and no view that a parent reads
+carries it. Release 1.4 was laid
+out at the packer's 1.2 GHz constraints instead, so its logic was sized
+for a period 110 ps shorter than the one it is signed off at.
+``make l8-check-stage-clocks`` reads the clocks that synthesis and each
+layout stage report in each mode, and fails on a stage that timed ``clk``
+at another period or without the guard.
+
 13.5 Insertion delay and SRAM clocks
 ------------------------------------
 
@@ -1069,32 +1142,34 @@ the derivative's sign-off run.
 
 .. begin figures l8-insertion
 
-The clock insertion delay at each corner is listed below (run release-10).
+The clock insertion delay at each corner is listed below (run release-11).
 
-.. table:: Clock insertion delay at the registers, run release-10 (ps)
+.. table:: Clock insertion delay at the registers, run release-11 (ps)
 
    ======  ======  =======  =======  =======  ============  ============  ============
    Grade   Corner  ``clk``  ``clk``  ``clk``  ``ring_clk``  ``ring_clk``  ``ring_clk``
                    mean     min      max      mean          min           max
    ======  ======  =======  =======  =======  ============  ============  ============
-   943 ps  SS      162.9    143.0    177.1    22.7          22.6          22.9
-   943 ps  TT      123.6    109.3    134.8    17.5          17.4          17.7
-   943 ps  FF      102.0    90.4     110.9    14.7          14.5          14.9
+   943 ps  SS      162.3    142.3    176.7    23.2          22.6          23.6
+   943 ps  TT      121.0    109.0    134.6    18.0          17.4          18.4
+   943 ps  FF      98.3     90.3     111.0    15.2          14.6          15.7
    ======  ======  =======  =======  =======  ============  ============  ============
 
-The ``clk`` figures cover 2,294 registers, of which 20 are spare
+The ``clk`` figures cover 2,297 registers, of which 23 are spare
 flip-flops, and the ``ring_clk`` figures 15. With the modelled driver, as
-the sign-off run counts them, the means at SS are 188.8 ps for ``clk`` and
-32.7 ps for ``ring_clk``, 25.8 ps and 9.9 ps more, and they equal the
+the sign-off run counts them, the means at SS are 185.6 ps for ``clk`` and
+33.4 ps for ``ring_clk``, 23.3 ps and 10.2 ps more, and they equal the
 sign-off run's own figures within 0.1 ps at every corner. The spread of
-``clk`` at SS is 34.1 ps.
+``clk`` at SS is 34.4 ps.
 
 .. end figures l8-insertion
 
 The parent balances its tree against these means, as section 3.2 states.
 They are lower than the packer's, because the derivative's clock tree is
 built on a smaller core. A parent that holds both blocks must balance each
-against its own figures.
+against its own figures, and a parent of release 1.4 must take these
+figures in place of that release's, because the clock tree was built
+again.
 
 Each SRAM clock pin has a separate buffer on the root net of the ``clk``
 tree, as in the packer, so the SRAMs are clocked ahead of the registers. A
@@ -1103,17 +1178,17 @@ parent needs no action for it.
 .. begin figures l8-sram
 
 How early the 10 SRAMs are clocked is listed below, read in the sessions of
-section 13.5 and counted the same way (run release-10).
+section 13.5 and counted the same way (run release-11).
 
-.. table:: SRAM clock arrival, run release-10 (ps)
+.. table:: SRAM clock arrival, run release-11 (ps)
 
    ======  ======  ==============  =================  =========
    Grade   Corner  Arrival         Ahead of the mean  Mean lead
                                    register arrival
    ======  ======  ==============  =================  =========
-   943 ps  SS      110.6 to 124.6  38.3 to 52.3       45.4
-   943 ps  TT      84.4 to 98.8    24.9 to 39.2       32.0
-   943 ps  FF      70.1 to 84.3    17.7 to 31.8       24.7
+   943 ps  SS      110.0 to 124.2  38.1 to 52.3       45.7
+   943 ps  TT      83.9 to 98.4    22.6 to 37.1       30.3
+   943 ps  FF      69.7 to 83.9    14.4 to 28.6       21.9
    ======  ======  ==============  =================  =========
 
 .. end figures l8-sram
@@ -1128,12 +1203,12 @@ no beat completes both halves of the accumulator. The derivative's copy of
 the RTL therefore does not build the skid queue, the busy cycle or the
 ready gap of the literal input, and ``lit_ready`` stays high inside a page
 from its first beat to its last, unless the core is reset (section 5). The
-input never stalls inside a page,
-and with ``lit_valid`` and ``pk_tready`` held at 1 and the packer enabled,
-a page is accepted every 512 cycles (``bench_page_cycles`` of the
-sign-off run). A stalled output still holds the input at a page boundary,
-as "Huffman Literal Packer: Interface", section 3.3 states. The codes of a
-beat reach the accumulator 6 cycles after it is accepted.
+input never stalls inside a page, and with ``lit_valid`` and ``pk_tready``
+held at 1 and the packer enabled, a page is accepted every 512 cycles
+(``bench_page_cycles`` of the sign-off run). A stalled output still holds
+the input at a page boundary, as "Huffman Literal Packer: Interface",
+section 3.3 states. The codes of a beat reach the accumulator 6 cycles
+after it is accepted.
 
 An upstream stage that was built for the packer's one-cycle gap needs no
 change, because the gap never occurs.
@@ -1148,45 +1223,47 @@ that section lists.
 
 The port delays and the worst slack that remains inside the block are
 listed below at every corner, from the sign-off run's own timing session
-with the modelled drivers (run release-10). The minimum delays are all 0.
+with the modelled drivers (run release-11). The minimum delays are all 0.
 
-.. table:: Port delays and slack inside the block at 943 ps, run release-10 (ps)
+.. table:: Port delays and slack inside the block at 943 ps, run release-11 (ps)
 
-   =============  ==============================  =====  =======  =======  =======  =====  ====  ====
-   Interface      Ports                           Delay  Setup    Setup    Setup    Hold   Hold  Hold
-                                                         SS       TT       FF       SS     TT    FF
-   =============  ==============================  =====  =======  =======  =======  =====  ====  ====
-   literal input  ``lit_data``, ``lit_valid``     613    110.9    176.9    204.9    19.9   13.7  10.4
-                  ``lit_ready``                   613    201.0    231.1    246.9    81.7   56.8  41.2
-   table load     ``tbl_data``, ``tbl_valid``     470    221.7    294.9    334.4    65.0   35.6  20.4
-                  ``tbl_ready``                   470    257.9    319.6    353.5    145.0  98.7  71.8
-   packed output  ``pk_tready``                   425    157.2    256.4    309.9    65.9   40.4  25.2
-                  ``pk_tdata``, ``pk_tvalid``,    425    231.5    319.8    369.2    111.7  74.2  52.1
+   =============  ==============================  =====  =======  =======  =======  =====  =====  ====
+   Interface      Ports                           Delay  Setup    Setup    Setup    Hold   Hold   Hold
+                                                         SS       TT       FF       SS     TT     FF
+   =============  ==============================  =====  =======  =======  =======  =====  =====  ====
+   literal input  ``lit_data``, ``lit_valid``     613    48.2     121.2    164.6    71.4   43.9   22.5
+                  ``lit_ready``                   613    102.3    167.7    204.1    156.2  106.8  77.6
+   table load     ``tbl_data``, ``tbl_valid``     470    168.0    263.0    312.3    72.0   39.2   20.3
+                  ``tbl_ready``                   470    217.1    291.3    333.0    181.7  123.8  89.6
+   packed output  ``pk_tready``                   425    54.3     191.4    266.1    67.4   40.8   23.1
+                  ``pk_tdata``, ``pk_tvalid``,    425    215.2    311.2    364.2    131.9  86.1   59.5
                   ``pk_tlast``
-   ring           ``ring_si``, ``ring_shift``,    5,000  4,796.2  4,856.5  4,888.3  41.9   23.0  15.3
+   ring           ``ring_si``, ``ring_shift``,    5,000  4,794.5  4,855.0  4,887.0  42.5   23.6   15.9
                   ``ring_update``
-                  ``ring_so``                     5,000  4,780.6  4,848.2  4,885.0  145.4  94.5  65.5
-   scan           ``scan_en``, ``scan_in[0:14]``  471.5  223.3    297.8    336.3    68.9   39.3  24.6
-                  ``scan_out[0:14]``              471.5  209.2    288.0    332.4    141.6  89.7  60.5
-   =============  ==============================  =====  =======  =======  =======  =====  ====  ====
+                  ``ring_so``                     5,000  4,781.0  4,848.6  4,885.6  144.8  94.1   65.0
+   scan           ``scan_en``, ``scan_in[0:14]``  471.5  217.9    297.4    336.3    71.0   41.5   24.0
+                  ``scan_out[0:14]``              471.5  190.1    277.0    325.9    137.2  88.2   61.0
+   =============  ==============================  =====  =======  =======  =======  =====  =====  ====
 
-The worst setup slack at a port is 110.9 ps, on ``lit_data`` or
-``lit_valid`` at SS. The worst hold slack at a port is 10.4 ps, on
-``lit_data`` or ``lit_valid`` at FF.
+The worst setup slack at a port is 48.2 ps, on ``lit_data`` or
+``lit_valid`` at SS. The worst hold slack at a port is 15.9 ps, on
+``ring_si`` or ``ring_shift`` or ``ring_update`` at FF.
 
 .. end figures l8-ports
 
 The hand-off SDC counts the port delays from one register, as section
-11.1 describes.
+11.1 describes. The register and its distances are found again on each
+layout, so a parent of release 1.4 must read the SDC of this release.
 
 .. begin figures l8-reference
 
-On the derivative's layout the register is ``u_output.entry2[86]$_DFF_P_``,
-whose clock arrives 0.71 ps (early) and 0.78 ps (late) before each corner's
-choice, within 0.21 ps, so the literal input's 613 ps reads as 613.78 ps
-for inputs and 612.22 ps for ``lit_ready``. The port delays of ``ring_clk``
-count from ``u_ring_reset.stage1$_DFF_P_``, which is each corner's choice.
-The sign-off run read this hand-off SDC (run release-10).
+On the derivative's layout the register is
+``u_merge.accumulator_high[19]$_DFFE_PP_``, whose clock arrives 0.34 ps
+(early) and 0.82 ps (late) before each corner's choice, within 0.07 ps, so
+the literal input's 613 ps reads as 613.82 ps for inputs and 612.18 ps for
+``lit_ready``. The port delays of ``ring_clk`` count from
+``u_ring.pending[1]$_DFFE_PP_``, which is each corner's choice. The
+sign-off run read this hand-off SDC (run release-11).
 
 .. end figures l8-reference
 
@@ -1196,31 +1273,43 @@ The sign-off run read this hand-off SDC (run release-10).
 The resets behave as section 5 states, and the start-up sequence of that
 section holds unchanged, ring bits included. The copy's reset
 synchronizers, ring, table loader, literal input and output stream are the
-ECO's files without change, which the sign-off runs of the ECO and of the
-derivative show by giving the same checksums for them. The copy's
-testbench runs the packer's reset cases at eight lanes, and the sign-off
-run passed them.
+ECO's files, changed only in their module names, which take the suffix
+``_l8``. The copy's testbench runs the packer's reset cases at eight
+lanes, and the sign-off run passed them.
 
 13.9 Scan
 ---------
 
 Full scan is inserted as in section 6, with 16 chains, 15 on ``clk`` and
-one on ``ring_clk``. The chains of the derivative's layout are listed
-below, as the scan shift check traced them on the final DEF of the release
-build. It shifted 2,285 flip-flops through them at 100 MHz.
+one on ``ring_clk``. The scan pins are those of release 1.4, but the
+chains are stitched again on each placement, so their members and order
+differ from those of release 1.4. ``make l8-check-scan`` traces the chains
+through the final DEF and shifts through every one of them in the
+simulator.
+
+.. begin figures l8-chains
+
+The chains of the derivative's layout are listed below, as the scan check
+traced them through the final DEF that run release-11 judged
+(``make l8-check-scan``). The trace ends each chain at its own ``scan_in``
+pin and finds every flip-flop of chain 15 on ``ring_clk`` and those of the
+others on ``clk``.
 
 .. table:: Scan chains of the derivative
 
-   =======================================  ============  ======  =========
-   Chains                                   Clock         Length  Inverting
-   =======================================  ============  ======  =========
-   0, 1, 3, 5, 7, 9, 11, 13                 ``clk``       151     yes
-   2, 4, 6, 8, 10, 12, 14                   ``clk``       152     no
-   15                                       ``ring_clk``  13      yes
-   =======================================  ============  ======  =========
+   ========================  ============  ======  =========
+   Chains                    Clock         Length  Inverting
+   ========================  ============  ======  =========
+   0, 1, 3, 5, 7, 9, 11, 13  ``clk``       151     yes
+   2, 4, 6, 8, 10, 12, 14    ``clk``       152     no
+   15                        ``ring_clk``  13      yes
+   ========================  ============  ======  =========
 
-A full load takes 152 shifts, or 1.52 us at 100 MHz. The first stages of
-the four synchronizers and the 20 spare flip-flops are in no chain.
+The chains hold all 2,285 scan flip-flops of the layout. A full load takes
+152 shifts, or 1.52 us at 100 MHz. The first stages of the four
+synchronizers and the 23 spare flip-flops are in no chain.
+
+.. end figures l8-chains
 
 13.10 Rails and feed points
 ---------------------------
@@ -1228,7 +1317,8 @@ the four synchronizers and the 20 spare flip-flops are in no chain.
 The rails and their voltages are those of section 7.1, and the grid keeps
 the packer's structure, layers, widths and pitches. The abstract gives VDD
 as 9 M7 straps and VSS as 10, at a pitch of 14.976 um, from
-y = 1.071 um to 100.449 um.
+y = 1.071 um to 100.449 um. The straps and the feed points are those of
+release 1.4, which the footprint check holds (section 13.1).
 
 The block expects each rail at 20 feed points on alternate M7 straps, in
 an array of five columns and four rows with a pitch of 29.952 um across
@@ -1252,23 +1342,24 @@ section 13.12 then do not hold.
 The power is that of the sustained workload of the derivative's testbench
 at 943 ps, with each of the 8 codebook SRAMs charged 1.5 mW and each page
 buffer 3 mW on top of its Liberty power, 18 mW in all. The feed currents
-are found as in section 7.2.
+are found as in section 7.2. They change with every layout, so a parent of
+release 1.4 must take them again.
 
 .. begin figures l8-supply
 
 The current of each rail on the workload is listed below, with the range of
-its feed points (run release-10: TT from the sign-off run, SS and FF from
+its feed points (run release-11: TT from the sign-off run, SS and FF from
 the drop runs).
 
-.. table:: Supply current on the workload, run release-10
+.. table:: Supply current on the workload, run release-11
 
    ======  ======  ======  =====  ====  =========  ============  ============
    Grade   Corner  Supply  Power  Rail  Mean feed  VDD feeds     VSS feeds
                    (V)     (mW)   (mA)  (mA)       (mA)          (mA)
    ======  ======  ======  =====  ====  =========  ============  ============
-   943 ps  SS      0.63    51.8   82.3  4.11       1.26 to 9.11  1.46 to 9.46
-   943 ps  TT      0.70    52.8   75.4  3.77       1.15 to 8.26  1.34 to 8.61
-   943 ps  FF      0.77    54.2   70.5  3.52       1.07 to 7.59  1.26 to 7.95
+   943 ps  SS      0.63    51.9   82.4  4.12       1.26 to 9.11  1.46 to 9.48
+   943 ps  TT      0.70    52.9   75.6  3.78       1.15 to 8.26  1.35 to 8.62
+   943 ps  FF      0.77    54.4   70.6  3.53       1.06 to 7.59  1.26 to 7.97
    ======  ======  ======  =====  ====  =========  ============  ============
 
 .. end figures l8-supply
@@ -1276,66 +1367,66 @@ the drop runs).
 .. begin figures l8-feeds
 
 The current of each feed point is listed below, for VDD and then for VSS,
-at the positions of section 13.10 in die coordinates (run release-10).
+at the positions of section 13.10 in die coordinates (run release-11).
 
-.. table:: VDD feed current, run release-10 (mA)
+.. table:: VDD feed current, run release-11 (mA)
 
    =======  ======  ======  ======  ======
    x (um)   y (um)  943 ps  943 ps  943 ps
                     SS      TT      FF
    =======  ======  ======  ======  ======
-   16.208   5.760   4.06    3.69    3.39
+   16.208   5.760   4.07    3.69    3.40
    16.208   35.760  9.11    8.26    7.59
-   16.208   65.760  9.10    8.26    7.59
-   16.208   95.760  4.16    3.79    3.51
-   46.160   5.760   3.72    3.39    3.15
-   46.160   35.760  7.57    6.92    6.42
-   46.160   65.760  7.43    6.78    6.28
-   46.160   95.760  3.98    3.64    3.37
-   76.112   5.760   2.04    1.88    1.77
-   76.112   35.760  3.91    3.68    3.56
-   76.112   65.760  4.21    4.03    3.98
-   76.112   95.760  2.31    2.18    2.11
+   16.208   65.760  9.10    8.25    7.58
+   16.208   95.760  4.18    3.81    3.54
+   46.160   5.760   3.74    3.41    3.16
+   46.160   35.760  7.59    6.94    6.46
+   46.160   65.760  7.44    6.79    6.29
+   46.160   95.760  4.00    3.65    3.38
+   76.112   5.760   2.05    1.89    1.78
+   76.112   35.760  3.99    3.76    3.66
+   76.112   65.760  4.26    4.09    4.05
+   76.112   95.760  2.25    2.10    2.02
    106.064  5.760   1.48    1.36    1.28
    106.064  35.760  4.30    3.95    3.70
-   106.064  65.760  4.44    4.09    3.85
-   106.064  95.760  1.51    1.40    1.33
-   136.016  5.760   1.31    1.21    1.13
+   106.064  65.760  4.45    4.09    3.85
+   106.064  95.760  1.50    1.39    1.31
+   136.016  5.760   1.31    1.20    1.13
    136.016  35.760  3.19    2.92    2.72
-   136.016  65.760  3.16    2.87    2.66
-   136.016  95.760  1.26    1.15    1.07
+   136.016  65.760  3.15    2.87    2.66
+   136.016  95.760  1.26    1.15    1.06
    =======  ======  ======  ======  ======
 
-.. table:: VSS feed current, run release-10 (mA)
+.. table:: VSS feed current, run release-11 (mA)
 
    =======  ======  ======  ======  ======
    x (um)   y (um)  943 ps  943 ps  943 ps
                     SS      TT      FF
    =======  ======  ======  ======  ======
-   8.720    5.760   2.48    2.25    2.08
-   8.720    35.760  7.78    7.05    6.48
-   8.720    65.760  7.68    6.97    6.41
-   8.720    95.760  2.70    2.46    2.29
-   38.672   5.760   3.02    2.75    2.54
-   38.672   35.760  9.46    8.61    7.95
-   38.672   65.760  9.30    8.45    7.79
-   38.672   95.760  3.19    2.90    2.69
-   68.624   5.760   2.17    2.00    1.88
-   68.624   35.760  4.79    4.48    4.29
-   68.624   65.760  4.95    4.67    4.53
-   68.624   95.760  2.40    2.24    2.14
+   8.720    5.760   2.49    2.26    2.09
+   8.720    35.760  7.77    7.05    6.47
+   8.720    65.760  7.68    6.96    6.40
+   8.720    95.760  2.71    2.48    2.30
+   38.672   5.760   3.02    2.76    2.55
+   38.672   35.760  9.48    8.62    7.97
+   38.672   65.760  9.31    8.46    7.80
+   38.672   95.760  3.19    2.91    2.69
+   68.624   5.760   2.19    2.02    1.90
+   68.624   35.760  4.85    4.54    4.36
+   68.624   65.760  5.00    4.72    4.59
+   68.624   95.760  2.37    2.20    2.10
    98.576   5.760   1.47    1.36    1.28
-   98.576   35.760  3.44    3.20    3.04
-   98.576   65.760  3.56    3.34    3.22
-   98.576   95.760  1.64    1.54    1.48
-   128.528  5.760   1.46    1.34    1.26
-   128.528  35.760  4.72    4.30    3.99
-   128.528  65.760  4.53    4.13    3.83
-   128.528  95.760  1.51    1.38    1.29
+   98.576   35.760  3.46    3.22    3.06
+   98.576   65.760  3.57    3.35    3.23
+   98.576   95.760  1.60    1.50    1.43
+   128.528  5.760   1.46    1.35    1.26
+   128.528  35.760  4.71    4.30    3.99
+   128.528  65.760  4.53    4.13    3.82
+   128.528  95.760  1.51    1.38    1.28
    =======  ======  ======  ======  ======
 
-The largest feed current is 9.46 mA (VSS at 38.672, 35.760 um, 943 ps, SS),
-and the smallest 1.07 mA (VDD at 136.016, 95.760 um, 943 ps, FF).
+The largest feed current is 9.48 mA (VSS at 38.672, 35.760 um, 943 ps, SS),
+and the smallest 1.06 mA (VDD at 136.016, 95.760 um, 943 ps, FF).
 
 .. end figures l8-feeds
 
@@ -1348,18 +1439,18 @@ as in section 7.3.
 .. begin figures l8-drop
 
 The static drop inside the block and the share that it leaves to the parent
-are listed below (run release-10: TT from the sign-off run, SS and FF from
+are listed below (run release-11: TT from the sign-off run, SS and FF from
 the drop runs).
 
-.. table:: Static drop and the share left to the parent, run release-10
+.. table:: Static drop and the share left to the parent, run release-11
 
    ======  ======  =====  ===============  ===============  ==============  ===============
    Grade   Corner  Limit  Block, VDD       Block, VSS       Parent, VDD     Parent, VSS
                    (mV)
    ======  ======  =====  ===============  ===============  ==============  ===============
-   943 ps  SS      18.9   16.97 mV, 2.69%  12.02 mV, 1.91%  1.93 mV, 0.31%  6.88 mV, 1.09%
-   943 ps  TT      21.0   15.35 mV, 2.19%  11.59 mV, 1.66%  5.65 mV, 0.81%  9.41 mV, 1.34%
-   943 ps  FF      23.1   14.05 mV, 1.83%  12.36 mV, 1.60%  9.05 mV, 1.17%  10.74 mV, 1.40%
+   943 ps  SS      18.9   16.97 mV, 2.69%  12.03 mV, 1.91%  1.93 mV, 0.31%  6.87 mV, 1.09%
+   943 ps  TT      21.0   15.35 mV, 2.19%  10.91 mV, 1.56%  5.65 mV, 0.81%  10.09 mV, 1.44%
+   943 ps  FF      23.1   14.06 mV, 1.83%  10.38 mV, 1.35%  9.04 mV, 1.17%  12.72 mV, 1.65%
    ======  ======  =====  ===============  ===============  ==============  ===============
 
 The parent's share of a rail is the limit less the block's worst drop on
@@ -1385,53 +1476,139 @@ M7 open over the 38 strips between the strap ends and the outline.
 
 The derivative holds 8 codebook SRAMs (``gen_lane[k].u_lane.u_sram.u_ram``,
 ``k`` from 0 to 7) and the two page buffers of section 9, with the same
-masters, derates and empty GDS cells.
+masters, derates and empty GDS cells, at the positions and orientations of
+release 1.4.
 
-The layout carries 20 clusters of spare cells for later changes in metal
-and vias alone, each with the 21 cells and the tie cell of "Huffman
-Literal Packer: Design Plan", section 13.1, so 420 spare cells in all.
-Seven clusters are SLVT and 13 LVT. The floorplan check of the release
-build found every register within 17.8 um of a cluster, and the spares
-4.6% of the 9,048 placed cells. No change has been made on them.
+The spare cells are not part of the footprint, because a parent never
+sees them. The spare-cell stage placed them again on this layout, from its
+placed registers, and chose the flavour of each cluster from the setup
+slack at 943 ps with the flow's guard: SLVT where the worst slack of the
+registers within 18 um is below 100 ps, LVT where it is below 250 ps,
+and RVT elsewhere.
 
-13.14 Timing model and rebuilding
----------------------------------
+.. begin figures l8-spares
+
+The layout carries 23 clusters of spare cells for later changes in metal
+and vias alone, each with the 21 cells and the tie cell of "Huffman Literal
+Packer: Design Plan", section 13.1, so 483 spare cells and 506 with the
+ties. They are listed below by flavour, with the worst setup slack of the
+registers within reach of each cluster when it was placed.
+
+.. table:: Spare clusters of the derivative
+
+   =======  ========  ===========  ==================
+   Flavour  Clusters  Spare cells  Worst slack within
+                                   reach (ps)
+   =======  ========  ===========  ==================
+   SLVT     14        294          13.5 to 96.7
+   LVT      9         189          125.1 to 241.6
+   =======  ========  ===========  ==================
+
+The floorplan check of the placed layout found every register within
+16.3 um of a cluster, and the spares 5.6% of the 8,590 placed cells. The
+final DEF that run release-11 judged holds the same clusters.
+
+.. end figures l8-spares
+
+No change has been made on the spare cells.
+
+13.14 Timing of the views and rebuilding
+----------------------------------------
 
 The derivative's timing models were not compared with flat timing in a
 parent. The comparison of "Huffman Literal Packer: Design Plan", section
 14.7 was made at the packer tile with the packer's views of release 1.2,
-which the same generators wrote, and the timing of the hand-off netlist,
-SPEF and SDC against the sign-off run (section 11.3) was not repeated on
-the derivative's views. The view check of section 11.4 holds the
-derivative's views to its own die, its port table at eight lanes and its
-one grade.
+which the same generators wrote. The view check of section 11.4 holds the
+derivative's views to its own die, its port table at eight lanes, its one
+grade and its name, and ``make l8-check-views-bad-name`` shows it failing
+on each view renamed in turn to ``huffman_packer``.
+
+The hand-off netlist, SPEF and SDC are timed alone against the sign-off
+run, as section 11.3 describes for the packer. ``scripts/views_slack.py``
+reads the worst slacks of each kind of endpoint that ``make
+l8-views-timing`` gives at every mode and corner, and those of the slack
+check in the sign-off run's report. It stops when the hand-off SDC is not
+the one that the run judged, when a mode, corner or kind of endpoint is
+missing on either side, or when two slacks differ by more than 1 ps, which
+covers the move of the port delays to the reference register (section
+11.1).
+
+.. begin figures l8-handoff
+
+The hand-off netlist, SPEF and SDC were timed alone in OpenSTA at every
+mode and corner (``make l8-views-timing``), and their worst slacks are
+compared below with those of the sign-off run (run release-11). Setup and
+hold are the worst of the register and the output endpoints, and the
+difference is the largest of the four kinds of endpoint.
+
+.. table:: Worst slack of the hand-off views against run release-11 (ps)
+
+   =====  ======  ========  =======  ========  =====  ==========
+   Mode   Corner  Setup,    Setup,   Hold,     Hold,  Largest
+                  sign-off  views    sign-off  views  difference
+   =====  ======  ========  =======  ========  =====  ==========
+   func   SS      48.2      48.3     33.9      33.9   0.07
+   func   TT      121.2     121.2    20.7      20.7   0.08
+   func   FF      164.6     164.5    13.4      13.4   0.08
+   shift  SS      4,536.3   4,536.4  33.9      33.9   0.09
+   shift  TT      4,673.4   4,673.4  20.7      20.7   0.08
+   shift  FF      4,748.1   4,748.0  13.4      13.4   0.08
+   =====  ======  ========  =======  ========  =====  ==========
+
+The views give the sign-off run's worst slacks within 0.09 ps (``setup`` in
+``shift`` at SS), and the comparison stops at a difference above 1 ps or a
+mode or corner that either side does not give.
+
+.. end figures l8-handoff
 
 The make targets of the derivative are listed below, and each builds what
 it needs first.
 
 .. table:: Targets of the derivative
 
-   ============================  ==========================================================
-   Target                        Result
-   ============================  ==========================================================
-   ``l8-source``                 the copy of the sources with the ECO's patches and then
-                                 those of ``l8/`` applied (``build/l8/src``)
-   ``l8-final``                  the derivative's layout (``build/l8/flow/14_final.def``)
-                                 and its GDS
-   ``l8-views``                  the views under ``build/l8/flow/views/``
-   ``l8-views-commit``           the LEF, Liberty and SDC files copied into ``views/l8/``
-   ``l8-check-views``            the view check on the derivative's views
-   ``integration-notes``         the marked figures of these notes, the derivative's among
-                                 them, from the sign-off and drop runs in ``build/signoff``
-   ``l8-integration-notes-bad``  the derivative's figures stopped on damaged inputs
-   ============================  ==========================================================
+   ==============================  ==========================================================
+   Target                          Result
+   ==============================  ==========================================================
+   ``l8-source``                   the copy of the sources with the ECO's patches and then
+                                   those of ``l8/`` applied, every module renamed with
+                                   ``_l8`` (``build/l8/src``)
+   ``l8-final``                    the derivative's layout (``build/l8/flow/14_final.def``)
+                                   and its GDS
+   ``l8-check-footprint``          the footprint check of section 13.1 on the final DEF
+   ``l8-check-stage-clocks``       the check of section 13.4 on the clocks of every stage
+   ``l8-check-floorplan``          the floorplan check, which measures the spare clusters
+                                   (``build/l8/flow/check_floorplan.txt``)
+   ``l8-check-scan``               the scan trace and shift, which give the chains
+                                   (``build/l8/checks/scan/chains.txt``)
+   ``l8-views``                    the views under ``build/l8/flow/views/``
+   ``l8-views-commit``             the LEF, Liberty and SDC files copied into ``views/l8/``
+   ``l8-check-views``              the view check on the derivative's views
+   ``l8-check-views-bad-name``     the view check failing on each view of the packer's name
+   ``l8-views-timing``             the worst slacks of the hand-off netlist, SPEF and SDC
+                                   alone, at every mode and corner
+                                   (``build/l8/flow/views/timing.txt``)
+   ``l8-views-slack``              those slacks compared with the sign-off run's
+                                   (``build/integration/handoff/huffman_packer_l8.tsv``)
+   ``integration-notes``           the marked figures of these notes, the derivative's among
+                                   them, from the sign-off and drop runs in
+                                   ``build/signoff``, the layout and its reports
+   ``l8-integration-notes-bad``    the derivative's figures stopped on damaged inputs
+   ==============================  ==========================================================
 
 ``make integration-notes`` writes the derivative's figures after the
-packer's, from the sign-off run ``huffman_packer_l8`` and its drop runs at
-SS and FF, with its final DEF and its hand-off SDC, into the blocks of
-these notes whose names begin with ``l8-``. The packer's blocks are left as
-they stand in that pass. It checks that every run judged the derivative's
-final DEF, that the sign-off run passed, that its timing sessions find 64
-bits of ``lit_data``, and that the registers which the hand-off SDC names
-are cells of that DEF. It names the run from ``L8_INTEGRATION_RUN``
-(``release-10``), which must be changed with the runs in ``build/signoff``.
+packer's into the blocks of these notes whose names begin with ``l8-``, and
+leaves the packer's blocks as they stand in that pass. It reads the
+sign-off run ``huffman_packer_l8`` and its drop runs at SS and FF, the
+final DEF, the hand-off SDC, the spare report of the layout
+(``build/l8/flow/reports/7_spares.txt``), the floorplan check, the scan
+trace and the comparison of the views with the sign-off run. It checks
+that every run judged the derivative's final DEF, that the sign-off run
+passed, that its timing sessions find 64 bits of ``lit_data``, and that
+the registers which the hand-off SDC names are cells of that DEF. It also
+checks that every pin of the DEF lies on its edge and layer in the order
+of its group, that the traced chains hold every scan flip-flop of the DEF,
+that the spare report, the floorplan check and the DEF hold the same
+clusters with the same flavours and cell counts, and that the views agree
+with the sign-off run within 1 ps. It names the run from
+``L8_INTEGRATION_RUN`` (``release-11``), which must be changed with the runs
+in ``build/signoff``.

@@ -5,7 +5,8 @@
 #
 # python3 scripts/integration_tables.py [--level l8] --run release-06 \
 #     [--grades NAME ...] --timing TSV ... --feeds TSV ... --reference SDC ... \
-#     --notes doc/integration.rst [--layout build/eco/flow/14_final.def]
+#     --notes doc/integration.rst [--layout build/eco/flow/14_final.def] \
+#     [--chains CHAINS.txt --spares SPARES.txt --floorplan FLOORPLAN.txt --handoff SLACK.tsv]
 
 import argparse
 import hashlib
@@ -27,13 +28,16 @@ ARRIVAL_TOLERANCE_PS = 0.1
 # Each level writes the blocks whose names carry its prefix and leaves the
 # others as they stand. The derivative's hand-off SDC is also held to the
 # layout that the runs judged, because its sign-off run need not read it.
+# The derivative's pins, scan chains, spares and hand-off timing are written
+# too, from that layout, its reports and the timing of its views.
 LEVELS = {
     "packer": {"prefix": "", "lanes": 12, "layout": "ECO layout", "release_bars": True,
-               "unjudged_sdc": False, "sessions": "3.2", "positions": "7.1"},
+               "unjudged_sdc": False, "sessions": "3.2", "positions": "7.1", "layout_figures": False},
     "l8": {"prefix": "l8-", "lanes": 8, "layout": "derivative's layout", "release_bars": False,
            "unjudged_sdc": True, "sessions": "13.5", "positions": "13.10",
-           "figures": "13.5, 13.7, 13.11 and 13.12", "rebuild": "13.14"},
+           "figures": "13.5, 13.7, 13.11, 13.12 and 13.14", "rebuild": "13.14", "layout_figures": True},
 }
+LAYOUT_INPUTS = ["chains", "spares", "floorplan", "handoff"]
 
 INTERFACES = [
     ("literal", "literal input", "``lit_data``, ``lit_valid``", "``lit_ready``"),
@@ -56,6 +60,19 @@ HANDOFF_SDC = re.compile(r"(^|/)views/.*\.sdc$")
 LITERAL_DELAYS = re.compile(
     r"^set_(input|output)_delay -clock clk -reference_pin \[get_pins \{(\S+)/CLK\}\] -max ([0-9.]+) "
     r"\[get_ports (\{lit_data\* lit_valid\}|lit_ready)\]$", re.M)
+
+
+# Scan chains: the ring's chain and the shift period
+RING_CHAIN = 15
+SHIFT_PERIOD_NS = 10.0
+
+VIEW_KINDS = ["setup", "output_setup", "hold", "output_hold"]
+MODES = ["func", "shift"]
+
+FLOORPLAN_SPARES = re.compile(
+    r"^check_floorplan: (\d+) spares in (\d+) clusters, ([0-9.]+)% of (\d+) cells, "
+    r"every register within ([0-9.]+) um of a cluster$", re.M)
+FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 
 
 class Failure(Exception):
@@ -136,6 +153,53 @@ class Report:
         if name not in self.figures:
             raise Failure(f"{self.path} has no figure {name}")
         return self.figures[name]
+
+
+class Layout:
+    """Die, signal pins and cells of the final DEF that the runs judged."""
+
+    def __init__(self, path, checksum):
+        try:
+            data = Path(path).read_bytes()
+        except OSError as error:
+            raise Failure(f"cannot read {path}: {error.strerror}")
+        if hashlib.sha256(data).hexdigest() != checksum:
+            raise Failure(f"{path} differs from the layout that the runs judged")
+        self.path = path
+        self.text = data.decode(errors="replace")
+        self.cells = {name.replace("\\", ""): master
+                      for name, master in re.findall(r"^    - (\S+) (\S+)", self.section("COMPONENTS"), re.M)}
+        units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;$", self.text, re.M)
+        die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;$", self.text, re.M)
+        if not units or not die:
+            raise Failure(f"{path} has no units or die area")
+        self.scale = float(units.group(1))
+        self.die = tuple(int(value) / self.scale for value in die.groups())
+        self.signal_pins = None
+
+    def section(self, name):
+        begin, end = self.text.find(f"\n{name} "), self.text.find(f"\nEND {name}")
+        if begin < 0 or end < begin:
+            raise Failure(f"{self.path} has no {name} section")
+        return self.text[begin:end]
+
+    def pins(self):
+        """Signal pins by name: layer and shape in um, from their placed points."""
+        if self.signal_pins is not None:
+            return self.signal_pins
+        self.signal_pins = {}
+        for name, body in re.findall(r"^    - (\S+) (\+ NET .*?);", self.section("PINS"), re.M | re.S):
+            if "+ SPECIAL" in body:
+                continue
+            shapes = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body)
+            point = re.findall(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", body)
+            if len(shapes) != 1 or len(point) != 1 or point[0][2] != "N":
+                raise Failure(f"{self.path}: pin {name} is not one shape placed with orientation N")
+            layer, *box = shapes[0]
+            x, y = int(point[0][0]), int(point[0][1])
+            left, bottom, right, top = (int(box[0]) + x, int(box[1]) + y, int(box[2]) + x, int(box[3]) + y)
+            self.signal_pins[name] = (layer, tuple(value / self.scale for value in (left, bottom, right, top)))
+        return self.signal_pins
 
 
 class Release:
@@ -230,6 +294,11 @@ class Release:
 
     def timed(self, grade, corner, session):
         return self.timing[grade][(session, corner)]
+
+    def judged_layout(self):
+        if not hasattr(self, "layout_file"):
+            self.layout_file = Layout(self.layout_path, self.layout)
+        return self.layout_file
 
 
 # ------------------------------------------------------------------------------
@@ -559,17 +628,7 @@ def handoff_sdc(release, grade, texts):
 
 def layout_cells(release):
     """Instance names of the layout, once it is the one that the runs judged."""
-    try:
-        data = Path(release.layout_path).read_bytes()
-    except OSError as error:
-        raise Failure(f"cannot read {release.layout_path}: {error.strerror}")
-    if hashlib.sha256(data).hexdigest() != release.layout:
-        raise Failure(f"{release.layout_path} differs from the layout that the runs judged")
-    text = data.decode(errors="replace")
-    begin, end = text.find("\nCOMPONENTS "), text.find("\nEND COMPONENTS")
-    if begin < 0 or end < begin:
-        raise Failure(f"{release.layout_path} has no COMPONENTS section")
-    return {name.replace("\\", "") for name in re.findall(r"^    - (\S+) ", text[begin:end], re.M)}
+    return set(release.judged_layout().cells)
 
 
 def distances(early, late):
@@ -621,6 +680,267 @@ def reference_block(release, run, sdc_paths):
         input's 613 ps reads as {delays['input'][1]:g} ps for inputs and {delays['output'][1]:g} ps
         for ``lit_ready``. The port delays of ``ring_clk`` count from ``{ring_register}``, {ring}.
         {closing} (run {run}).""")
+
+
+# ------------------------------------------------------------------------------
+# Blocks from the layout and its reports
+# ------------------------------------------------------------------------------
+
+def pin_groups(lanes):
+    """Edge, layer, order, pins in that order, and how the table names them."""
+    def chains(first, last):
+        return [f"scan_{side}[{chain}]" for chain in range(first, last + 1) for side in ("in", "out")]
+
+    bits = 8 * lanes
+    return [
+        ("west", "M4", "north to south", [f"lit_data[{bit}]" for bit in range(bits)] + ["lit_valid", "lit_ready"],
+         f"``lit_data[0:{bits - 1}]``, ``lit_valid``, ``lit_ready``"),
+        ("west", "M4", "north to south", [f"tbl_data[{bit}]" for bit in range(32)] + ["tbl_valid", "tbl_ready"],
+         "``tbl_data[0:31]``, ``tbl_valid``, ``tbl_ready``"),
+        ("east", "M4", "north to south",
+         [f"pk_tdata[{bit}]" for bit in range(128)] + ["pk_tvalid", "pk_tlast", "pk_tready"],
+         "``pk_tdata[0:127]``, ``pk_tvalid``, ``pk_tlast``, ``pk_tready``"),
+        ("north", "M5", "west to east",
+         chains(0, 7) + ["clk", "rst_n", "scan_en"] + chains(8, RING_CHAIN - 1) + chains(RING_CHAIN, RING_CHAIN),
+         f"``scan_in[k]`` and ``scan_out[k]`` of chains 0 to 7, ``clk``, ``rst_n``, ``scan_en``, chains 8 "
+         f"to {RING_CHAIN - 1}, chain {RING_CHAIN}"),
+        ("south", "M5", "west to east", ["ring_clk", "ring_rst_n", "ring_si", "ring_shift", "ring_update", "ring_so"],
+         "``ring_clk``, ``ring_rst_n``, ``ring_si``, ``ring_shift``, ``ring_update``, ``ring_so``"),
+    ]
+
+
+def centre(box):
+    left, bottom, right, top = box
+    return (left + right) / 2, (bottom + top) / 2
+
+
+def pins_block(release, run):
+    layout = release.judged_layout()
+    pins = layout.pins()
+    die_left, die_bottom, die_right, die_top = layout.die
+    on_edge = {"west": lambda box: box[0] == die_left, "east": lambda box: box[2] == die_right,
+               "south": lambda box: box[1] == die_bottom, "north": lambda box: box[3] == die_top}
+    groups = pin_groups(release.level["lanes"])
+    grouped = [name for group in groups for name in group[3]]
+    stray = sorted(set(pins) - set(grouped))
+    if stray:
+        raise Failure(f"{layout.path}: the pins {', '.join(stray[:4])} belong to no pin group")
+    missing = [name for name in grouped if name not in pins]
+    if missing:
+        raise Failure(f"{layout.path} has no pin {', '.join(missing[:4])}")
+
+    rows = []
+    for edge, layer, order, names, text in groups:
+        axis = 1 if edge in ("west", "east") else 0
+        places = []
+        for name in names:
+            found, box = pins[name]
+            x, y = centre(box)
+            if found != layer:
+                raise Failure(f"{layout.path}: pin {name} is on {found}, not {layer}")
+            if not on_edge[edge](box):
+                raise Failure(f"{layout.path}: pin {name} at x = {x:.3f} um, y = {y:.3f} um is not on the "
+                              f"{edge} edge")
+            places.append((x, y)[axis])
+        # North to south runs down in y, west to east up in x.
+        for index, (before, after) in enumerate(zip(places, places[1:])):
+            if (after >= before) if axis else (after <= before):
+                raise Failure(f"{layout.path}: pin {names[index + 1]} is out of order {order} after {names[index]}")
+        coordinate = "y" if axis else "x"
+        rows.append([[edge], [layer], [order], [f"{coordinate} = {places[0]:.3f} to {places[-1]:.3f}"],
+                     textwrap.wrap(text, 35, break_on_hyphens=False, break_long_words=False)])
+
+    sizes = {tuple(sorted((round(box[2] - box[0], 3), round(box[3] - box[1], 3)))) for layer, box in pins.values()}
+    if len(sizes) != 1:
+        raise Failure(f"{layout.path}: the signal pins have the shapes {sorted(sizes)} um")
+    short, long = sizes.pop()
+
+    def pitch(edge):
+        places = sorted(centre(pins[name][1])[1] for group in groups if group[0] == edge for name in group[3])
+        return (places[-1] - places[0]) / (len(places) - 1)
+
+    def at(name):
+        x, y = centre(pins[name][1])
+        return f"x\0=\0{x:.3f} um"
+
+    intro = paragraph(f"""The pin groups keep the edges, layers and order of section 2, with
+        {8 * release.level['lanes']} literal pins in place of 96. They are listed below with the span of
+        their centres in die coordinates, as the final DEF of the layout that run {run} judged places
+        them. Each signal pin is a shape of {short:.3f} um by {long:.3f} um at the die edge.""")
+    header = [[["Edge"], ["Layer"], ["Order"], ["Span of centres (um)"], ["Pins, in order"]]]
+    after = paragraph(f"""The west pins stand about {pitch('west'):.2f} um apart and the east pins
+        about {pitch('east'):.2f} um apart. ``clk`` lies at {at('clk')}, ``rst_n`` at {at('rst_n')} and
+        ``scan_en`` at {at('scan_en')} on the north edge, and ``ring_clk`` at {at('ring_clk')} on the
+        south edge.""")
+    return "\n\n".join([intro, table("Pin groups of the derivative", header, rows), after])
+
+
+def numbers(values):
+    """Chain numbers, with runs of three or more as ranges."""
+    parts = []
+    run = [values[0]]
+    for value in values[1:] + [None]:
+        if value is not None and value == run[-1] + 1:
+            run.append(value)
+            continue
+        parts += [f"{run[0]} to {run[-1]}"] if len(run) > 2 else [str(member) for member in run]
+        run = [value]
+    return ", ".join(parts)
+
+
+def scan_flops(layout):
+    return [name for name, master in layout.cells.items() if master.startswith("SDF")]
+
+
+def spare_cells(layout):
+    """Cells of each spare cluster in the layout, by cluster name."""
+    clusters = {}
+    for name, master in layout.cells.items():
+        match = re.match(r"^(spare_\d+)_(\w+)$", name)
+        if match:
+            clusters.setdefault(match.group(1), {})[match.group(2)] = master
+    return clusters
+
+
+def chains_block(release, run, path):
+    layout = release.judged_layout()
+    chains = {}
+    for number, line in enumerate(read_text(path).splitlines(), start=1):
+        match = re.match(r"^chain (\d+) length (\d+) inversions (\d+)$", line)
+        if not match:
+            raise Failure(f"{path}:{number}: unparsed line '{line}'")
+        chain, length, inversions = (int(value) for value in match.groups())
+        if chain in chains:
+            raise Failure(f"{path}:{number}: chain {chain} is given twice")
+        chains[chain] = (length, inversions)
+    if sorted(chains) != list(range(RING_CHAIN + 1)):
+        raise Failure(f"{path} gives the chains {sorted(chains)}, not 0 to {RING_CHAIN}")
+    flops = len(scan_flops(layout))
+    total = sum(length for length, inversions in chains.values())
+    if total != flops:
+        raise Failure(f"{path}: the chains hold {count(total)} flip-flops, but {layout.path} has "
+                      f"{count(flops)} scan flip-flops")
+
+    # Chains of one clock, length and polarity share a row, the ring's last.
+    kinds = {}
+    for chain, (length, inversions) in sorted(chains.items()):
+        clock = "ring_clk" if chain == RING_CHAIN else "clk"
+        kinds.setdefault((clock, length, inversions % 2 == 1), []).append(chain)
+    order = sorted(kinds, key=lambda kind: (kind[0] == "ring_clk", kinds[kind][0]))
+    rows = []
+    for kind in order:
+        clock, length, inverting = kind
+        rows.append([textwrap.wrap(numbers(kinds[kind]), 39), [f"``{clock}``"], [str(length)],
+                     ["yes" if inverting else "no"]])
+    longest = max(length for length, inversions in chains.values())
+    spare_flops = sum(master.startswith("DFF") for cells in spare_cells(layout).values() for master in cells.values())
+
+    intro = paragraph(f"""The chains of the derivative's layout are listed below, as the scan
+        check traced them through the final DEF that run {run} judged (``make l8-check-scan``). The
+        trace ends each chain at its own ``scan_in`` pin and finds every flip-flop of chain
+        {RING_CHAIN} on ``ring_clk`` and those of the others on ``clk``.""")
+    header = [[["Chains"], ["Clock"], ["Length"], ["Inverting"]]]
+    after = paragraph(f"""The chains hold all {count(flops)} scan flip-flops of the layout. A full
+        load takes {longest} shifts, or {longest * SHIFT_PERIOD_NS / 1e3:.2f} us at 100 MHz. The first
+        stages of the four synchronizers and the {spare_flops} spare flip-flops are in no chain.""")
+    return "\n\n".join([intro, table("Scan chains of the derivative", header, rows), after])
+
+
+def spares_block(release, run, spares_path, floorplan_path):
+    layout = release.judged_layout()
+    lines = read_text(spares_path).splitlines()
+    if not lines or lines[0].split() != ["cluster", "x_um", "y_um", "flavour", "slack_ps"]:
+        raise Failure(f"{spares_path} is not a table of spare clusters")
+    placed = {}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split()
+        try:
+            if len(fields) != 5 or not re.match(r"^spare_\d+$", fields[0]) or fields[3] not in FLAVOURS:
+                raise ValueError
+            placed[fields[0]] = (fields[3], float(fields[4]))
+        except ValueError:
+            raise Failure(f"{spares_path}:{number}: unparsed line '{line}'")
+    if not placed:
+        raise Failure(f"{spares_path} lists no cluster")
+
+    text = read_text(floorplan_path)
+    found = FLOORPLAN_SPARES.findall(text)
+    if len(found) != 1 or not re.search(r"^check_floorplan: pass$", text, re.M):
+        raise Failure(f"{floorplan_path} is not the report of a passing floorplan check with one line of spares")
+    spares, clusters, share, cells, reach = found[0]
+
+    built = spare_cells(layout)
+    if sorted(built) != sorted(placed) or len(built) != int(clusters):
+        raise Failure(f"{layout.path} holds {len(built)} spare clusters, {spares_path} lists {len(placed)} and "
+                      f"{floorplan_path} counts {clusters}")
+    sizes = set()
+    for cluster, members in built.items():
+        tie = members.get("tie", "")
+        if not tie.endswith(f"_{placed[cluster][0]}"):
+            raise Failure(f"{layout.path}: the tie cell of {cluster} is {tie or 'missing'}, not of flavour "
+                          f"{placed[cluster][0]}")
+        sizes.add(len(members) - 1)
+    if len(sizes) != 1 or min(sizes) * len(built) != int(spares):
+        raise Failure(f"{layout.path}: the spare clusters hold {sorted(sizes)} cells besides the tie, and "
+                      f"{floorplan_path} counts {spares} spares in {clusters} clusters")
+    size = sizes.pop()
+
+    rows = []
+    for flavour in FLAVOURS:
+        slacks = [slack for kind, slack in placed.values() if kind == flavour]
+        if slacks:
+            rows.append([[FLAVOURS[flavour]], [str(len(slacks))], [count(len(slacks) * size)],
+                         [span(min(slacks), max(slacks))]])
+    intro = paragraph(f"""The layout carries {len(built)} clusters of spare cells for later changes
+        in metal and vias alone, each with the {size} cells and the tie cell of "Huffman Literal Packer:
+        Design Plan", section 13.1, so {count(int(spares))} spare cells and {count(int(spares) + len(built))}
+        with the ties. They are listed below by flavour, with the worst setup slack of the registers
+        within reach of each cluster when it was placed.""")
+    header = [[["Flavour"], ["Clusters"], ["Spare cells"], ["Worst slack within", "reach (ps)"]]]
+    after = paragraph(f"""The floorplan check of the placed layout found every register within
+        {float(reach):.1f} um of a cluster, and the spares {float(share):.1f}% of the {count(int(cells))}
+        placed cells. The final DEF that run {run} judged holds the same clusters.""")
+    return "\n\n".join([intro, table("Spare clusters of the derivative", header, rows), after])
+
+
+def handoff_block(release, run, path):
+    figures = Figures(path)
+    grade = release.grades[0]
+    report = release.signoff_report(grade)
+    if Path(figures.text("run")).resolve() != report.path.parent.resolve():
+        raise Failure(f"{path} compares the views with {figures.text('run')}, not with the sign-off run "
+                      f"{report.path.parent}")
+    tolerance = figures["tolerance_ps"]
+    rows = []
+    largest = []
+    for mode in MODES:
+        for corner in CORNERS:
+            slacks = {(kind, side): figures[f"{mode}.{corner}.{kind}.{side}"]
+                      for kind in VIEW_KINDS for side in ("signoff", "views")}
+            differences = [(abs(slacks[(kind, "views")] - slacks[(kind, "signoff")]), kind) for kind in VIEW_KINDS]
+            difference, kind = max(differences)
+            if difference > tolerance:
+                raise Failure(f"{path}: {mode} {corner} {kind} differs by {difference:.2f} ps, above "
+                              f"{tolerance:g} ps")
+            largest.append((difference, kind, mode, corner))
+            row = [[mode], [corner]]
+            for check in ("setup", "hold"):
+                for side in ("signoff", "views"):
+                    row.append([ps(min(slacks[(check, side)], slacks[(f"output_{check}", side)]))])
+            row.append([f"{difference:.2f}"])
+            rows.append(row)
+    difference, kind, mode, corner = max(largest)
+    intro = paragraph(f"""The hand-off netlist, SPEF and SDC were timed alone in OpenSTA at every
+        mode and corner (``make l8-views-timing``), and their worst slacks are compared below with those
+        of the sign-off run (run {run}). Setup and hold are the worst of the register and the output
+        endpoints, and the difference is the largest of the four kinds of endpoint.""")
+    header = [[["Mode"], ["Corner"], ["Setup,", "sign-off"], ["Setup,", "views"], ["Hold,", "sign-off"],
+               ["Hold,", "views"], ["Largest", "difference"]]]
+    after = paragraph(f"""The views give the sign-off run's worst slacks within {difference:.2f} ps
+        (``{kind}`` in ``{mode}`` at {corner}), and the comparison stops at a difference above
+        {tolerance:g} ps or a mode or corner that either side does not give.""")
+    return "\n\n".join([intro, table(f"Worst slack of the hand-off views against run {run} (ps)", header, rows),
+                        after])
 
 
 # ------------------------------------------------------------------------------
@@ -680,9 +1000,16 @@ def main():
     parser.add_argument("--reference", nargs="+", required=True)
     parser.add_argument("--notes", required=True)
     parser.add_argument("--layout", default=LAYOUT)
+    for name in LAYOUT_INPUTS:
+        parser.add_argument(f"--{name}")
     arguments = parser.parse_args()
 
     level = LEVELS[arguments.level]
+    given = [name for name in LAYOUT_INPUTS if getattr(arguments, name) is not None]
+    if level["layout_figures"] and len(given) != len(LAYOUT_INPUTS):
+        raise Failure(f"the level {arguments.level} needs --{' --'.join(LAYOUT_INPUTS)}")
+    if given and not level["layout_figures"]:
+        raise Failure(f"the level {arguments.level} takes no --{' --'.join(given)}")
     release = Release(arguments.timing, arguments.feeds, arguments.layout, level, arguments.grades)
     run = arguments.run
     figures = {
@@ -695,6 +1022,11 @@ def main():
         "drop": drop_block(release, run),
         "reference": reference_block(release, run, arguments.reference),
     }
+    if level["layout_figures"]:
+        figures["pins"] = pins_block(release, run)
+        figures["chains"] = chains_block(release, run, arguments.chains)
+        figures["spares"] = spares_block(release, run, arguments.spares, arguments.floorplan)
+        figures["handoff"] = handoff_block(release, run, arguments.handoff)
     blocks = {level["prefix"] + name: text for name, text in figures.items()}
     rewrite(arguments.notes, blocks, arguments.level)
     print(f"integration_tables: {len(blocks)} figures of run {run} written into {arguments.notes}")
