@@ -1029,7 +1029,34 @@ endef
 
 $(foreach grade,$(INTEGRATION_GRADES) $(L8_INTEGRATION_GRADES),$(eval $(call integration_grade,$(grade))))
 
-# 
+# ------------------------------------------------------------------------------
+# Eight-lane derivative: timing of the hand-off views
+# ------------------------------------------------------------------------------
+
+# The derivative's hand-off netlist, SPEF and SDC alone, in OpenSTA, at every
+# mode and corner of its one grade, by the packer's rule
+L8_VIEW_TIMING := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(L8_LAYOUT)/views/timing/$(mode)_$(corner).txt))
+L8_VIEW_SDC    := $(patsubst %,$(L8_LAYOUT)/views/%.sdc,$(VIEW_MODES))
+
+.PHONY: l8-views-timing l8-views-slack
+l8-views-timing: l8-views
+	$(L8_MAKE) -o $(L8_LAYOUT)/14_final.odb -o $(L8_LAYOUT)/14_final.def -o $(L8_LAYOUT)/$(L8_TOP).gds \
+	    VIEW_GRADES= views-timing
+
+$(L8_VIEW_TIMING) &: $(addprefix $(L8_LAYOUT)/views/,$(L8_TOP).v $(L8_TOP).spef) $(L8_VIEW_SDC) flow/views_timing.tcl
+	$(MAKE) --no-print-directory l8-views-timing
+
+# The worst slacks of the views must equal the sign-off run's within 1 ps,
+# at every mode, corner and kind of endpoint.
+l8-views-slack: $(L8_INTEGRATION_HANDOFF)
+
+$(L8_INTEGRATION_HANDOFF): $(INTEGRATION_RUNS)/$(L8_INTEGRATION_GRADES)/report.json $(L8_VIEW_TIMING) \
+        scripts/views_slack.py
+	@mkdir -p $(@D)
+	python3 scripts/views_slack.py $(INTEGRATION_RUNS)/$(L8_INTEGRATION_GRADES) --timing $(L8_VIEW_TIMING) \
+	    --sdc $(L8_VIEW_SDC) --out $@
+
+SIGNOFF_STEPS += l8-views-slack
 
 # Damaged copies of the figures, the notes and the runs must each stop the
 # notes, for the reason planted in them, and so must the layout of another
