@@ -11,6 +11,8 @@ import os
 import re
 import sys
 
+from def_header import units_and_die
+
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 UTILIZATION = 46.0
@@ -59,19 +61,11 @@ def read_def(path):
     with open(path) as file:
         text = file.read()
 
-    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, flags=re.M)
-    if not units:
-        raise Unreadable("no UNITS DISTANCE MICRONS")
-    scale = float(units.group(1))
-
-    die = re.search(r"^\s*DIEAREA\s+(.*?);", text, flags=re.M | re.S)
-    if not die:
-        raise Unreadable("no DIEAREA")
-    points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die.group(1))]
-    xs = sorted({x for x, _ in points})
-    ys = sorted({y for _, y in points})
-    if len(points) not in (2, 4) or len(xs) != 2 or len(ys) != 2:
-        raise Unreadable(f"DIEAREA is not a rectangle: {die.group(1).strip()}")
+    try:
+        units, die = units_and_die(text)
+    except ValueError as error:
+        raise Unreadable(str(error))
+    scale = float(units)
 
     rows = []
     for match in re.finditer(r"^\s*ROW\s+(\S+)\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+"
@@ -99,7 +93,7 @@ def read_def(path):
     if found != int(components.group(1)):
         raise Unreadable(f"COMPONENTS declares {components.group(1)} but lists {found}")
 
-    die_box = (xs[0] / scale, ys[0] / scale, xs[1] / scale, ys[1] / scale)
+    die_box = tuple(value / scale for value in die)
     return scale, die_box, rows, masters
 
 

@@ -13,6 +13,8 @@ import sys
 import tomllib
 from pathlib import Path
 
+from text_files import Failure, read_text
+
 COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location",
            "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 
@@ -28,19 +30,6 @@ TOLERANCE = 0.01
 LOG_FIGURE = re.compile(r"^(Total power|Supply voltage)\s*:\s*([-+0-9.eE]+)\s+(W|V)$")
 SESSION_SPEF = re.compile(r'^set ::so::spef "[^"]*/(\w+)\.spef"$', re.M)
 DROP_ITEM = re.compile(r"^([0-9.]+) % \(at most ([0-9.]+)\), [0-9.]+ mV at (\S+) \(([-0-9.]+), ([-0-9.]+)\)$")
-
-
-class Failure(Exception):
-    pass
-
-
-def read_text(path):
-    try:
-        return Path(path).read_text()
-    except OSError as error:
-        raise Failure(f"cannot read {path}: {error.strerror}")
-    except UnicodeDecodeError:
-        raise Failure(f"{path} is not text")
 
 
 # ------------------------------------------------------------------------------

@@ -12,6 +12,8 @@ import os
 import re
 import sys
 
+from def_header import units_and_die
+
 SRAM_MASTERS = ("fakeram7_256x32", "fakeram_256x128")
 FIELDS = {"units": 1, "die": 4, "pin": 11, "sram": 5, "feed": 4}
 
@@ -87,20 +89,11 @@ def read_def(path):
     with open(path) as file:
         text = file.read()
 
-    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, flags=re.M)
-    if not units:
-        raise Unreadable("no UNITS DISTANCE MICRONS")
-    rows = [("units", units.group(1))]
-
-    die = re.search(r"^\s*DIEAREA\s+(.*?);", text, flags=re.M | re.S)
-    if not die:
-        raise Unreadable("no DIEAREA")
-    points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die.group(1))]
-    xs = sorted({x for x, _ in points})
-    ys = sorted({y for _, y in points})
-    if len(points) not in (2, 4) or len(xs) != 2 or len(ys) != 2:
-        raise Unreadable(f"DIEAREA is not a rectangle: {die.group(1).strip()}")
-    rows.append(("die", str(xs[0]), str(ys[0]), str(xs[1]), str(ys[1])))
+    try:
+        units, die = units_and_die(text)
+    except ValueError as error:
+        raise Unreadable(str(error))
+    rows = [("units", str(units)), ("die", *(str(value) for value in die))]
 
     for words in section(text, "PINS"):
         rows.extend(pin_rows(words))

@@ -16,6 +16,8 @@ import sys
 import textwrap
 from pathlib import Path
 
+from text_files import Failure, read_text
+
 CORNERS = ["SS", "TT", "FF"]
 SESSIONS = ["signoff", "model"]
 CLOCKS = ["clk", "ring_clk"]
@@ -73,19 +75,6 @@ FLOORPLAN_SPARES = re.compile(
     r"^check_floorplan: (\d+) spares in (\d+) clusters, ([0-9.]+)% of (\d+) cells, "
     r"every register within ([0-9.]+) um of a cluster$", re.M)
 FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
-
-
-class Failure(Exception):
-    pass
-
-
-def read_text(path):
-    try:
-        return Path(path).read_text()
-    except OSError as error:
-        raise Failure(f"cannot read {path}: {error.strerror}")
-    except UnicodeDecodeError:
-        raise Failure(f"{path} is not text")
 
 
 # ------------------------------------------------------------------------------

@@ -13,6 +13,8 @@ import re
 import sys
 from pathlib import Path
 
+from text_files import Failure, read_text
+
 KINDS = ["setup", "output_setup", "hold", "output_hold"]
 CORNERS = ["SS", "TT", "FF"]
 
@@ -25,19 +27,6 @@ TOLERANCE_PS = 1.0
 
 VIEW_LINE = re.compile(r"^(\w+)\s+(SS|TT|FF)\s+(\w+)\s+(-?[0-9.]+)\s+(\S+)$")
 RUN_ITEM = re.compile(r"^(-?[0-9.]+(?:e-?[0-9]+)?) ns \(")
-
-
-class Failure(Exception):
-    pass
-
-
-def read_text(path):
-    try:
-        return Path(path).read_text()
-    except OSError as error:
-        raise Failure(f"cannot read {path}: {error.strerror}")
-    except UnicodeDecodeError:
-        raise Failure(f"{path} is not text")
 
 
 # ------------------------------------------------------------------------------
