@@ -637,12 +637,13 @@ l8-check-outline: $(L8_SRC)/design.json
 CI_TARGETS += l8-latency l8-latency-bad l8-check-reset-bad
 
 # The function checks of the copy: its bench at eight lanes, its mutants and
-# its coverage. CI runs the bench alone.
-l8-function: $(L8_SRC)/design.json
+# its coverage. CI runs the bench alone. The design check requires the
+# flow's constraints that the copy's description names.
+l8-function: $(L8_SRC)/design.json $(L8_FLOW_MODES)
 	signoff run $(L8_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/l8_function
 
 .PHONY: l8-bench
-l8-bench: $(L8_SRC)/design.json
+l8-bench: $(L8_SRC)/design.json $(L8_FLOW_MODES)
 	signoff run $(L8_CONFIG) --only lock,design,bench --out build/signoff/l8_bench
 
 CI_TARGETS += l8-patch-bad l8-bench l8-check-floorplan l8-check-floorplan-bad l8-early l8-equivalence-layout
