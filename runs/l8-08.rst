@@ -135,7 +135,46 @@ each rail at SS, TT and FF equal to four decimals.
    FF      1.83%, 1.60%     1.83%, 1.35%     1.83%, 1.35%
    ======  ===============  ===============  ===============
 
-5. Not checked
+5. Against release 1.4
+======================
+
+The layout of l8-10 and l8-11 is set against that of run release-10
+below. The cells by kind come from ``scripts/cell_kinds.py`` on the two
+final netlists, the hold buffers from the flow's
+``reports/14_hold_buffers.txt``, the power from the sign-off runs' power
+check at TT.
+
+.. table:: Release 1.5 layout against release 1.4
+
+   ====================================  ==============  ==============
+   Figure                                release-10      l8-11
+   ====================================  ==============  ==============
+   cells from synthesis, kept            7,331           7,416
+   gates rebuilt by repair               668             220
+   repair buffers                        433             307
+   port buffers                          253             264
+   hold buffers                          669             549
+   of them into SRAM pins                140             13
+   of them on port paths                 321             398
+   clock tree and SRAM clock buffers     119             131
+   ``scan_en`` tree                      71              92
+   spare cells and ties                  440             506
+   final cells                           9,984           9,485
+   standard-cell area                    1,584.4 um2     1,550.6 um2
+   SLVT share                            2.4%            3.8%
+   leakage at TT                         1.294 mW        1.295 mW
+   power on the workload at TT           52.81 mW        52.89 mW
+   of it SRAMs                           47.91 mW        47.91 mW
+   setup at SS                           +110.9 ps       +48.2 ps
+   hold at FF                            +9.3 ps         +13.4 ps
+   global-route overflow                 0               0
+   ====================================  ==============  ==============
+
+The SLVT share, the spare cells and the power got worse. The causes are
+given in plan section 15.13: the spare cover, the flavours at 943 ps and
+the clock tree over the new placement.
+
+6. Not checked
 ==============
 
 The derivative's timing model was still not compared with flat timing in a
