@@ -18,7 +18,7 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 $(ECO_SYNTH_NETLIST): $(ECO_SRC)/design.json tools/synth.tcl $(SYNTH_SDC)
 	rm -rf $(ECO_SYNTH_DIR)
 	mkdir -p $(ECO_SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl $(SYNTH_SDC) $(ECO_SYNTH_DIR) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_TOP=$(TOP) $(GATESYN) tools/synth.tcl $(SYNTH_SDC) $(ECO_SYNTH_DIR) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -n 20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	cat $(ECO_SYNTH_DIR)/summary.txt
 

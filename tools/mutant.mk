@@ -23,7 +23,7 @@ define mutant_synth
 	cp -r rtl $(MUTANT_DIR)/$(1)/rtl
 	patch -s -p1 --fuzz=0 -d $(MUTANT_DIR)/$(1) < $(MUTANT_CASES)/$(1).patch
 	diff -rq rtl $(MUTANT_DIR)/$(1)/rtl > /dev/null; test $$? -eq 1
-	$(GATESYN) tools/synth.tcl $(SYNTH_SDC) $(MUTANT_DIR)/$(1)/synth \
+	SYNTH_TOP=$(TOP) $(GATESYN) tools/synth.tcl $(SYNTH_SDC) $(MUTANT_DIR)/$(1)/synth \
 	    $(patsubst rtl/%,$(MUTANT_DIR)/$(1)/rtl/%,$(RTL_FILES)) > $(MUTANT_DIR)/$(1)/synth/synth.log 2>&1 \
 	    || { tail -n 20 $(MUTANT_DIR)/$(1)/synth/synth.log; exit 1; }
 endef
