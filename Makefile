@@ -1005,8 +1005,12 @@ integration-notes: $(INTEGRATION_TIMING) $(INTEGRATION_FEEDS) $(INTEGRATION_SDC)
 $(L8_INTEGRATION_CHAINS): $(L8_FINAL_DEF)
 	$(MAKE) --no-print-directory l8-check-scan
 
+# In the derivative's own runs of the packer's rules, the floorplan check's
+# rule makes that file.
+ifneq ($(LAYOUT_DIR),$(L8_LAYOUT))
 $(L8_INTEGRATION_FLOORPLAN): $(L8_LAYOUT)/8_placed.def
 	$(MAKE) --no-print-directory l8-check-floorplan
+endif
 
 # Timing stems are the session and the corner, as in model-SS. The drop at TT
 # is that of the whole sign-off run, the others those of the drop runs.
