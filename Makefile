@@ -1001,13 +1001,14 @@ integration-notes: $(INTEGRATION_TIMING) $(INTEGRATION_FEEDS) $(INTEGRATION_SDC)
 	$(call integration_tables,L8_,$(L8_INTEGRATION_TIMING),$(L8_INTEGRATION_FEEDS),$(INTEGRATION_NOTES))
 
 # The chains are those that the scan check traced, and the spare figures
-# those of a floorplan check that passed, on the derivative's layout.
+# those of a floorplan check that passed, on the derivative's layout. These
+# rules, and that of the views' timing below, stand only outside the
+# derivative's own runs of the packer's rules, whose rules make the same
+# files and would otherwise be replaced by rules that call them again.
+ifneq ($(LAYOUT_DIR),$(L8_LAYOUT))
 $(L8_INTEGRATION_CHAINS): $(L8_FINAL_DEF)
 	$(MAKE) --no-print-directory l8-check-scan
 
-# In the derivative's own runs of the packer's rules, the floorplan check's
-# rule makes that file.
-ifneq ($(LAYOUT_DIR),$(L8_LAYOUT))
 $(L8_INTEGRATION_FLOORPLAN): $(L8_LAYOUT)/8_placed.def
 	$(MAKE) --no-print-directory l8-check-floorplan
 endif
@@ -1048,8 +1049,10 @@ l8-views-timing: l8-views
 	$(L8_MAKE) -o $(L8_LAYOUT)/14_final.odb -o $(L8_LAYOUT)/14_final.def -o $(L8_LAYOUT)/$(L8_TOP).gds \
 	    VIEW_GRADES= views-timing
 
+ifneq ($(LAYOUT_DIR),$(L8_LAYOUT))
 $(L8_VIEW_TIMING) &: $(addprefix $(L8_LAYOUT)/views/,$(L8_TOP).v $(L8_TOP).spef) $(L8_VIEW_SDC) flow/views_timing.tcl
 	$(MAKE) --no-print-directory l8-views-timing
+endif
 
 # The worst slacks of the views must equal the sign-off run's within 1 ps,
 # at every mode, corner and kind of endpoint.
