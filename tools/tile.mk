@@ -77,6 +77,31 @@ tile-cts: $(TILE_LAYOUT_DIR)/7_cts.def
 tile-layout: $(TILE_LAYOUT_DIR)/12_final.def
 
 # ------------------------------------------------------------------------------
+# Trial of the drop with the blocks' feed points
+# ------------------------------------------------------------------------------
+
+# A copy of a tile's final DEF with the tile's M7 drawn onto each block's
+# M7 supply pins, so that a drop run outside the release flow can take the
+# blocks' feed points (runs/tile-03.rst). The tile's databases stay as they
+# are. ir_trial DIR LAYOUT_DIR ENV: the packer tile and the pair tile.
+define ir_trial
+$(1)/ir_trial/12_final.def: $(2)/12_final.odb flow/tile_ir_trial.tcl
+	@mkdir -p $$(@D)
+	@$$($(3)) TRIAL_DEF=$$@.new TRIAL_REPORT=$$(@D)/block_pins.txt \
+	    $$(LAYOUT_RUN) flow/tile_ir_trial.tcl > $$(@D)/trial.log 2>&1 \
+	    || { grep -E "ERROR|^Error" $$(@D)/trial.log | head -n 20; exit 1; }
+	@grep "^trial:" $$(@D)/trial.log
+	@mv $$@.new $$@
+endef
+
+$(eval $(call ir_trial,$(TILE_DIR),$(TILE_LAYOUT_DIR),tile_env))
+$(eval $(call ir_trial,$(PAIR_DIR),$(PAIR_LAYOUT_DIR),pair_env))
+
+.PHONY: tile-ir-trial pair-ir-trial
+tile-ir-trial: $(TILE_DIR)/ir_trial/12_final.def
+pair-ir-trial: $(PAIR_DIR)/ir_trial/12_final.def
+
+# ------------------------------------------------------------------------------
 # Static drop of the tile's own grid
 # ------------------------------------------------------------------------------
 
