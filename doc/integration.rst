@@ -896,7 +896,13 @@ pins (seen again with its version 1.6d). Fed at the tile's own points
 alone, it gives 32.3% at 943 ps and 36.5% at 833 ps at the block, whose
 straps are then fed only at their ends. A parent must keep the block's 24
 feed points of each rail as sources. The tile's own grid and the block's
-own drop are held within 3% each by the project's check.
+own drop are held within 3% each by the project's check. The command takes
+a feed point only on a wire of the parent's own net: with the tile's M7
+drawn onto the block's M7 supply pins in a trial copy of its DEF, it took
+the block's points, but set the block's whole power at one node in its
+middle and gave 11.57% at 943 ps and 13.06% at 833 ps (runs tile-11 and
+tile-12). A parent whose drop solver does the same judges its own grid and
+the block's own drop apart, as this tile does.
 
 12.3 Figures
 ------------
@@ -1767,6 +1773,16 @@ command takes no feed point on a block's supply pins, so these are the
 project's own figures.
 
 .. end figures pair-drop
+
+The sign-off command takes a feed point only on a wire of the parent's own
+net, so it refuses the blocks' feed points, which lie on their supply
+pins. With the tile's M7 drawn onto both blocks' M7 supply pins in a trial
+copy of the final DEF (no metal added), it took them, but set each block's
+whole power at one node in the block's middle, and gave 11.67% on VDD and
+11.61% on VSS at the packer and 10.04% and 9.62% at the derivative at TT
+(run pair-05): the drop of blocks without their own grids. A parent whose
+drop solver places a block's power so judges its own grid and each block's
+own drop apart, as above.
 
 14.6 Scan order
 ---------------

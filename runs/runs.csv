@@ -95,3 +95,7 @@ pair-01,pair tile routed (stacked blocks; both strap patterns tied by the M6 pai
 pair-02,pair tile: whole sign-off run: 28 passed; ir open (tool: no feed point on a block's pins); record failed (no row yet); pair-flat misses the derivative's tbl setup (31.3 ps pessimistic against 18.9),85.0,0.0,12.7,0,0,736.3,pair-01.rst
 pair-03,pair tile: whole sign-off run with --record: SIGNOFF OPEN, 28 passed, ir open (tool), 15 figures recorded,85.0,0.0,12.7,0,0,736.3,pair-01.rst
 release-12,release 1.6 (commit 5227849): make signoff SIGNOFF_RELEASE=1 from a clean checkout: the configurations of release 1.5 at the release bars with their figures and views unchanged; packer_pair_tile 29 passed and fails only ir (open); 55 own steps passed; failed signoff-runs (the tiles' ir) and pair-flat (the derivative's tbl pins; listed miss); views and notes rebuilt unchanged,85.0,0.0,12.7,0,0,736.3,release-12.rst
+tile-11,both tiles: --only power and ir with version 1.6d: power passed (74.187 and 83.742 mW); ir refused the block's feed points (on no wire of VDD),,,,,,,tile-03.rst
+pair-04,pair tile: --only power and ir with version 1.6d: power passed (127.85 mW); ir refused the blocks' feed points (on no wire of VDD),,,,,,,tile-03.rst
+tile-12,both tiles: --only power and ir on a trial copy of the final DEF with the tile's M7 drawn onto the block's supply pins: ir ran and failed (11.57% and 13.06% at the block's one node),,,,,,,tile-03.rst
+pair-05,pair tile: --only power and ir on a trial copy of the final DEF with the tile's M7 drawn onto both blocks' supply pins: ir ran and failed (11.67% VDD and 11.61% VSS at the packer's one node),,,,,,,tile-03.rst
