@@ -81,15 +81,18 @@ pair-check-scan-bad: checks-models
 # ------------------------------------------------------------------------------
 
 # One session a corner. Neither block draws current there, since its own
-# feed points supply it; each block's drop is that of its own runs.
+# feed points supply it; each block's drop is that of its own runs. The
+# table also holds the tile's drop next to each block's joins.
 PAIR_DROP_DIR := build/pair/drop
 
-$(PAIR_DROP_DIR)/%.tsv: build/pair/flow/12_final.odb build/pair/flow/packer_pair_tile.spef scripts/tile_drop.tcl \
-        $(PAIR_BLOCK_FILES)
+$(PAIR_DROP_DIR)/SS.tsv $(PAIR_DROP_DIR)/TT.tsv $(PAIR_DROP_DIR)/FF.tsv: $(PAIR_DROP_DIR)/%.tsv: build/pair/flow/12_final.odb \
+        build/pair/flow/packer_pair_tile.spef scripts/tile_drop.tcl $(PAIR_BLOCK_FILES) \
+        build/pair/flow/reports/3_feed_points.txt build/pair/flow/reports/3_block_joins.txt
 	@mkdir -p $(@D)
 	TILE_LAYOUT=build/pair/flow TILE_TOP=packer_pair_tile STACK_DIR=$(STACK_DIR) BLOCKS="$(PAIR_BLOCKS)" \
 	    SDC=constraints/pair_func.sdc CORNER=$* SUPPLY=$(call tile_drop_supply,$*) \
-	    FEEDS=build/pair/flow/reports/3_feed_points.txt ACTIVITY=$(TILE_DROP_ACTIVITY) OUTPUT=$@.new \
+	    FEEDS=build/pair/flow/reports/3_feed_points.txt JOINS=build/pair/flow/reports/3_block_joins.txt \
+	    ACTIVITY=$(TILE_DROP_ACTIVITY) OUTPUT=$@.new \
 	    $(LAYPNR) -threads 4 -no_splash -exit scripts/tile_drop.tcl > $(@:.tsv=.log) 2>&1 \
 	    || { tail -n 5 $(@:.tsv=.log); exit 1; }
 	mv $@.new $@

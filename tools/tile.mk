@@ -107,17 +107,19 @@ pair-ir-trial: $(PAIR_DIR)/ir_trial/12_final.def
 
 # One session a grade and corner, as in 833-SS. The block draws no current
 # there, since its own feed points supply it; its drop is that of its runs.
+# The table also holds the tile's drop next to the block's joins.
 TILE_DROP_ACTIVITY := 0.5
 tile_drop_supply    = $(if $(filter SS,$(1)),0.63,$(if $(filter TT,$(1)),0.70,0.77))
 tile_drop_sdc       = $(if $(filter 833,$(1)),constraints/tile_func_1200.sdc,constraints/tile_func.sdc)
 
 $(TILE_DIR)/drop/%.tsv: $(TILE_LAYOUT_DIR)/12_final.odb $(TILE_LAYOUT_DIR)/packer_tile.spef scripts/tile_drop.tcl \
-        $(TILE_BLOCK_FILES)
+        $(TILE_BLOCK_FILES) $(TILE_LAYOUT_DIR)/reports/3_feed_points.txt $(TILE_LAYOUT_DIR)/reports/3_block_joins.txt
 	@mkdir -p $(@D)
 	TILE_LAYOUT=$(TILE_LAYOUT_DIR) STACK_DIR=$(STACK_DIR) BLOCK_VIEWS=$(TILE_BLOCK_VIEWS) \
 	    SDC=$(call tile_drop_sdc,$(firstword $(subst -, ,$*))) CORNER=$(lastword $(subst -, ,$*)) \
 	    SUPPLY=$(call tile_drop_supply,$(lastword $(subst -, ,$*))) \
-	    FEEDS=$(TILE_LAYOUT_DIR)/reports/3_feed_points.txt ACTIVITY=$(TILE_DROP_ACTIVITY) OUTPUT=$@.new \
+	    FEEDS=$(TILE_LAYOUT_DIR)/reports/3_feed_points.txt JOINS=$(TILE_LAYOUT_DIR)/reports/3_block_joins.txt \
+	    ACTIVITY=$(TILE_DROP_ACTIVITY) OUTPUT=$@.new \
 	    $(LAYPNR) -threads 4 -no_splash -exit scripts/tile_drop.tcl > $(@:.tsv=.log) 2>&1 \
 	    || { tail -n 5 $(@:.tsv=.log); exit 1; }
 	mv $@.new $@
