@@ -337,7 +337,7 @@ SIGNOFF_STEPS  := signoff-runs final-check-scan final-check-reset final-check-la
                   check-outline check-views check-views-bad-name latency eco-check-edit eco-final-check-scan eco-final-check-reset \
                   eco-final-check-layers eco-final-check-slvt eco-check-views eco-latency \
                   tile-final-check-layers tile-check-scan tile-check-drop tile-check-drop-bad tile-check-scan-bad \
-                  tile-levels-bad tile-flat tile-flat-bad
+                  tile-levels-bad tile-flat tile-flat-bad gated-share gated-share-bad
 
 .PHONY: signoff signoff-runs signoff-layout final-check-scan final-check-reset final-check-layers final-check-slvt
 signoff: views eco-views eco-synth tile-source tile-gds l8-views
@@ -1289,6 +1289,30 @@ tile-check-drop-bad:
 	    --pair table $(CHECKS_DIR)/tile_drop_bad/table.tsv $(CHECKS_DIR)/tile_drop_bad/good.json,no drop of VSS)
 	$(call checks_expect_fail,tile-check-drop-bad-absent,python3 scripts/check_tile_drop.py \
 	    --pair absent $(CHECKS_DIR)/tile_drop_bad/good.json $(CHECKS_DIR)/tile_drop_bad/absent.json,No such file)
+
+# ------------------------------------------------------------------------------
+# Share of clock-gated registers
+# ------------------------------------------------------------------------------
+
+# Registers behind a clock gate on each clock, in the final netlists of the
+# ECO layout and of the derivative
+GATED_SHARE_CHECKS := build/checks/gated_share
+
+.PHONY: gated-share gated-share-bad
+gated-share gated-share-bad: CHECKS_DIR := $(GATED_SHARE_CHECKS)
+
+gated-share:
+	$(call checks_run,gated_share,python3 scripts/gated_share.py $(ECO_FINAL_NETLIST) $(L8_FINAL_NETLIST))
+
+# A flop clocked from an undriven net must fail.
+gated-share-bad:
+	@mkdir -p $(GATED_SHARE_CHECKS)
+	python3 tests/cases/gated_share/make_netlists.py $(GATED_SHARE_CHECKS)
+	$(call checks_run,gated_share,python3 scripts/gated_share.py $(GATED_SHARE_CHECKS)/gated.v)
+	$(call checks_expect_fail,gated-share-bad,python3 scripts/gated_share.py \
+	    $(GATED_SHARE_CHECKS)/floating_clock.v,stops at net stray_clock)
+
+CI_TARGETS += gated-share-bad
 
 # Each tile named against the base's run of its grade, which judged the
 # unpatched GDS and RTL, must fail the levels check.
