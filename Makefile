@@ -1257,38 +1257,70 @@ $(TILE_GDS): $(TILE_LAYOUT_DIR)/12_final.def flow/gds.py $(STACK_DIR)/asap7_m7.l
 	    $(addprefix --cells ,$(GDS_CELLS) $(abspath $(ECO_DIR)/flow/huffman_packer.gds)) \
 	    --allow-empty 'fakeram.*' --top packer_tile $@
 
-# The drop of the tile's own grid, fed at its own feed points, and the
-# block's own drop from its runs must each stay within the limit on each
-# rail, at SS, TT and FF and both grades. The sign-off command cannot run
-# the drop at the tile (tb/pending).
-TILE_DROP_GRADES = 943:packer_tile:huffman_packer_eco 833:packer_tile_1200:huffman_packer_1200_eco
-tile_drop_pair   = --pair $(2)-$(4) $(TILE_DIR)/drop/$(1)-$(4).tsv \
-    build/signoff/$(if $(filter TT,$(4)),,drop_)$(3)$(if $(filter TT,$(4)),,-$(4))/report.json
-TILE_DROP_PAIRS  = $(foreach grade,$(TILE_DROP_GRADES),$(foreach corner,SS TT FF, \
-    $(call tile_drop_pair,$(word 1,$(subst :, ,$(grade))),$(word 2,$(subst :, ,$(grade))),$(word 3,$(subst :, ,$(grade))),$(corner))))
-TILE_DROP_TABLES = $(foreach grade,943 833,$(foreach corner,SS TT FF,$(TILE_DIR)/drop/$(grade)-$(corner).tsv))
+# The block's feed points take the supply from above M7, so the tile's drop
+# and the block's add only through the joins to the block's strap ends
+# (the plan, section 14.8). On each rail, at SS, TT and FF and both
+# grades, the block's own drop with the tile's next to the joins, and the
+# tile's own drop with the block's next to its strap ends, must each add to
+# at most the limit. The sign-off command cannot run the drop at the tile
+# (tb/pending).
+block_drop_report = build/signoff/$(if $(filter TT,$(2)),$(1),drop_$(1)-$(2))/report.json
+
+# block_joins TABLE RUN LEF CORNER: the block's own drop next to its strap
+# ends, from the ir folder of its run at that corner
+define block_joins
+$(1): $(call block_drop_report,$(2),$(4)) $(3) scripts/block_join_drop.py
+	@mkdir -p $$(@D)
+	python3 scripts/block_join_drop.py --lef $(3) --ir $(dir $(call block_drop_report,$(2),$(4)))ir \
+	    --corner $(4) --supply $(call tile_drop_supply,$(4)) --output $$@
+endef
+
+# The grid stage lists the feed points and the joins.
+$(addprefix $(TILE_LAYOUT_DIR)/reports/,3_feed_points.txt 3_block_joins.txt): $(TILE_LAYOUT_DIR)/3_power_grid.odb ;
+$(addprefix $(PAIR_LAYOUT_DIR)/reports/,3_feed_points.txt 3_block_joins.txt): $(PAIR_LAYOUT_DIR)/3_power_grid.odb ;
+
+TILE_DROP_GRADES = 943:huffman_packer_eco 833:huffman_packer_1200_eco
+tile_drop_case   = --tile $(1)-$(3) $(TILE_DIR)/drop/$(1)-$(3).tsv \
+    --block $(1)-$(3) u_packer $(call block_drop_report,$(2),$(3)) $(TILE_DIR)/drop/block-$(1)-$(3).tsv
+TILE_DROP_CASES  = $(foreach grade,$(TILE_DROP_GRADES),$(foreach corner,SS TT FF, \
+    $(call tile_drop_case,$(word 1,$(subst :, ,$(grade))),$(word 2,$(subst :, ,$(grade))),$(corner))))
+TILE_DROP_TABLES = $(foreach grade,943 833,$(foreach corner,SS TT FF,$(TILE_DIR)/drop/$(grade)-$(corner).tsv \
+    $(TILE_DIR)/drop/block-$(grade)-$(corner).tsv))
+
+$(foreach grade,$(TILE_DROP_GRADES),$(foreach corner,SS TT FF,$(eval $(call block_joins, \
+    $(TILE_DIR)/drop/block-$(word 1,$(subst :, ,$(grade)))-$(corner).tsv,$(word 2,$(subst :, ,$(grade))), \
+    $(TILE_BLOCK_VIEWS)/huffman_packer.lef,$(corner)))))
 
 .PHONY: tile-check-drop tile-check-drop-bad
 tile-check-drop: $(TILE_DROP_TABLES)
-	$(call checks_run,tile_drop,python3 scripts/check_tile_drop.py $(TILE_DROP_PAIRS))
+	$(call checks_run,tile_drop,python3 scripts/check_tile_drop.py $(TILE_DROP_CASES))
 
-# Reports with a drop over the limit, with a rail missing and with an
-# unreadable item
+# Planted tables and reports: a tile and a block each within the limit
+# alone whose drops add to more next to the joins, at the block's pins, at
+# the tile's and from a second block, a block's drop over the limit, a
+# block's table that is not its report's, a rail missing, an unreadable
+# item and a report that does not exist. With every join held by a feed
+# point, the figures of the first must pass.
+TILE_DROP_BAD = $(CHECKS_DIR)/tile_drop_bad
+tile_drop_bad = python3 scripts/check_tile_drop.py --tile case $(TILE_DROP_BAD)/$(1) \
+    --block case u_a $(TILE_DROP_BAD)/$(2) $(TILE_DROP_BAD)/$(3)
+
 tile-check-drop-bad:
-	@mkdir -p $(CHECKS_DIR)/tile_drop_bad
-	python3 tests/cases/tile_drop/make_reports.py $(CHECKS_DIR)/tile_drop_bad
-	$(call checks_run,tile_drop,python3 scripts/check_tile_drop.py \
-	    --pair good $(CHECKS_DIR)/tile_drop_bad/good.json $(CHECKS_DIR)/tile_drop_bad/good.json)
-	$(call checks_expect_fail,tile-check-drop-bad-over,python3 scripts/check_tile_drop.py \
-	    --pair over $(CHECKS_DIR)/tile_drop_bad/good.json $(CHECKS_DIR)/tile_drop_bad/over.json,the block.s drop of 3.200% exceeds)
-	$(call checks_expect_fail,tile-check-drop-bad-missing,python3 scripts/check_tile_drop.py \
-	    --pair missing $(CHECKS_DIR)/tile_drop_bad/missing.json $(CHECKS_DIR)/tile_drop_bad/good.json,no drop of VSS)
-	$(call checks_expect_fail,tile-check-drop-bad-unread,python3 scripts/check_tile_drop.py \
-	    --pair unread $(CHECKS_DIR)/tile_drop_bad/good.json $(CHECKS_DIR)/tile_drop_bad/unread.json,unparsed drop item)
-	$(call checks_expect_fail,tile-check-drop-bad-table,python3 scripts/check_tile_drop.py \
-	    --pair table $(CHECKS_DIR)/tile_drop_bad/table.tsv $(CHECKS_DIR)/tile_drop_bad/good.json,no drop of VSS)
-	$(call checks_expect_fail,tile-check-drop-bad-absent,python3 scripts/check_tile_drop.py \
-	    --pair absent $(CHECKS_DIR)/tile_drop_bad/good.json $(CHECKS_DIR)/tile_drop_bad/absent.json,No such file)
+	@mkdir -p $(TILE_DROP_BAD)
+	python3 tests/cases/tile_drop/make_reports.py $(TILE_DROP_BAD)
+	$(call checks_run,tile_drop,$(call tile_drop_bad,good.tsv,good.json,good_block.tsv))
+	$(call checks_run,tile_drop,$(call tile_drop_bad,held.tsv,near.json,near_block.tsv))
+	$(call checks_expect_fail,tile-check-drop-bad-sum-block,$(call tile_drop_bad,sum_block.tsv,near.json,near_block.tsv),its own 2.700% and the drops next to the joins add to 3.100%)
+	$(call checks_expect_fail,tile-check-drop-bad-sum-tile,$(call tile_drop_bad,sum_tile.tsv,good.json,good_block.tsv),its own 2.600% and the drops next to the joins add to 3.200%)
+	$(call checks_expect_fail,tile-check-drop-bad-two,$(call tile_drop_bad,two.tsv,near.json,near_block.tsv) \
+	    --block case u_b $(TILE_DROP_BAD)/good.json $(TILE_DROP_BAD)/good_block.tsv,its own 2.700% and the drops next to the joins add to 3.400%)
+	$(call checks_expect_fail,tile-check-drop-bad-unjudged,$(call tile_drop_bad,two.tsv,good.json,good_block.tsv),the blocks given are u_a)
+	$(call checks_expect_fail,tile-check-drop-bad-over,$(call tile_drop_bad,good.tsv,over.json,over_block.tsv),its own 3.200%)
+	$(call checks_expect_fail,tile-check-drop-bad-other,$(call tile_drop_bad,good.tsv,good.json,other_block.tsv),is not the report.s)
+	$(call checks_expect_fail,tile-check-drop-bad-missing,$(call tile_drop_bad,good.tsv,missing.json,good_block.tsv),missing.json: no drop of VSS)
+	$(call checks_expect_fail,tile-check-drop-bad-unread,$(call tile_drop_bad,good.tsv,unread.json,good_block.tsv),unparsed drop item)
+	$(call checks_expect_fail,tile-check-drop-bad-table,$(call tile_drop_bad,table.tsv,good.json,good_block.tsv),table.tsv: no drop of VSS)
+	$(call checks_expect_fail,tile-check-drop-bad-absent,$(call tile_drop_bad,good.tsv,absent.json,good_block.tsv),No such file)
 
 # ------------------------------------------------------------------------------
 # Share of clock-gated registers
@@ -1312,7 +1344,7 @@ gated-share-bad:
 	$(call checks_expect_fail,gated-share-bad,python3 scripts/gated_share.py \
 	    $(GATED_SHARE_CHECKS)/floating_clock.v,stops at net stray_clock)
 
-CI_TARGETS += gated-share-bad
+CI_TARGETS += gated-share-bad tile-check-drop-bad
 
 # Each tile named against the base's run of its grade, which judged the
 # unpatched GDS and RTL, must fail the levels check.
@@ -1453,36 +1485,43 @@ pair-check-gds-cells-bad: $(PAIR_GDS_CELLS_DIR)/own.gds
 pair-final-check-layers:
 	$(MAKE) --no-print-directory check-layers LAYERS_GDS=$(PAIR_GDS)
 
-# The drop of the pair tile's own grid, fed at its own feed points, and each
-# block's own drop from its runs must each stay within the limit on each
-# rail, at SS, TT and FF. The sign-off run judges the drop at TT, and the
-# runs of the drop check alone SS and FF.
-PAIR_DROP_TABLES = $(foreach corner,SS TT FF,$(PAIR_DROP_DIR)/$(corner).tsv)
-pair_drop_report = build/signoff/$(if $(filter TT,$(2)),$(1),drop_$(1)-$(2))/report.json
-pair_drop_pair   = --pair $(1)-$(2) $(PAIR_DROP_DIR)/$(2).tsv $(call pair_drop_report,$(3),$(2))
-PAIR_DROP_PAIRS  = $(foreach corner,SS TT FF,$(call pair_drop_pair,u_packer,$(corner),huffman_packer_eco) \
-    $(call pair_drop_pair,u_packer_l8,$(corner),huffman_packer_l8))
+# The pair tile holds every join to both blocks' straps with a feed point,
+# so no level's drop adds to another's (the plan, section 16.8), and the
+# same check holds each level on each rail at SS, TT and FF. The sign-off
+# run judges the blocks' drop at TT, and the runs of the drop check alone
+# SS and FF.
+PAIR_DROP_BLOCKS = u_packer:huffman_packer_eco:views/eco/huffman_packer.lef \
+                   u_packer_l8:huffman_packer_l8:views/l8/huffman_packer_l8.lef
+pair_drop_block  = --block $(2) $(1) $(call block_drop_report,$(3),$(2)) $(PAIR_DROP_DIR)/$(1)-$(2).tsv
+PAIR_DROP_CASES  = $(foreach corner,SS TT FF,--tile $(corner) $(PAIR_DROP_DIR)/$(corner).tsv \
+    $(foreach block,$(PAIR_DROP_BLOCKS),$(call pair_drop_block,$(word 1,$(subst :, ,$(block))),$(corner),$(word 2,$(subst :, ,$(block))))))
+PAIR_DROP_TABLES = $(foreach corner,SS TT FF,$(PAIR_DROP_DIR)/$(corner).tsv \
+    $(foreach block,$(PAIR_DROP_BLOCKS),$(PAIR_DROP_DIR)/$(word 1,$(subst :, ,$(block)))-$(corner).tsv))
+
+$(foreach block,$(PAIR_DROP_BLOCKS),$(foreach corner,SS TT FF,$(eval $(call block_joins, \
+    $(PAIR_DROP_DIR)/$(word 1,$(subst :, ,$(block)))-$(corner).tsv,$(word 2,$(subst :, ,$(block))), \
+    $(word 3,$(subst :, ,$(block))),$(corner)))))
 
 .PHONY: pair-check-drop pair-check-drop-bad
 pair-check-drop: $(PAIR_DROP_TABLES)
-	$(call checks_run,pair_drop,python3 scripts/check_tile_drop.py $(PAIR_DROP_PAIRS))
+	$(call checks_run,pair_drop,python3 scripts/check_tile_drop.py $(PAIR_DROP_CASES))
 
-# The packer's real report at SS beside planted reports of the derivative
-# and the tile: a drop over the limit, a rail missing, an unreadable item, a
-# tile table without its ground rail and a report that does not exist
+# The pair's real tables and reports at SS with a join of each block
+# planted as not held, so that each level's own drop and the others' next
+# to the joins add up and the derivative's pins go over the limit; and a
+# table of the tile that names one block only
 PAIR_DROP_BAD  = $(CHECKS_DIR)/pair_drop_bad
-pair_drop_bad  = python3 scripts/check_tile_drop.py --pair u_packer-SS $(PAIR_DROP_BAD)/$(1) \
-    $(call pair_drop_report,huffman_packer_eco,SS) --pair u_packer_l8-SS $(PAIR_DROP_BAD)/$(1) $(PAIR_DROP_BAD)/$(2)
 
-pair-check-drop-bad:
+pair-check-drop-bad: $(PAIR_DROP_DIR)/SS.tsv $(foreach block,u_packer u_packer_l8,$(PAIR_DROP_DIR)/$(block)-SS.tsv)
 	@mkdir -p $(PAIR_DROP_BAD)
-	python3 tests/cases/tile_drop/make_reports.py $(PAIR_DROP_BAD)
-	$(call checks_run,pair_drop,$(call pair_drop_bad,good.json,good.json))
-	$(call checks_expect_fail,pair-check-drop-bad-over,$(call pair_drop_bad,good.json,over.json),u_packer_l8-SS VDD: the block.s drop of 3.200% exceeds)
-	$(call checks_expect_fail,pair-check-drop-bad-missing,$(call pair_drop_bad,good.json,missing.json),missing.json: no drop of VSS)
-	$(call checks_expect_fail,pair-check-drop-bad-unread,$(call pair_drop_bad,good.json,unread.json),unparsed drop item)
-	$(call checks_expect_fail,pair-check-drop-bad-table,$(call pair_drop_bad,table.tsv,good.json),table.tsv: no drop of VSS)
-	$(call checks_expect_fail,pair-check-drop-bad-absent,$(call pair_drop_bad,good.json,absent.json),No such file)
+	awk -F '\t' -v OFS='\t' 'NR > 1 && $$3 != "tile" { $$5 = 1 } { print }' $(PAIR_DROP_DIR)/SS.tsv > $(PAIR_DROP_BAD)/open.tsv
+	grep -v u_packer_l8 $(PAIR_DROP_DIR)/SS.tsv > $(PAIR_DROP_BAD)/one.tsv
+	$(call checks_expect_fail,pair-check-drop-bad-open,python3 scripts/check_tile_drop.py --tile SS $(PAIR_DROP_BAD)/open.tsv \
+	    $(call pair_drop_block,u_packer,SS,huffman_packer_eco) $(call pair_drop_block,u_packer_l8,SS,huffman_packer_l8) \
+	    ,at the pins of u_packer_l8)
+	$(call checks_expect_fail,pair-check-drop-bad-one,python3 scripts/check_tile_drop.py --tile SS $(PAIR_DROP_BAD)/one.tsv \
+	    $(call pair_drop_block,u_packer,SS,huffman_packer_eco) $(call pair_drop_block,u_packer_l8,SS,huffman_packer_l8) \
+	    ,has joins of u_packer on VDD)
 
 # ------------------------------------------------------------------------------
 # Pair tile: sign-off and own checks
@@ -1523,8 +1562,8 @@ CI_TARGETS += pair-function tile-early pair-early
 PAIR_INTEGRATION_RUN ?= release-12
 PAIR_NOTES_RUN        = build/signoff/packer_pair_tile
 PAIR_NOTES_BAD        = $(CHECKS_DIR)/pair_notes_bad
-PAIR_BLOCK_DROPS      = $(foreach corner,SS TT FF,--block-drop u_packer-$(corner)=$(call pair_drop_report,huffman_packer_eco,$(corner)) \
-                            --block-drop u_packer_l8-$(corner)=$(call pair_drop_report,huffman_packer_l8,$(corner)))
+PAIR_BLOCK_DROPS      = $(foreach corner,SS TT FF,--block-drop u_packer-$(corner)=$(call block_drop_report,huffman_packer_eco,$(corner)) \
+                            --block-drop u_packer_l8-$(corner)=$(call block_drop_report,huffman_packer_l8,$(corner)))
 
 # pair_notes RUN CONFIG REPORTS CHAINS DROP NOTES
 pair_notes = python3 scripts/pair_notes.py --run $(PAIR_INTEGRATION_RUN) --report $(1)/report.json \

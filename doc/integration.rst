@@ -594,6 +594,16 @@ feed points at that corner.
 
 .. end figures drop
 
+Where the parent lands its supply above M7 on the block's feed points, as
+both test tiles do, the parent's own grid does not stand under the block,
+and the drops of the two levels add only through the joins to the block's
+strap ends ("Huffman Literal Packer: Design Plan", sections 14.8 and 16.8).
+The parent then adds its own drop next to the joins to the block's drop,
+and the block's drop next to its strap ends to its own, and holds each sum
+within 3%, or holds every join with a feed point, so that no drop adds to
+another. The block's drop next to its strap ends is at most 0.81% (VDD at
+833 ps and SS, run tile-13).
+
 The drop is static, and no dynamic drop was analysed. The SRAM share of the
 current rests on typical models and the specified power, so these figures
 are estimates.
@@ -896,13 +906,17 @@ pins (seen again with its version 1.6d). Fed at the tile's own points
 alone, it gives 32.3% at 943 ps and 36.5% at 833 ps at the block, whose
 straps are then fed only at their ends. A parent must keep the block's 24
 feed points of each rail as sources. The tile's own grid and the block's
-own drop are held within 3% each by the project's check. The command takes
+own drop are each held by the project's check with the other's drop added
+where they meet (plan section 14.8): at 833 ps and SS the block's 2.76% on
+VDD and the tile's 0.10% next to the joins add to 2.86%, which leaves 0.14%
+to the supply above M7 (run tile-13). The command takes
 a feed point only on a wire of the parent's own net: with the tile's M7
 drawn onto the block's M7 supply pins in a trial copy of its DEF, it took
 the block's points, but set the block's whole power at one node in its
 middle and gave 11.57% at 943 ps and 13.06% at 833 ps (runs tile-11 and
 tile-12). A parent whose drop solver does the same judges its own grid and
-the block's own drop apart, as this tile does.
+the block's own drop apart and adds them where they meet, as this tile
+does.
 
 12.3 Figures
 ------------
@@ -1670,13 +1684,12 @@ binds, and reads the skew at FF, where hold is judged.
 .. begin figures pair-clocks
 
 The balance of the tile's trees against each block is listed below, from
-the tree stage of the layout that run release-12 judged. The tile's
-registers are counted at their mean arrival, each block's pin from the
-clock port, and each block's mean register arrival behind its pin. A
-positive difference means that the block's registers are clocked before the
-tile's.
+the tree stage of the layout that run pair-09 judged. The tile's registers
+are counted at their mean arrival, each block's pin from the clock port,
+and each block's mean register arrival behind its pin. A positive
+difference means that the block's registers are clocked before the tile's.
 
-.. table:: Clock balance against each block, run release-12 (ps)
+.. table:: Clock balance against each block, run pair-09 (ps)
 
    ============  ======  ==========  =========  =====  =====  ==========  =======
    Clock         Corner  Block       Tile       Block  Block  Difference  Delay
@@ -1705,9 +1718,9 @@ ask 23.8 ps, and the rest lies within half a delay buffer.
 
 Both blocks repeat their M7 straps every 14.976 um per rail. Their
 patterns, counted from each block's corner, and the joins that the tile
-draws to their strap ends in the layout of run release-12 are listed below.
+draws to their strap ends in the layout of run pair-09 are listed below.
 
-.. table:: M7 strap patterns of the blocks, run release-12
+.. table:: M7 strap patterns of the blocks, run pair-09
 
    ==========  ===============  =========  =========  ===============  =====
    Block       Corner, um       First VDD  First VSS  VDD strap        Joins
@@ -1731,19 +1744,20 @@ apart must draw ties of its own.
 .. begin figures pair-feeds
 
 The feed points of each rail are listed below, from the grid stage of the
-layout of run release-12. They are the sources of the sign-off
-configuration, one for one. Each block keeps its own points at the places
-of its own sign-off moved by its corner, and the tile adds its own on the
-channel straps of both patterns, none on a join.
+layout of run pair-09. They are the sources of the sign-off configuration,
+one for one. Each block keeps its own points at the places of its own
+sign-off moved by its corner, and the tile adds its own on the channel
+straps of both patterns and one at the middle of every join to a block's
+strap end.
 
-.. table:: Feed points of each rail, run release-12
+.. table:: Feed points of each rail, run pair-09
 
    ==========  ===  ===
    Owner       VDD  VSS
    ==========  ===  ===
    packer      24   24
    derivative  20   20
-   tile        42   42
+   tile        82   84
    ==========  ===  ===
 
 .. end figures pair-feeds
@@ -1752,25 +1766,27 @@ channel straps of both patterns, none on a join.
 
 The static drop of each rail is listed below in percent of the supply: the
 tile's own grid fed at its own points with the blocks drawing nothing
-there, and each block's own drop from its runs of 943 ps, fed at its own
-points (run release-12).
+there, each block's own drop from its runs of 943 ps, fed at its own
+points, and the joins to each block's straps (packer, then derivative) that
+a feed point of the tile holds (run pair-09).
 
-.. table:: Static drop of each rail, run release-12 (%)
+.. table:: Static drop of each rail, run pair-09 (%)
 
-   ======  ====  =========  ======  ==========
-   Corner  Rail  Tile grid  Packer  Derivative
-   ======  ====  =========  ======  ==========
-   SS      VDD   0.37       2.45    2.69
-   SS      VSS   0.36       2.00    1.91
-   TT      VDD   0.38       2.00    2.19
-   TT      VSS   0.36       1.69    1.56
-   FF      VDD   0.41       1.66    1.83
-   FF      VSS   0.39       1.47    1.35
-   ======  ====  =========  ======  ==========
+   ======  ====  ====  ======  ==========  =====================
+   Corner  Rail  Tile  Packer  Derivative  Joins held
+   ======  ====  ====  ======  ==========  =====================
+   SS      VDD   0.37  2.45    2.69        22 of 22 and 18 of 18
+   SS      VSS   0.36  2.00    1.91        22 of 22 and 20 of 20
+   TT      VDD   0.38  2.00    2.19        22 of 22 and 18 of 18
+   TT      VSS   0.36  1.69    1.56        22 of 22 and 20 of 20
+   FF      VDD   0.41  1.66    1.83        22 of 22 and 18 of 18
+   FF      VSS   0.39  1.47    1.35        22 of 22 and 20 of 20
+   ======  ====  ====  ======  ==========  =====================
 
-Every rail stays within 3% at each level, the worst at 2.69%. The sign-off
-command takes no feed point on a block's supply pins, so these are the
-project's own figures.
+Every join is held by a feed point, so no level's drop adds to another's,
+and every rail stays within 3% at each level, the worst at 2.69%. The
+sign-off command takes no feed point on a block's supply pins, so these are
+the project's own figures.
 
 .. end figures pair-drop
 
@@ -1782,7 +1798,11 @@ whole power at one node in the block's middle, and gave 11.67% on VDD and
 11.61% on VSS at the packer and 10.04% and 9.62% at the derivative at TT
 (run pair-05): the drop of blocks without their own grids. A parent whose
 drop solver places a block's power so judges its own grid and each block's
-own drop apart, as above.
+own drop apart, as above. Where the two blocks stand side by side, each
+one's drop reaches the other through the channel between them unless every
+join holds a feed point: with the joins of release 1.6, the sums reached
+3.60% at the packer's pins and 3.48% at the derivative's on VDD at SS (run
+pair-08), and the tile now holds every join (plan section 16.8).
 
 14.6 Scan order
 ---------------
@@ -1792,9 +1812,9 @@ own drop apart, as above.
 Chain ``i`` runs from ``scan_in[i]`` through the packer's chain ``i``, the
 derivative's chain ``i`` and the tile's own flops to ``scan_out[i]``. Chain
 15 shifts on ``ring_clk``. The chains that the scan check traced through
-the layout of run release-12 are listed below.
+the layout of run pair-09 are listed below.
 
-.. table:: Scan chains through both blocks, run release-12
+.. table:: Scan chains through both blocks, run pair-09
 
    =======  =============  ==========  ==========
    Chains   Blocks' flops  Tile flops  Length
@@ -1812,11 +1832,11 @@ the layout of run release-12 are listed below.
 .. begin figures pair-flat
 
 Each block's model was compared with flat timing at the tile in both modes
-at SS, TT and FF (run release-12). The model may be at most 1 ps more
+at SS, TT and FF (run pair-09). The model may be at most 1 ps more
 optimistic and at most 2% of the period more pessimistic than flat at every
 group of its pins.
 
-.. table:: Models against flat timing at the tile, run release-12 (ps)
+.. table:: Models against flat timing at the tile, run pair-09 (ps)
 
    ==========  ====================  ====================  ===================
    Block       Most optimistic       Most pessimistic      Groups beyond a bar

@@ -810,9 +810,10 @@ millivolts.
 
 The binding figure is that of the sign-off command, from the workload's
 activity. The block is one flat level, and it is judged against the whole
-3%. In the chip the drops of the levels add, and what the block leaves to
-the parent is given in "Huffman Literal Packer: Integration Notes", section
-7.3.
+3% from its own feed points. In the chip the drop of the supply above M7 at
+those points adds to it, and a parent's grid adds to it only where the two
+grids are joined (section 14.8). What the block leaves to the parent is
+given in "Huffman Literal Packer: Integration Notes", section 7.3.
 
 10.4 Feed points and strap positions
 ------------------------------------
@@ -1166,7 +1167,8 @@ ideal sources. The tile adds 20 of its own on each rail: on the M7 strap of
 each rail in the west and east channels, at the block's four feed rows
 30 um apart, and in the north and south channels at mid-height on the
 straps that continue the block's feed columns. No feed point lies on a
-join, so the block is never fed from its strap ends alone.
+join, so the block is never fed from its strap ends alone, and the drops of
+the two levels add only through the joins (section 14.8).
 
 14.6 Scan
 ---------
@@ -1218,8 +1220,83 @@ on its cells and nets and its crossing and reset bounds. The model may be
 at most 1 ps more optimistic than flat and at most 2% of the period more
 pessimistic, at every group of block pins. The other own checks are the
 layer check on the tile's GDS, the scan shift through every chain (section
-14.6) and the drop of the tile and the block on each rail, each within 3%
-(``make tile-check-drop``).
+14.6) and the drop of each level with the other's added where they meet,
+within 3% on each rail (``make tile-check-drop``, section 14.8).
+
+14.8 Drop shared between the levels
+-----------------------------------
+
+The limit of 3% holds from the chip's supply to every pin, and in a
+hierarchy it is shared between the levels, since their drops add. Where
+they add follows from where the block's feed points draw their current.
+There is no layer above M7, and the block's 24 feed points of each rail are
+feed points of the tile (section 14.5), where the supply above M7 lands as
+it does on the tile's own 20. The block's current therefore reaches its
+feed points from above and never through the tile's grid, and the tile's
+drop at those points is zero. The block's own drop, which is measured from
+them, does not stand on a drop of the tile.
+
+The two grids meet only at the 44 joins, where the tile's channel straps
+are drawn onto the ends of the block's straps. The drop at any pin is the
+sum of two parts, one caused by the tile's cells and one by the block's,
+each with both grids and every feed point in place. The tile's part has no
+current inside the block and is zero at the block's feed points, so inside
+the block it is at most its value at the joins. In the same way the
+block's part is at most, inside the tile, its value at the block's strap
+ends. The drops therefore add only through the joins: at the block's pins,
+the block's own drop and the tile's drop next to the joins; at the tile's
+pins, the tile's own drop and the block's drop next to its strap ends.
+Each figure is taken at the worst pin in reach: the tile's within 6 um
+beyond a strap end and 3 um to either side, from its own drop run, and the
+block's within 6 um inside a strap end, from the pin voltages of its own
+sign-off runs. Current flows down from M7 to the cells, so such a pin
+drops at least as much as the join above it.
+
+This gives each level its share of the 3%. At the block's pins the block
+takes its own drop, the tile takes its drop next to the joins, and the
+rest is left to the supply above M7 at the feed points. At the tile's pins
+the tile takes its own drop and the block its drop next to its strap ends.
+The figures of the layout of release 1.3 are listed below, in percent of
+the supply (run tile-13).
+
+.. table:: Drop of each level and its sum where they meet (run tile-13, %)
+
+   ======  ======  ====  =====  ========  =====  =====  =========  =====  =========
+   Grade   Corner  Rail  Block  Tile at   Sum    Tile   Block at   Sum    Left
+                                joins                   strap                above M7
+                                                        ends
+   ======  ======  ====  =====  ========  =====  =====  =========  =====  =========
+   943 ps  SS      VDD   2.45   0.08      2.53   0.34   0.71       1.05   0.47
+   943 ps  SS      VSS   2.00   0.20      2.19   0.45   0.57       1.03   0.81
+   943 ps  TT      VDD   2.00   0.08      2.08   0.35   0.59       0.94   0.92
+   943 ps  TT      VSS   1.69   0.20      1.89   0.46   0.47       0.94   1.11
+   943 ps  FF      VDD   1.66   0.09      1.76   0.37   0.51       0.88   1.24
+   943 ps  FF      VSS   1.47   0.21      1.68   0.50   0.41       0.90   1.32
+   833 ps  SS      VDD   2.76   0.10      2.86   0.38   0.81       1.19   0.14
+   833 ps  SS      VSS   2.25   0.22      2.48   0.51   0.65       1.16   0.52
+   833 ps  TT      VDD   2.25   0.09      2.35   0.39   0.67       1.06   0.65
+   833 ps  TT      VSS   1.90   0.22      2.13   0.52   0.53       1.06   0.87
+   833 ps  FF      VDD   1.88   0.10      1.98   0.42   0.58       1.00   1.02
+   833 ps  FF      VSS   1.66   0.24      1.90   0.56   0.46       1.02   1.10
+   ======  ======  ====  =====  ========  =====  =====  =========  =====  =========
+
+The binding share is that of VDD at 833 ps and SS: the block takes 2.76%,
+the tile 0.10% next to the joins, and 0.14% (0.9 mV) is left to the supply
+above M7 at the feed points. Summed whole, as if the tile's worst pin lay
+at the block's, the two levels would read 3.14% there, but the tile's worst
+pin is a clock buffer in the east channel, 58 um from the nearest join.
+``make tile-check-drop`` holds both sums on each rail at SS, TT and FF and
+at both grades to 3%, and fails on planted figures that lie within 3% at
+each level alone but not when added.
+
+These sums are bounds, not a solution of both grids at once, which the
+sign-off command cannot run at the tile (``tb/pending``). The current that
+a join carries between the levels is not solved, and a current between two
+joins through the other level's grid is bounded only by the largest value
+at the joins. A parent that fed the block through its own grid, with no
+supply above M7 over the block, would have to solve its drop at the
+block's feed points with the block's current through it, and the block's
+whole drop would add to that. Neither tile does so.
 
 15. Eight-lane derivative
 =========================
@@ -1940,7 +2017,8 @@ moved by its corner, because its drop figures assume them as ideal
 sources. The tile adds 42 of its own on each rail: on the straps beside
 each block at that block's feed rows (8 west, 12 east), and at mid-channel
 on the straps that continue each block's feed columns (5 south, 11 between
-the blocks, 6 north). No feed point lies on a join.
+the blocks, 6 north). The tile also holds every join with a feed point at
+its middle, 40 on VDD and 42 on VSS, for the reason given in section 16.8.
 
 .. table:: Feed points of each rail
 
@@ -1950,6 +2028,7 @@ the blocks, 6 north). No feed point lies on a join.
    packer      24          its own, moved by (17.280, 118.800)
    derivative  20          its own, moved by (17.280, 8.640)
    tile        42          channel straps of both patterns
+   tile        40 or 42    the middle of each join, VDD or VSS
    ==========  ==========  =====================================
 
 16.5 Clock tree
@@ -2017,5 +2096,59 @@ optimistic and at most 2% of the period more pessimistic than flat at
 every group of its pins. The other own checks are the merged GDS (one top
 cell ``packer_pair_tile``, and no cell name drawn differently by two
 sources, ``make pair-check-gds-cells``), the layer check, the scan flush
-through every chain and the drop of the tile's own grid and of each block
-on each rail, each within 3% (``make pair-check-drop``).
+through every chain and the drop of each level, held as in section 16.8
+(``make pair-check-drop``).
+
+16.8 Drop shared between the levels
+-----------------------------------
+
+Both blocks' feed points take the supply from above M7, as in the packer
+tile, so the drops of the levels add only through the joins (section
+14.8). In the pair, though, the packer's south strap ends and the
+derivative's north strap ends meet the same channel, 8.64 um high, where
+the tile's straps of both patterns are tied by the M6 strap pair. Each
+block's part of the drop therefore reaches the other block through the
+tile's grid, and is bounded there only by its value next to its own strap
+ends. With the joins of release 1.6, none of which held a feed point, the
+sums at the blocks' pins reach the figures below at SS (run pair-08).
+
+.. table:: Sums at the blocks' pins with the joins of release 1.6, SS (run pair-08, %)
+
+   ==========  ====  ====  ==============  ====================  =====
+   Pins        Rail  Own   Tile at joins   Other block at its    Sum
+                                           strap ends
+   ==========  ====  ====  ==============  ====================  =====
+   packer      VDD   2.45  0.12            1.03 (derivative)     3.60
+   packer      VSS   2.00  0.10            0.92 (derivative)     3.02
+   derivative  VDD   2.69  0.07            0.71 (packer)         3.48
+   derivative  VSS   1.91  0.09            0.57 (packer)         2.57
+   ==========  ====  ====  ==============  ====================  =====
+
+The tile's grid was therefore given a feed point at the middle of every
+join, so that the supply above M7 holds each join (run pair-09). Every path
+between the levels passes a join, so no block's current reaches the tile's
+cells or the other block, and the tile's current reaches no block: no
+level's drop adds to another's, and each is held to 3% alone, with the
+rest of its worst rail left to the supply above M7. The grid stage wrote
+the same layout, so the layout was not redone after it, and only the feed
+points of the tile's sign-off configuration and its own drop check changed.
+The drops of run pair-09 are listed below.
+
+.. table:: Drop of each level with every join held (run pair-09, %)
+
+   ======  ====  ====  ======  ==========  =========================
+   Corner  Rail  Tile  Packer  Derivative  Left above M7, worst pin
+   ======  ====  ====  ======  ==========  =========================
+   SS      VDD   0.37  2.45    2.69        0.31
+   SS      VSS   0.36  2.00    1.91        1.00
+   TT      VDD   0.38  2.00    2.19        0.81
+   TT      VSS   0.36  1.69    1.56        1.31
+   FF      VDD   0.41  1.66    1.83        1.17
+   FF      VSS   0.39  1.47    1.35        1.53
+   ======  ====  ====  ======  ==========  =========================
+
+``make pair-check-drop`` reads which joins hold a feed point from the grid
+stage's lists, adds the drops wherever a join is not held, and holds every
+level to 3% on each rail at SS, TT and FF. Its planted fault marks the
+joins of both blocks as not held, which must fail at the derivative's
+pins, where each level lies within 3% alone.

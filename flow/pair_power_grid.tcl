@@ -172,6 +172,7 @@ foreach net_name {VDD VSS} {
 # that continues it is extended over that strip, where the block's abstract
 # leaves M7 free, to the strap's end.
 set joins 0
+set join_centres {}
 set report [open $build_dir/reports/3_block_joins.txt w]
 foreach name [block_names] {
     set inst [block_inst $name]
@@ -218,6 +219,8 @@ foreach name [block_names] {
                         puts $report [format "%s %s %s %.3f %.3f %.3f %.3f" $name $net_name $side \
                             [expr {[$pin xMin] / double($dbu)}] [expr {$y1 / double($dbu)}] \
                             [expr {[$pin xMax] / double($dbu)}] [expr {$y2 / double($dbu)}]]
+                        lappend join_centres [list $net_name [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}] \
+                            [expr {($y1 + $y2) / 2.0 / $dbu}]]
                         incr joins
                     }
                 }
@@ -244,7 +247,10 @@ foreach net {VDD VSS} {
 # own sign-off, moved by its corner. The tile adds its own on each block's
 # pattern: on the straps beside the block, at the block's feed rows, and on
 # the straps that continue the block's feed columns, at the middle of the
-# channels south and north of it. No feed point lies on a join.
+# channels south and north of it. The tile also has a feed point at the
+# middle of every join, so that the supply above M7 holds each join and
+# neither block's current reaches the other or the tile's cells through it
+# (the plan, section 16.8).
 set channels [dict create \
     $south_block [list [$core yMin] [$south_outline yMin] [$south_outline yMax] [$north_outline yMin]] \
     $north_block [list [$south_outline yMax] [$north_outline yMin] [$north_outline yMax] [$core yMax]]]
@@ -319,6 +325,9 @@ foreach name [block_names] {
             }
         }
     }
+}
+foreach centre $join_centres {
+    lappend lines [feed_point {*}[linsert $centre 1 tile]]
 }
 set report [open $build_dir/reports/3_feed_points.txt w]
 puts $report [join $lines \n]

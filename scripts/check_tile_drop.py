@@ -1,5 +1,5 @@
 # ==============================================================================
-# check_tile_drop.py: drop of the tile and of its block, per rail
+# check_tile_drop.py: drops of a tile and its blocks added at the joins
 # ==============================================================================
 
 import argparse
@@ -8,38 +8,56 @@ import re
 import sys
 
 RAILS = ("VDD", "VSS")
+TILE_HEADER = ["net", "corner", "part", "sources", "unfed", "drop_mv", "drop_pct", "pin"]
+BLOCK_HEADER = ["net", "corner", "sources", "drop_mv", "drop_pct", "joins_mv", "joins_pct", "worst_pin", "joins_pin"]
 
 
 class Unreadable(Exception):
     pass
 
 
-# Drop in percent of each rail from the tile's own drop table
-def table_drops(path):
+def read_rows(path, header):
     try:
         with open(path) as handle:
             lines = handle.read().strip().split("\n")
     except OSError as error:
         raise Unreadable(f"{path}: {error}")
-    if lines[0].split("\t") != ["net", "corner", "sources", "drop_mv", "drop_pct"]:
+    if lines[0].split("\t") != header:
         raise Unreadable(f"{path}: unread header {lines[0]!r}")
+    return [line.split("\t") for line in lines[1:]]
+
+
+# The tile's worst drop, and next to each block's joins its worst drop, the
+# joins without a feed point and all joins, a rail each
+def tile_drops(path):
     drops = {}
-    for line in lines[1:]:
-        fields = line.split("\t")
+    for fields in read_rows(path, TILE_HEADER):
         try:
-            drops[fields[0]] = float(fields[4])
+            drops.setdefault(fields[0], {})[fields[2]] = (float(fields[6]), int(fields[4]), int(fields[3]))
         except (IndexError, ValueError):
-            raise Unreadable(f"{path}: unread line {line!r}")
+            raise Unreadable(f"{path}: unread line {fields!r}")
+    missing = [rail for rail in RAILS if "tile" not in drops.get(rail, {})]
+    if missing:
+        raise Unreadable(f"{path}: no drop of {' '.join(missing)}")
+    return drops
+
+
+# A block's worst drop and its drop next to its strap ends, a rail each
+def block_drops(path):
+    drops = {}
+    for fields in read_rows(path, BLOCK_HEADER):
+        try:
+            drops[fields[0]] = (float(fields[4]), float(fields[6]))
+        except (IndexError, ValueError):
+            raise Unreadable(f"{path}: unread line {fields!r}")
     missing = [rail for rail in RAILS if rail not in drops]
     if missing:
         raise Unreadable(f"{path}: no drop of {' '.join(missing)}")
     return drops
 
 
-# Drop in percent of each rail from the ir check of one sign-off report
-def rail_drops(path):
-    if path.endswith(".tsv"):
-        return table_drops(path)
+# Worst drop in percent of each rail from the ir check of a sign-off report
+def report_drops(path):
     try:
         with open(path) as handle:
             report = json.load(handle)
@@ -64,33 +82,73 @@ def rail_drops(path):
     return drops
 
 
+# Drop at the pins of each level: its own, and where the joins are not all
+# held by feed points, the other levels' drops next to the joins
+def judge(label, tile, blocks, limit):
+    lines, faults = [], []
+    for rail in RAILS:
+        parts = sorted(set(tile[rail]) - {"tile"})
+        if parts != sorted(blocks):
+            raise Unreadable(f"{label}: the tile's table has joins of {', '.join(parts)} on {rail}, "
+                             f"and the blocks given are {', '.join(sorted(blocks))}")
+        unfed = {name: tile[rail][name][1] for name in blocks}
+        open_blocks = [name for name in blocks if unfed[name] > 0]
+        levels = [("tile", tile[rail]["tile"][0],
+                   [(name, blocks[name][rail][1]) for name in open_blocks])]
+        for name in blocks:
+            added = []
+            if unfed[name] > 0:
+                added = [("tile", tile[rail][name][0])]
+                added += [(other, blocks[other][rail][1]) for other in open_blocks if other != name]
+            levels.append((name, blocks[name][rail][0], added))
+        for level, own, added in levels:
+            total = own + sum(value for _, value in added)
+            terms = " + ".join(f"{part} {value:.3f}" for part, value in added) or "nothing, joins held"
+            lines.append(f"{label:<16} {rail:<4} at {level:<12} own {own:6.3f}  added {terms}  = {total:.3f}%")
+            if total > limit:
+                faults.append(f"{label} {rail}: at the pins of {level}, its own {own:.3f}% and the drops "
+                              f"next to the joins add to {total:.3f}%, over {limit}%")
+    return lines, faults
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--limit", type=float, default=3.0)
-    parser.add_argument("--pair", nargs=3, action="append", required=True,
-                        metavar=("LABEL", "TILE_REPORT", "BLOCK_REPORT"))
+    parser.add_argument("--tile", nargs=2, action="append", required=True, metavar=("LABEL", "TILE_TABLE"))
+    parser.add_argument("--block", nargs=4, action="append", required=True,
+                        metavar=("LABEL", "INSTANCE", "REPORT", "BLOCK_TABLE"))
     args = parser.parse_args()
 
     faults = []
-    print(f"{'run':<22} {'rail':<5} {'tile %':>8} {'block %':>8}")
     try:
-        for label, tile_path, block_path in args.pair:
-            tile = rail_drops(tile_path)
-            block = rail_drops(block_path)
-            for rail in RAILS:
-                print(f"{label:<22} {rail:<5} {tile[rail]:8.3f} {block[rail]:8.3f}")
-                for level, value in (("tile", tile[rail]), ("block", block[rail])):
-                    if value > args.limit:
-                        faults.append(f"{label} {rail}: the {level}'s drop of {value:.3f}% exceeds {args.limit}%")
+        for label, tile_path in args.tile:
+            tile = tile_drops(tile_path)
+            blocks = {}
+            for block_label, name, report_path, table_path in args.block:
+                if block_label != label:
+                    continue
+                report = report_drops(report_path)
+                table = block_drops(table_path)
+                for rail in RAILS:
+                    if abs(table[rail][0] - report[rail]) > 0.01:
+                        raise Unreadable(f"{table_path}: {rail} drop of {table[rail][0]}% is not the report's "
+                                         f"{report[rail]}%")
+                blocks[name] = table
+            if not blocks:
+                raise Unreadable(f"{label}: no block")
+            lines, found = judge(label, tile, blocks, args.limit)
+            print("\n".join(lines))
+            faults += found
     except Unreadable as error:
         print(f"tile drop FAIL: {error}")
         return 1
     for fault in faults:
         print(f"tile drop: {fault}")
     if faults:
-        print(f"tile drop FAIL: {len(faults)} rails over {args.limit}%")
+        print(f"tile drop FAIL: {len(faults)} sums over {args.limit}%")
         return 1
-    print(f"tile drop PASS: every rail of {len(args.pair)} runs within {args.limit}% at the tile and the block")
+    print(f"tile drop PASS: at the pins of every level of {len(args.tile)} runs, on both rails, "
+          f"the drops add to at most {args.limit}%")
     return 0
 
 

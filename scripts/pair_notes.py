@@ -20,7 +20,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from check_tile_drop import Unreadable, rail_drops, table_drops
+from check_tile_drop import Unreadable, report_drops, tile_drops
 from integration_tables import paragraph, rewrite, table
 from text_files import Failure, read_text
 
@@ -161,12 +161,12 @@ def drops(drop_dir, block_reports):
     figures = {}
     for corner in DROP_CORNERS:
         try:
-            figures[("tile", corner)] = table_drops(f"{drop_dir}/{corner}.tsv")
+            figures[("tile", corner)] = tile_drops(f"{drop_dir}/{corner}.tsv")
             for instance in BLOCKS:
                 key = f"{instance}-{corner}"
                 if key not in block_reports:
                     raise Failure(f"no drop report of {key}")
-                figures[(instance, corner)] = rail_drops(block_reports[key])
+                figures[(instance, corner)] = report_drops(block_reports[key])
         except Unreadable as error:
             raise Failure(str(error))
     return figures
@@ -258,8 +258,8 @@ def feeds_block(run, points, sources):
     intro = paragraph(f"""The feed points of each rail are listed below, from the grid stage of
         the layout of run {run}. They are the sources of the sign-off configuration, one for
         one. Each block keeps its own points at the places of its own sign-off moved by its
-        corner, and the tile adds its own on the channel straps of both patterns, none on a
-        join.""")
+        corner, and the tile adds its own on the channel straps of both patterns and one at
+        the middle of every join to a block's strap end.""")
     return "\n\n".join([intro, table(f"Feed points of each rail, run {run}", header, rows)])
 
 
@@ -285,18 +285,27 @@ def chains_block(run, lengths):
 
 def drop_block(run, figures):
     rows = []
+    held = True
     for corner in DROP_CORNERS:
         for rail in RAILS:
-            rows.append([[corner], [rail], [f"{figures[('tile', corner)][rail]:.2f}"],
-                         *[[f"{figures[(instance, corner)][rail]:.2f}"] for instance in BLOCKS]])
-    header = [[["Corner"], ["Rail"], ["Tile grid"], ["Packer"], ["Derivative"]]]
-    worst = max(value for key, rails in figures.items() for value in rails.values())
+            tile = figures[("tile", corner)][rail]
+            joins = [tile[instance] for instance in BLOCKS]
+            held = held and all(unfed == 0 for _, unfed, _ in joins)
+            rows.append([[corner], [rail], [f"{tile['tile'][0]:.2f}"],
+                         *[[f"{figures[(instance, corner)][rail]:.2f}"] for instance in BLOCKS],
+                         [" and ".join(f"{count - unfed} of {count}" for _, unfed, count in joins)]])
+    header = [[["Corner"], ["Rail"], ["Tile"], ["Packer"], ["Derivative"], ["Joins held"]]]
+    worst = max(value for key, rails in figures.items() if key[0] != "tile" for value in rails.values())
     intro = paragraph(f"""The static drop of each rail is listed below in percent of the supply:
-        the tile's own grid fed at its own points with the blocks drawing nothing there, and each
-        block's own drop from its runs of 943 ps, fed at its own points (run {run}).""")
-    after = paragraph(f"""Every rail stays within 3% at each level, the worst at {worst:.2f}%. The
-        sign-off command takes no feed point on a block's supply pins, so these are the
-        project's own figures.""")
+        the tile's own grid fed at its own points with the blocks drawing nothing there, each
+        block's own drop from its runs of 943 ps, fed at its own points, and the joins to each
+        block's straps (packer, then derivative) that a feed point of the tile holds (run {run}).""")
+    if not held:
+        raise Failure("a join to a block's strap has no feed point, so the drops add there")
+    after = paragraph(f"""Every join is held by a feed point, so no level's drop adds to another's,
+        and every rail stays within 3% at each level, the worst at {worst:.2f}%. The sign-off
+        command takes no feed point on a block's supply pins, so these are the project's own
+        figures.""")
     return "\n\n".join([intro, table(f"Static drop of each rail, run {run} (%)", header, rows), after])
 
 

@@ -3,12 +3,15 @@
 # ==============================================================================
 
 # Run by the router with TILE_LAYOUT, STACK_DIR, BLOCK_VIEWS, SDC, CORNER,
-# SUPPLY (volts), FEEDS (the grid stage's feed point list), ACTIVITY and
-# OUTPUT set. A tile of several blocks names the stems of their views in
+# SUPPLY (volts), FEEDS and JOINS (the grid stage's lists of feed points and
+# of joins to the blocks' straps), ACTIVITY and OUTPUT set. A tile of several blocks names the stems of their views in
 # BLOCKS and its own top in TILE_TOP. A block draws no current here: its
 # own feed points, ideal sources, supply it, and its drop comes from its
 # own runs. The tile's cells are fed at the tile's own feed points alone,
-# so none of its current reaches them through a block.
+# so none of its current reaches them through a block. Each block's joins
+# are counted with and without a feed point of the tile, and the tile's
+# worst drop next to them is reported apart, since only through its joins
+# can the tile's drop add to a block's.
 
 set kit_dir $::env(FLOW_HOME)/platforms/asap7
 set corner  $::env(CORNER)
@@ -58,8 +61,37 @@ set stream [open $::env(FEEDS)]
 set feeds [split [string trim [read $stream]] \n]
 close $stream
 
+# Joins of each block, and the tile's feed points that lie on them
+set single [lindex [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}
+}] 0]
+set stream [open $::env(JOINS)]
+set joins {}
+foreach line [split [string trim [read $stream]] \n] {
+    if {[llength $line] == 6} {
+        set line [linsert $line 0 $single]
+    }
+    if {[llength $line] != 7} {
+        error "tile drop: unread line of $::env(JOINS): $line"
+    }
+    lassign $line owner net side x0 y0 x1 y1
+    set fed 0
+    foreach feed $feeds {
+        lassign $feed name feed_owner layer x y
+        if {$name eq $net && $feed_owner eq "tile" && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            set fed 1
+        }
+    }
+    lappend joins [list $owner $net $fed [expr {$x0 - 3.0}] [expr {$y0 - 6.0}] [expr {$x1 + 3.0}] [expr {$y1 + 6.0}]]
+}
+close $stream
+set owners [lsort -unique [lmap join $joins {lindex $join 0}]]
+if {[llength $owners] == 0} {
+    error "tile drop: no join in $::env(JOINS)"
+}
+
 set table [open $::env(OUTPUT) w]
-puts $table [join {net corner sources drop_mv drop_pct} \t]
+puts $table [join {net corner part sources unfed drop_mv drop_pct pin} \t]
 foreach net {VDD VSS} {
     set sources {}
     foreach line $feeds {
@@ -80,23 +112,54 @@ foreach net {VDD VSS} {
     set voltages $::env(OUTPUT).$net.csv
     analyze_power_grid -net $net -vsrc $vsrc -voltage_file $voltages
 
-    # Worst pin voltage against the source's
+    # Worst pin voltage against the source's, over the tile and next to
+    # each block's joins
     set stream [open $voltages]
     set rows [lrange [split [string trim [read $stream]] \n] 1 end]
     close $stream
     if {[llength $rows] == 0} {
         error "tile drop: no pin voltage of $net was written"
     }
-    set worst 0.0
+    set worst [dict create tile {0.0 {}}]
+    foreach owner $owners {
+        dict set worst $owner {0.0 {}}
+    }
     foreach row $rows {
-        set volts [lindex [split $row ,] end]
-        if {![string is double -strict [string trim $volts]]} {
+        lassign [split $row ,] pin terminal layer x y volts
+        if {![string is double -strict $x] || ![string is double -strict $y]
+            || ![string is double -strict [string trim $volts]]} {
             error "tile drop: unread line of $voltages: $row"
         }
         set drop [expr {$net eq "VDD" ? $supply - $volts : $volts}]
-        set worst [expr {max($worst, $drop)}]
+        set parts [list tile]
+        foreach join $joins {
+            lassign $join owner join_net fed x0 y0 x1 y1
+            if {$join_net eq $net && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                lappend parts $owner
+            }
+        }
+        foreach part [lsort -unique $parts] {
+            if {$drop > [lindex [dict get $worst $part] 0]} {
+                dict set worst $part [list $drop $pin]
+            }
+        }
     }
-    puts $table [format "%s\t%s\t%d\t%.3f\t%.4f" $net $corner [llength $sources] [expr {$worst * 1000}] \
-        [expr {100 * $worst / $supply}]]
+
+    foreach part [concat tile $owners] {
+        lassign [dict get $worst $part] drop pin
+        if {$pin eq ""} {
+            error "tile drop: no pin of $net lies next to the joins of $part"
+        }
+        if {$part eq "tile"} {
+            set count [llength $sources]
+            set unfed 0
+        } else {
+            set own [lsearch -all -inline -exact -index 0 [lsearch -all -inline -exact -index 1 $joins $net] $part]
+            set count [llength $own]
+            set unfed [llength [lsearch -all -exact -index 2 $own 0]]
+        }
+        puts $table [format "%s\t%s\t%s\t%d\t%d\t%.3f\t%.4f\t%s" $net $corner $part $count $unfed \
+            [expr {$drop * 1000}] [expr {100 * $drop / $supply}] $pin]
+    }
 }
 close $table

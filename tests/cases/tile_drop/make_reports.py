@@ -16,19 +16,62 @@ def report(items):
                                                           for name, text in items]}}}
 
 
+def rail(name, percent):
+    return (f"drop/{name}", f"{percent:.4f} % (at most 3), {6.3 * percent:.1f} mV at u_x (1.0, 2.0)")
+
+
+# Blocks' reports: within the limit, over it, near it, a rail missing, an
+# item that cannot be read
 cases = {
-    "good": [("drop/VDD", "1.2000 % (at most 3), 7.6 mV at u_a (1.0, 2.0)"),
-             ("drop/VSS", "0.9000 % (at most 3), 5.7 mV at u_b (3.0, 4.0)")],
-    "over": [("drop/VDD", "3.2000 % (at most 5), 20.2 mV at u_a (1.0, 2.0)"),
-             ("drop/VSS", "0.9000 % (at most 5), 5.7 mV at u_b (3.0, 4.0)")],
-    "missing": [("drop/VDD", "1.2000 % (at most 3), 7.6 mV at u_a (1.0, 2.0)")],
-    "unread": [("drop/VDD", "1.2000 % (at most 3), 7.6 mV at u_a (1.0, 2.0)"),
-               ("drop/VSS", "about one percent")],
+    "good": [rail("VDD", 1.2), rail("VSS", 0.9)],
+    "over": [rail("VDD", 3.2), rail("VSS", 0.9)],
+    "near": [rail("VDD", 2.7), rail("VSS", 2.7)],
+    "missing": [rail("VDD", 1.2)],
+    "unread": [rail("VDD", 1.2), ("drop/VSS", "about one percent")],
 }
 for name, items in cases.items():
     with open(os.path.join(out_dir, f"{name}.json"), "w") as handle:
         json.dump(report(items), handle, indent=1)
 
-# The tile's own table, with the ground rail left out
-with open(os.path.join(out_dir, "table.tsv"), "w") as handle:
-    handle.write("net\tcorner\tsources\tdrop_mv\tdrop_pct\nVDD\tSS\t20\t2.405\t0.3817\n")
+
+# Tile tables: the tile's worst drop, then for each block its joins, the
+# joins without a feed point and the tile's worst drop next to them
+def tile_table(name, rows):
+    with open(os.path.join(out_dir, name), "w") as handle:
+        handle.write("net\tcorner\tpart\tsources\tunfed\tdrop_mv\tdrop_pct\tpin\n")
+        for net, part, unfed, drop in rows:
+            handle.write(f"{net}\tSS\t{part}\t22\t{unfed}\t{6.3 * drop:.3f}\t{drop:.4f}\tu_x\n")
+
+
+def tile_rows(tile, blocks):
+    rows = []
+    for net in ("VDD", "VSS"):
+        rows.append((net, "tile", 0, tile))
+        rows += [(net, name, unfed, joins) for name, unfed, joins in blocks]
+    return rows
+
+
+# Within 3% alone at either level, but over it once the drops next to the
+# joins are added: at the block's pins, at the tile's, and at a block's
+# from a second block. held.tsv has every join held by a feed point, so
+# that the same figures pass.
+tile_table("good.tsv", tile_rows(0.4, [("u_a", 22, 0.1)]))
+tile_table("sum_block.tsv", tile_rows(0.4, [("u_a", 22, 0.4)]))
+tile_table("held.tsv", tile_rows(0.4, [("u_a", 0, 0.4)]))
+tile_table("sum_tile.tsv", tile_rows(2.6, [("u_a", 22, 0.1)]))
+tile_table("two.tsv", tile_rows(0.4, [("u_a", 22, 0.1), ("u_b", 20, 0.1)]))
+tile_table("table.tsv", [("VDD", "tile", 0, 0.4), ("VDD", "u_a", 22, 0.1)])
+
+
+# Blocks' tables: worst drop and drop next to the strap ends
+def block_table(name, rows):
+    with open(os.path.join(out_dir, name), "w") as handle:
+        handle.write("net\tcorner\tsources\tdrop_mv\tdrop_pct\tjoins_mv\tjoins_pct\tworst_pin\tjoins_pin\n")
+        for net, drop, joins in rows:
+            handle.write(f"{net}\tSS\tblock\t{6.3 * drop:.3f}\t{drop:.4f}\t{6.3 * joins:.3f}\t{joins:.4f}\tu_x\tu_y\n")
+
+
+block_table("good_block.tsv", [("VDD", 1.2, 0.6), ("VSS", 0.9, 0.5)])
+block_table("near_block.tsv", [("VDD", 2.7, 0.6), ("VSS", 2.7, 0.5)])
+block_table("over_block.tsv", [("VDD", 3.2, 0.6), ("VSS", 0.9, 0.5)])
+block_table("other_block.tsv", [("VDD", 1.5, 0.6), ("VSS", 0.9, 0.5)])
