@@ -1524,6 +1524,35 @@ pair-check-drop-bad: $(PAIR_DROP_DIR)/SS.tsv $(foreach block,u_packer u_packer_l
 	    ,has joins of u_packer on VDD)
 
 # ------------------------------------------------------------------------------
+# Pair tile: hold buffers by cause
+# ------------------------------------------------------------------------------
+
+PAIR_HOLD_CAUSES := $(PAIR_DIR)/hold_causes.tsv
+PAIR_HOLD_BLOCKS := u_packer=views/eco/huffman_packer u_packer_l8=views/l8/huffman_packer_l8
+PAIR_HOLD_INPUTS  = $(addprefix $(PAIR_LAYOUT_DIR)/,packer_pair_tile.v packer_pair_tile.spef 7_cts.def 8_groute.def 10_eco.def)
+
+# pair_hold_causes LAYOUT TABLE [BUFFER_LIST]: one session at FF, where hold
+# is judged
+pair_hold_causes  = env HOLD_LAYOUT=$(1) HOLD_CORNER=FF HOLD_SDC=$(PAIR_SDC) HOLD_BLOCKS="$(PAIR_HOLD_BLOCKS)" \
+    HOLD_OUT=$(2) $(if $(3),HOLD_BUFFERS=$(3)) sta -no_splash -exit scripts/pair_hold_causes.tcl
+
+.PHONY: pair-hold-causes pair-hold-causes-bad
+pair-hold-causes: $(PAIR_HOLD_CAUSES)
+
+$(PAIR_HOLD_CAUSES): scripts/pair_hold_causes.tcl $(PAIR_HOLD_INPUTS) $(PAIR_SDC) $(PAIR_BLOCK_FILES)
+	$(call pair_hold_causes,$(PAIR_LAYOUT_DIR),$@.new,$(PAIR_DIR)/hold_buffers.tsv) \
+	    > $(PAIR_DIR)/hold_causes.log 2>&1 || { grep -v '^Warning' $(PAIR_DIR)/hold_causes.log | tail -n 5; exit 1; }
+	mv $@.new $@
+	column -t $@
+
+# A layout without the database of global routing must stop the count.
+pair-hold-causes-bad: $(PAIR_HOLD_INPUTS)
+	@rm -rf $(CHECKS_DIR)/hold_causes
+	@mkdir -p $(CHECKS_DIR)/hold_causes
+	@ln -s $(abspath $(filter-out %/8_groute.def,$(PAIR_HOLD_INPUTS))) $(CHECKS_DIR)/hold_causes/
+	$(call checks_expect_fail,pair-hold-causes-bad,$(call pair_hold_causes,$(CHECKS_DIR)/hold_causes,$(CHECKS_DIR)/hold_causes/out.tsv),missing input: .*/8_groute.def)
+
+# ------------------------------------------------------------------------------
 # Pair tile: sign-off and own checks
 # ------------------------------------------------------------------------------
 
@@ -1538,7 +1567,7 @@ pair-function: $(PAIR_SRC)/design.json
 # stands in.
 SIGNOFF_RUNS  += signoff-layout-packer_pair_tile
 SIGNOFF_STEPS += pair-final-check-layers pair-check-gds-cells pair-check-gds-cells-bad pair-check-scan pair-check-scan-bad \
-                 pair-check-drop pair-check-drop-bad pair-flat pair-flat-bad
+                 pair-check-drop pair-check-drop-bad pair-flat pair-flat-bad pair-hold-causes pair-hold-causes-bad
 signoff-layout-packer_pair_tile: signoff-layout-huffman_packer_eco signoff-layout-huffman_packer_l8
 signoff: pair-source pair-gds
 

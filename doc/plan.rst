@@ -2071,6 +2071,35 @@ derivative's pin is clocked 38.9 ps after the packer's at SS, against the
 23.8 ps that the two insertion delays alone would ask. The tile's own tree
 has one delay buffer ahead of it on each clock.
 
+These are the tree stage's estimates. On the routed layout, extracted, the
+packer's registers are clocked 13.7 ps after the tile's at FF and the
+derivative's 5.9 ps after, so the hold buffers that the tree stage and
+global route put on the blocks' outputs are not needed there. The 2,404
+hold buffers of the layout divide by cause as listed below, each with the
+worst hold path through it, at FF (run pair-06, ``make pair-hold-causes``).
+
+.. table:: Hold buffers of the pair tile by cause (run pair-06)
+
+   ==========================  =======  =========  ====================  ==================
+   Cause                       Buffers  Endpoints  Skew, median, ps      Delay needed,
+                                                                         median, ps
+   ==========================  =======  =========  ====================  ==================
+   input ports                 1,261    412        27.1                  41.9
+   packer into the tile        521      137        121.6                 -31.9
+   derivative into the tile    303      132        111.9                 -37.2
+   tile into either block      0        0
+   tile register to register   319      194        28.6                  -11.3
+   ==========================  =======  =========  ====================  ==================
+
+The input ports dominate. Their minimum input delay counts from the
+early arrival of the register at the tile's mean, while the capturing
+register is timed at its late arrival, and the 5% derate on about 190 ps
+of tree gives the 27 ps. Feeding the input stages' clock gates one level up
+the tree, as the packer does, cut the buffers at global route from 2,216
+to 1,677 with both margins held, but made the derivative's timing model
+1.03 ps optimistic against flat timing at ``scan_out[1]``, over its 1 ps
+bar, and was not kept (run pair-07).
+
 16.6 Scan
 ---------
 

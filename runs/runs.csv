@@ -99,6 +99,8 @@ tile-11,both tiles: --only power and ir with version 1.6d: power passed (74.187 
 pair-04,pair tile: --only power and ir with version 1.6d: power passed (127.85 mW); ir refused the blocks' feed points (on no wire of VDD),,,,,,,tile-03.rst
 tile-12,both tiles: --only power and ir on a trial copy of the final DEF with the tile's M7 drawn onto the block's supply pins: ir ran and failed (11.57% and 13.06% at the block's one node),,,,,,,tile-03.rst
 pair-05,pair tile: --only power and ir on a trial copy of the final DEF with the tile's M7 drawn onto both blocks' supply pins: ir ran and failed (11.67% VDD and 11.61% VSS at the packer's one node),,,,,,,tile-03.rst
+pair-06,pair tile hold buffers counted by cause at FF on the layout of run release-12 rebuilt from the head: 2404 = input ports 1261; packer into tile 521; derivative into tile 303; tile to tile 319; into the blocks 0; by stage tree 1226; global route 990; ECO 188; the 824 from the blocks are not needed on the routed layout; flow's final slack,79.9,0.0,13.3,0,0,736.3,pair-06.rst
+pair-07,pair tile with the input stages' clock gates fed one level up the tree (one attempt at the input ports' hold): 1677 hold buffers at global route against 2216 (input ports 743 against 1106); setup 73.7 ps at SS and hold 11.4 ps at FF at global route; 1887 in the final layout; sign-off setup 75.3 ps and hold 12.6 ps; pair-flat: the derivative's model 1.03 ps optimistic at scan_out[1] hold (bar 1 ps); not kept,75.3,0.0,12.6,0,0,685.0,pair-06.rst
 tile-13,packer tile: drop check with each level's drop and the other's next to the 44 joins added (layout of release 1.3 rebuilt from fa4390b); worst sum 2.86% at the block's pins (VDD; 833 ps; SS); passed,,,,,,,tile-04.rst
 pair-08,pair tile: the same drop check on the layout of release 1.6 with no join held by a feed point; sums at the blocks' pins 3.60% (packer) and 3.48% (derivative) on VDD at SS; failed,,,,,,,tile-04.rst
 pair-09,pair tile with a feed point of the tile at the middle of each of the 82 joins (grid stage only; the same DEF); drop check passed (worst 2.69% at the derivative); whole sign-off run at the release bars: 29 passed; ir open (tool),85.0,0.0,12.7,0,0,736.3,tile-04.rst
