@@ -1279,6 +1279,13 @@ endef
 $(addprefix $(TILE_LAYOUT_DIR)/reports/,3_feed_points.txt 3_block_joins.txt): $(TILE_LAYOUT_DIR)/3_power_grid.odb ;
 $(addprefix $(PAIR_LAYOUT_DIR)/reports/,3_feed_points.txt 3_block_joins.txt): $(PAIR_LAYOUT_DIR)/3_power_grid.odb ;
 
+# The supply above M7 keeps 0.2% of the limit at every feed point, and each
+# level's drop, with the others' added wherever a join holds no feed point,
+# takes at most the remaining 2.8%: the released blocks need up to 2.76%
+# (the packer at 833 ps, VDD at SS) and cannot change (the plan, section
+# 14.8).
+DROP_ABOVE_M7 := 0.2
+
 TILE_DROP_GRADES = 943:huffman_packer_eco 833:huffman_packer_1200_eco
 tile_drop_case   = --tile $(1)-$(3) $(TILE_DIR)/drop/$(1)-$(3).tsv \
     --block $(1)-$(3) u_packer $(call block_drop_report,$(2),$(3)) $(TILE_DIR)/drop/block-$(1)-$(3).tsv
@@ -1293,16 +1300,17 @@ $(foreach grade,$(TILE_DROP_GRADES),$(foreach corner,SS TT FF,$(eval $(call bloc
 
 .PHONY: tile-check-drop tile-check-drop-bad
 tile-check-drop: $(TILE_DROP_TABLES)
-	$(call checks_run,tile_drop,python3 scripts/check_tile_drop.py $(TILE_DROP_CASES))
+	$(call checks_run,tile_drop,python3 scripts/check_tile_drop.py --above-m7 $(DROP_ABOVE_M7) $(TILE_DROP_CASES))
 
 # Planted tables and reports: a tile and a block each within the limit
 # alone whose drops add to more next to the joins, at the block's pins, at
 # the tile's and from a second block, a block's drop over the limit, a
 # block's table that is not its report's, a rail missing, an unreadable
 # item and a report that does not exist. With every join held by a feed
-# point, the figures of the first must pass.
+# point, the figures of the first must pass, and a block within the limit
+# alone but over the levels' share must fail.
 TILE_DROP_BAD = $(CHECKS_DIR)/tile_drop_bad
-tile_drop_bad = python3 scripts/check_tile_drop.py --tile case $(TILE_DROP_BAD)/$(1) \
+tile_drop_bad = python3 scripts/check_tile_drop.py --above-m7 $(DROP_ABOVE_M7) --tile case $(TILE_DROP_BAD)/$(1) \
     --block case u_a $(TILE_DROP_BAD)/$(2) $(TILE_DROP_BAD)/$(3)
 
 tile-check-drop-bad:
@@ -1310,6 +1318,7 @@ tile-check-drop-bad:
 	python3 tests/cases/tile_drop/make_reports.py $(TILE_DROP_BAD)
 	$(call checks_run,tile_drop,$(call tile_drop_bad,good.tsv,good.json,good_block.tsv))
 	$(call checks_run,tile_drop,$(call tile_drop_bad,held.tsv,near.json,near_block.tsv))
+	$(call checks_expect_fail,tile-check-drop-bad-above,$(call tile_drop_bad,held.tsv,high.json,high_block.tsv),its own 2.900% and the drops next to the joins add to 2.900%)
 	$(call checks_expect_fail,tile-check-drop-bad-sum-block,$(call tile_drop_bad,sum_block.tsv,near.json,near_block.tsv),its own 2.700% and the drops next to the joins add to 3.100%)
 	$(call checks_expect_fail,tile-check-drop-bad-sum-tile,$(call tile_drop_bad,sum_tile.tsv,good.json,good_block.tsv),its own 2.600% and the drops next to the joins add to 3.200%)
 	$(call checks_expect_fail,tile-check-drop-bad-two,$(call tile_drop_bad,two.tsv,near.json,near_block.tsv) \
@@ -1504,7 +1513,7 @@ $(foreach block,$(PAIR_DROP_BLOCKS),$(foreach corner,SS TT FF,$(eval $(call bloc
 
 .PHONY: pair-check-drop pair-check-drop-bad
 pair-check-drop: $(PAIR_DROP_TABLES)
-	$(call checks_run,pair_drop,python3 scripts/check_tile_drop.py $(PAIR_DROP_CASES))
+	$(call checks_run,pair_drop,python3 scripts/check_tile_drop.py --above-m7 $(DROP_ABOVE_M7) $(PAIR_DROP_CASES))
 
 # The pair's real tables and reports at SS with a join of each block
 # planted as not held, so that each level's own drop and the others' next
@@ -1516,10 +1525,10 @@ pair-check-drop-bad: $(PAIR_DROP_DIR)/SS.tsv $(foreach block,u_packer u_packer_l
 	@mkdir -p $(PAIR_DROP_BAD)
 	awk -F '\t' -v OFS='\t' 'NR > 1 && $$3 != "tile" { $$5 = 1 } { print }' $(PAIR_DROP_DIR)/SS.tsv > $(PAIR_DROP_BAD)/open.tsv
 	grep -v u_packer_l8 $(PAIR_DROP_DIR)/SS.tsv > $(PAIR_DROP_BAD)/one.tsv
-	$(call checks_expect_fail,pair-check-drop-bad-open,python3 scripts/check_tile_drop.py --tile SS $(PAIR_DROP_BAD)/open.tsv \
+	$(call checks_expect_fail,pair-check-drop-bad-open,python3 scripts/check_tile_drop.py --above-m7 $(DROP_ABOVE_M7) --tile SS $(PAIR_DROP_BAD)/open.tsv \
 	    $(call pair_drop_block,u_packer,SS,huffman_packer_eco) $(call pair_drop_block,u_packer_l8,SS,huffman_packer_l8) \
 	    ,at the pins of u_packer_l8)
-	$(call checks_expect_fail,pair-check-drop-bad-one,python3 scripts/check_tile_drop.py --tile SS $(PAIR_DROP_BAD)/one.tsv \
+	$(call checks_expect_fail,pair-check-drop-bad-one,python3 scripts/check_tile_drop.py --above-m7 $(DROP_ABOVE_M7) --tile SS $(PAIR_DROP_BAD)/one.tsv \
 	    $(call pair_drop_block,u_packer,SS,huffman_packer_eco) $(call pair_drop_block,u_packer_l8,SS,huffman_packer_l8) \
 	    ,has joins of u_packer on VDD)
 

@@ -596,13 +596,15 @@ feed points at that corner.
 
 Where the parent lands its supply above M7 on the block's feed points, as
 both test tiles do, the parent's own grid does not stand under the block,
-and the drops of the two levels add only through the joins to the block's
-strap ends ("Huffman Literal Packer: Design Plan", sections 14.8 and 16.8).
-The parent then adds its own drop next to the joins to the block's drop,
-and the block's drop next to its strap ends to its own, and holds each sum
-within 3%, or holds every join with a feed point, so that no drop adds to
-another. The block's drop next to its strap ends is at most 0.81% (VDD at
-833 ps and SS, run tile-13).
+and the drops of the two levels add below the feed points only through the
+joins to the block's strap ends ("Huffman Literal Packer: Design Plan",
+sections 14.8 and 16.8). Both test tiles hold every join with a feed point
+of their own, so that no level's drop adds to another's there, and give
+each level 2.8% of the 3% and the supply above M7 the other 0.2%, which
+the block's figures above leave at every corner. A parent that leaves a
+join without a feed point must solve both grids at once: adding the other
+level's drop next to the joins gave at most 2.86% in the packer tile (run
+tile-13), but that sum does not bound the drop.
 
 The drop is static, and no dynamic drop was analysed. The SRAM share of the
 current rests on typical models and the specified power, so these figures
@@ -906,17 +908,17 @@ pins (seen again with its version 1.6d). Fed at the tile's own points
 alone, it gives 32.3% at 943 ps and 36.5% at 833 ps at the block, whose
 straps are then fed only at their ends. A parent must keep the block's 24
 feed points of each rail as sources. The tile's own grid and the block's
-own drop are each held by the project's check with the other's drop added
-where they meet (plan section 14.8): at 833 ps and SS the block's 2.76% on
-VDD and the tile's 0.10% next to the joins add to 2.86%, which leaves 0.14%
-to the supply above M7 (run tile-13). The command takes
+own drop are each held by the project's check to the share of 2.8%, with a
+feed point of the tile on every join so that neither adds to the other
+(plan section 14.8): the worst is the block's 2.76% on VDD at 833 ps and
+SS, and 0.2% is kept for the supply above M7 (run tile-14). The command takes
 a feed point only on a wire of the parent's own net: with the tile's M7
 drawn onto the block's M7 supply pins in a trial copy of its DEF, it took
 the block's points, but set the block's whole power at one node in its
 middle and gave 11.57% at 943 ps and 13.06% at 833 ps (runs tile-11 and
 tile-12). A parent whose drop solver does the same judges its own grid and
-the block's own drop apart and adds them where they meet, as this tile
-does.
+the block's own drop apart, and holds the joins with feed points, as this
+tile does.
 
 12.3 Figures
 ------------
@@ -1802,7 +1804,8 @@ own drop apart, as above. Where the two blocks stand side by side, each
 one's drop reaches the other through the channel between them unless every
 join holds a feed point: with the joins of release 1.6, the sums reached
 3.60% at the packer's pins and 3.48% at the derivative's on VDD at SS (run
-pair-08), and the tile now holds every join (plan section 16.8).
+pair-08), and the tile now holds every join with a feed point (plan section
+16.8).
 
 14.6 Scan order
 ---------------

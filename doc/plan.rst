@@ -779,8 +779,9 @@ core, so the current of the western codebook SRAMs flows east on M6 to it.
 With the vias and the M5 pitch above, the estimated worst drop on one
 placement was 19.0 mV with pairs at 7.5 um, 15.5 mV at 6 um and 14.0 mV at
 5 um, for 17.9%, 22.3% and 26.9% of the M6 tracks (run layout-16). The
-pitch of 6 um leaves 5.5 mV of the limit at the estimate, which read 0.7 to
-2.8 mV above the sign-off command. The worst drop of both grids is listed
+pitch of 6 um leaves 5.5 mV of the limit at TT (21.0 mV) at the estimate,
+and 3.5 mV at SS (18.9 mV), and the estimate read 0.7 to 2.8 mV above the
+sign-off command. The worst drop of both grids is listed
 below.
 
 .. table:: Worst static drop
@@ -812,7 +813,7 @@ The binding figure is that of the sign-off command, from the workload's
 activity. The block is one flat level, and it is judged against the whole
 3% from its own feed points. In the chip the drop of the supply above M7 at
 those points adds to it, and a parent's grid adds to it only where the two
-grids are joined (section 14.8). What the block leaves to the parent is
+grids are joined (section 14.8), so the block is held to 2.8% in a parent. What the block leaves to the parent is
 given in "Huffman Literal Packer: Integration Notes", section 7.3.
 
 10.4 Feed points and strap positions
@@ -1166,9 +1167,10 @@ own sign-off moved by its corner, because its drop figures assume them as
 ideal sources. The tile adds 20 of its own on each rail: on the M7 strap of
 each rail in the west and east channels, at the block's four feed rows
 30 um apart, and in the north and south channels at mid-height on the
-straps that continue the block's feed columns. No feed point lies on a
-join, so the block is never fed from its strap ends alone, and the drops of
-the two levels add only through the joins (section 14.8).
+straps that continue the block's feed columns. It also has one at the
+middle of every join, 22 a rail, so that no level's drop adds to the
+other's (section 14.8). The block keeps its own points, so it is never fed
+from its strap ends alone.
 
 14.6 Scan
 ---------
@@ -1220,8 +1222,8 @@ on its cells and nets and its crossing and reset bounds. The model may be
 at most 1 ps more optimistic than flat and at most 2% of the period more
 pessimistic, at every group of block pins. The other own checks are the
 layer check on the tile's GDS, the scan shift through every chain (section
-14.6) and the drop of each level with the other's added where they meet,
-within 3% on each rail (``make tile-check-drop``, section 14.8).
+14.6) and the drop of each level within its share of 2.8% on each rail
+(``make tile-check-drop``, section 14.8).
 
 14.8 Drop shared between the levels
 -----------------------------------
@@ -1231,72 +1233,77 @@ hierarchy it is shared between the levels, since their drops add. Where
 they add follows from where the block's feed points draw their current.
 There is no layer above M7, and the block's 24 feed points of each rail are
 feed points of the tile (section 14.5), where the supply above M7 lands as
-it does on the tile's own 20. The block's current therefore reaches its
-feed points from above and never through the tile's grid, and the tile's
-drop at those points is zero. The block's own drop, which is measured from
-them, does not stand on a drop of the tile.
+it does on the tile's own. The block's current therefore reaches its feed
+points from above and never through the tile's grid, and the tile's grid
+does not stand between the supply and the block. Every pin's drop is the
+drop of the supply above M7 at the feed points plus the drop below them.
 
-The two grids meet only at the 44 joins, where the tile's channel straps
-are drawn onto the ends of the block's straps. The drop at any pin is the
-sum of two parts, one caused by the tile's cells and one by the block's,
-each with both grids and every feed point in place. The tile's part has no
-current inside the block and is zero at the block's feed points, so inside
-the block it is at most its value at the joins. In the same way the
-block's part is at most, inside the tile, its value at the block's strap
-ends. The drops therefore add only through the joins: at the block's pins,
-the block's own drop and the tile's drop next to the joins; at the tile's
-pins, the tile's own drop and the block's drop next to its strap ends.
-Each figure is taken at the worst pin in reach: the tile's within 6 um
-beyond a strap end and 3 um to either side, from its own drop run, and the
-block's within 6 um inside a strap end, from the pin voltages of its own
-sign-off runs. Current flows down from M7 to the cells, so such a pin
-drops at least as much as the join above it.
+Below the feed points the two grids meet only at the 44 joins, where the
+tile's channel straps are drawn onto the ends of the block's straps. With
+ideal feed points, the drop below them is the sum of two parts, one caused
+by the tile's cells and one by the block's, each with both grids and every
+feed point in place. The tile's part has no current inside the block and is
+zero at the block's feed points, so inside the block it is at most its
+value at the joins, and the block's part likewise inside the tile. The
+drops of the two levels therefore add only through the joins. Their own
+runs do not bound the parts, though: each level's run leaves the other's
+grid out, and a path through the other grid between two joins of different
+drop can raise a level's worst pin above its own figure.
 
-This gives each level its share of the 3%. At the block's pins the block
-takes its own drop, the tile takes its drop next to the joins, and the
-rest is left to the supply above M7 at the feed points. At the tile's pins
-the tile takes its own drop and the block its drop next to its strap ends.
-The figures of the layout of release 1.3 are listed below, in percent of
-the supply (run tile-13).
+With the layout of release 1.3, adding each level's drop to the other's
+worst pin within 6 um of the joins gave at most 2.86% at the block's pins
+(VDD at 833 ps and SS, run tile-13), but for the reason above that sum is
+an estimate, not a bound. The tile's grid therefore holds every join with
+a feed point of its own at the join's middle, 22 on each rail. Every path
+between the two grids then passes a node that the supply above M7 holds, so
+neither level's current reaches the other's grid, each level's own run
+bounds the drop below the feed points at its pins, and the drops of the two
+levels no longer add. The grid stage wrote the same layout, so only the
+feed points of the sign-off configurations and the drop check changed (run
+tile-14).
 
-.. table:: Drop of each level and its sum where they meet (run tile-13, %)
+What still adds is the supply above M7, whose drop at the feed points
+comes on top of every level's. The 3% is shared accordingly: each level
+takes at most 2.8% below the feed points, and 0.2% is kept for the supply
+above M7. The share below M7 is set by the released blocks, which cannot
+change and need up to 2.76% (the packer at 833 ps, VDD at SS). The share
+above M7 is the parent's to meet with the feed points' currents, which it
+takes from each block's own run. The drop of each level on the layout of
+run tile-14 is listed below, in percent of the supply.
 
-   ======  ======  ====  =====  ========  =====  =====  =========  =====  =========
-   Grade   Corner  Rail  Block  Tile at   Sum    Tile   Block at   Sum    Left
-                                joins                   strap                above M7
-                                                        ends
-   ======  ======  ====  =====  ========  =====  =====  =========  =====  =========
-   943 ps  SS      VDD   2.45   0.08      2.53   0.34   0.71       1.05   0.47
-   943 ps  SS      VSS   2.00   0.20      2.19   0.45   0.57       1.03   0.81
-   943 ps  TT      VDD   2.00   0.08      2.08   0.35   0.59       0.94   0.92
-   943 ps  TT      VSS   1.69   0.20      1.89   0.46   0.47       0.94   1.11
-   943 ps  FF      VDD   1.66   0.09      1.76   0.37   0.51       0.88   1.24
-   943 ps  FF      VSS   1.47   0.21      1.68   0.50   0.41       0.90   1.32
-   833 ps  SS      VDD   2.76   0.10      2.86   0.38   0.81       1.19   0.14
-   833 ps  SS      VSS   2.25   0.22      2.48   0.51   0.65       1.16   0.52
-   833 ps  TT      VDD   2.25   0.09      2.35   0.39   0.67       1.06   0.65
-   833 ps  TT      VSS   1.90   0.22      2.13   0.52   0.53       1.06   0.87
-   833 ps  FF      VDD   1.88   0.10      1.98   0.42   0.58       1.00   1.02
-   833 ps  FF      VSS   1.66   0.24      1.90   0.56   0.46       1.02   1.10
-   ======  ======  ====  =====  ========  =====  =====  =========  =====  =========
+.. table:: Drop of each level with every join held (run tile-14, %)
 
-The binding share is that of VDD at 833 ps and SS: the block takes 2.76%,
-the tile 0.10% next to the joins, and 0.14% (0.9 mV) is left to the supply
-above M7 at the feed points. Summed whole, as if the tile's worst pin lay
-at the block's, the two levels would read 3.14% there, but the tile's worst
-pin is a clock buffer in the east channel, 58 um from the nearest join.
-``make tile-check-drop`` holds both sums on each rail at SS, TT and FF and
-at both grades to 3%, and fails on planted figures that lie within 3% at
-each level alone but not when added.
+   ======  ======  ====  =====  ====  ===================
+   Grade   Corner  Rail  Block  Tile  Left of the 3%
+   ======  ======  ====  =====  ====  ===================
+   943 ps  SS      VDD   2.45   0.34  0.55
+   943 ps  SS      VSS   2.00   0.45  1.00
+   943 ps  TT      VDD   2.00   0.35  1.00
+   943 ps  TT      VSS   1.69   0.46  1.31
+   943 ps  FF      VDD   1.66   0.37  1.34
+   943 ps  FF      VSS   1.47   0.50  1.53
+   833 ps  SS      VDD   2.76   0.38  0.24
+   833 ps  SS      VSS   2.25   0.51  0.75
+   833 ps  TT      VDD   2.25   0.39  0.75
+   833 ps  TT      VSS   1.90   0.52  1.10
+   833 ps  FF      VDD   1.88   0.42  1.12
+   833 ps  FF      VSS   1.66   0.56  1.34
+   ======  ======  ====  =====  ====  ===================
 
-These sums are bounds, not a solution of both grids at once, which the
-sign-off command cannot run at the tile (``tb/pending``). The current that
-a join carries between the levels is not solved, and a current between two
-joins through the other level's grid is bounded only by the largest value
-at the joins. A parent that fed the block through its own grid, with no
-supply above M7 over the block, would have to solve its drop at the
-block's feed points with the block's current through it, and the block's
-whole drop would add to that. Neither tile does so.
+``make tile-check-drop`` reads from the grid stage's lists which joins hold
+a feed point. At a join that holds none, it adds the other level's worst
+pin next to the joins to each level's own drop, as the estimate above
+does. It holds every level's sum on each rail at SS, TT and FF and at both
+grades to 2.8%, and fails on planted figures that lie within 3% at each
+level alone but not when added, and on a level within 3% but over 2.8%.
+The drop is static, both grids are not solved at once, which the sign-off
+command cannot do at the tile (``tb/pending``), and the feed points are
+taken as ideal: with the supply's own resistance, a feed point at a join
+carries current of both levels, which is that supply's drop and within its
+share. A parent that fed the block through its own grid, with no supply
+above M7 over the block, would have to solve its own drop at the block's
+feed points with the block's current through it and add the block's whole
+drop to it.
 
 15. Eight-lane derivative
 =========================
@@ -2125,7 +2132,8 @@ optimistic and at most 2% of the period more pessimistic than flat at
 every group of its pins. The other own checks are the merged GDS (one top
 cell ``packer_pair_tile``, and no cell name drawn differently by two
 sources, ``make pair-check-gds-cells``), the layer check, the scan flush
-through every chain and the drop of each level, held as in section 16.8
+through every chain and the drop of each level, held to its share as in
+section 16.8
 (``make pair-check-drop``).
 
 16.8 Drop shared between the levels
@@ -2133,13 +2141,13 @@ through every chain and the drop of each level, held as in section 16.8
 
 Both blocks' feed points take the supply from above M7, as in the packer
 tile, so the drops of the levels add only through the joins (section
-14.8). In the pair, though, the packer's south strap ends and the
-derivative's north strap ends meet the same channel, 8.64 um high, where
-the tile's straps of both patterns are tied by the M6 strap pair. Each
-block's part of the drop therefore reaches the other block through the
-tile's grid, and is bounded there only by its value next to its own strap
-ends. With the joins of release 1.6, none of which held a feed point, the
-sums at the blocks' pins reach the figures below at SS (run pair-08).
+14.8). In the pair, the packer's south strap ends and the derivative's
+north strap ends also meet the same channel, 8.64 um high, where the
+tile's straps of both patterns are tied by the M6 strap pair, so each
+block's part of the drop reaches the other block through the tile's grid.
+With the joins of release 1.6, none of which held a feed point, the
+estimate of section 14.8, with the other block's worst pin next to its
+strap ends added as well, reaches the figures below at SS (run pair-08).
 
 .. table:: Sums at the blocks' pins with the joins of release 1.6, SS (run pair-08, %)
 
@@ -2157,8 +2165,9 @@ The tile's grid was therefore given a feed point at the middle of every
 join, so that the supply above M7 holds each join (run pair-09). Every path
 between the levels passes a join, so no block's current reaches the tile's
 cells or the other block, and the tile's current reaches no block: no
-level's drop adds to another's, and each is held to 3% alone, with the
-rest of its worst rail left to the supply above M7. The grid stage wrote
+level's drop adds to another's below the feed points, and each level is
+held to the share of 2.8% alone, with 0.2% kept for the supply above M7
+(section 14.8). The grid stage wrote
 the same layout, so the layout was not redone after it, and only the feed
 points of the tile's sign-off configuration and its own drop check changed.
 The drops of run pair-09 are listed below.
@@ -2166,7 +2175,7 @@ The drops of run pair-09 are listed below.
 .. table:: Drop of each level with every join held (run pair-09, %)
 
    ======  ====  ====  ======  ==========  =========================
-   Corner  Rail  Tile  Packer  Derivative  Left above M7, worst pin
+   Corner  Rail  Tile  Packer  Derivative  Left of the 3%, worst pin
    ======  ====  ====  ======  ==========  =========================
    SS      VDD   0.37  2.45    2.69        0.31
    SS      VSS   0.36  2.00    1.91        1.00
@@ -2178,6 +2187,6 @@ The drops of run pair-09 are listed below.
 
 ``make pair-check-drop`` reads which joins hold a feed point from the grid
 stage's lists, adds the drops wherever a join is not held, and holds every
-level to 3% on each rail at SS, TT and FF. Its planted fault marks the
+level to 2.8% on each rail at SS, TT and FF. Its planted fault marks the
 joins of both blocks as not held, which must fail at the derivative's
 pins, where each level lies within 3% alone.

@@ -79,6 +79,7 @@ proc boxes_on {net_name layer_name} {
 
 set transform [$inst getTransform]
 set joins 0
+set join_centres {}
 set report [open $build_dir/reports/3_block_joins.txt w]
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
@@ -122,6 +123,8 @@ foreach net_name {VDD VSS} {
                     puts $report [format "%s %s %.3f %.3f %.3f %.3f" $net_name $side \
                         [expr {[$pin xMin] / double($dbu)}] [expr {$y1 / double($dbu)}] \
                         [expr {[$pin xMax] / double($dbu)}] [expr {$y2 / double($dbu)}]]
+                    lappend join_centres [list $net_name [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}] \
+                        [expr {($y1 + $y2) / 2.0 / $dbu}]]
                     incr joins
                 }
             }
@@ -150,7 +153,9 @@ foreach net {VDD VSS} {
 # own sign-off, moved by its corner. The tile adds its own: on the M7 strap
 # of each rail in the west and east channels, on the block's feed rows, and
 # in the north and south channels on the straps that continue the block's
-# feed columns, at the channel's middle.
+# feed columns, at the channel's middle. It also has one at the middle of
+# every join, so that the supply above M7 holds each join and neither
+# level's current reaches the other's grid (the plan, section 14.8).
 proc strap_centres {net_name} {
     set centres {}
     foreach box [boxes_on $net_name M7] {
@@ -179,6 +184,9 @@ foreach net_name {VDD VSS} {
             puts $report [format "%s tile M7 %.3f %.3f" $net_name $x $south_y]
             puts $report [format "%s tile M7 %.3f %.3f" $net_name $x $north_y]
         }
+    }
+    foreach centre [lsearch -all -inline -exact -index 0 $join_centres $net_name] {
+        puts $report [format "%s tile M7 %.3f %.3f" {*}[linsert [lrange $centre 1 2] 0 $net_name]]
     }
 }
 close $report

@@ -104,3 +104,4 @@ pair-07,pair tile with the input stages' clock gates fed one level up the tree (
 tile-13,packer tile: drop check with each level's drop and the other's next to the 44 joins added (layout of release 1.3 rebuilt from fa4390b); worst sum 2.86% at the block's pins (VDD; 833 ps; SS); passed,,,,,,,tile-04.rst
 pair-08,pair tile: the same drop check on the layout of release 1.6 with no join held by a feed point; sums at the blocks' pins 3.60% (packer) and 3.48% (derivative) on VDD at SS; failed,,,,,,,tile-04.rst
 pair-09,pair tile with a feed point of the tile at the middle of each of the 82 joins (grid stage only; the same DEF); drop check passed (worst 2.69% at the derivative); whole sign-off run at the release bars: 29 passed; ir open (tool),85.0,0.0,12.7,0,0,736.3,tile-04.rst
+tile-14,packer tile with a feed point of the tile at the middle of each of the 44 joins (grid stage only; the same DEF); drop check with each level held to 2.8% and 0.2% kept above M7: passed (worst 2.76% at the block; VDD; 833 ps; SS),,,,,,,tile-04.rst

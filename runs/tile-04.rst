@@ -2,9 +2,9 @@
 .. tile-04.rst: the drop shared between the tiles and their blocks
 .. ===========================================================================
 
-===================================================================
-Runs tile-13, pair-08 and pair-09: Drop Shared Between the Levels
-===================================================================
+===========================================================================
+Runs tile-13, tile-14, pair-08 and pair-09: Drop Shared Between the Levels
+===========================================================================
 
 The specification shares the drop limit between the levels of a
 hierarchy, since their drops add. Until these runs, ``make
@@ -46,8 +46,13 @@ block's (2.76%) would read 3.14%, over the limit. The tile's worst pin is
 a clock buffer in the east channel (``clkbuf_leaf_2__0665_`` at 199.7,
 67.2), 58 um from the nearest join, and next to the joins the tile drops
 at most 0.10% on VDD there. The sums stay within 3% at every rail, corner
-and grade, so the tile's grid was not changed. The tightest leaves 0.14%
-to the supply above M7 (VDD, 833 ps, SS).
+and grade, the tightest leaving 0.14% (VDD, 833 ps, SS). A review of the
+derivation then showed that these sums are estimates, not bounds: each
+level's own run leaves the other's grid out, and a tile path between two
+strap ends of different drop can raise the block's worst pin above its own
+figure (the block's strap ends differ by up to 0.71% at SS). It also
+showed that the plan set no share for the supply above M7. Both are
+mended in section 4.
 
 2. The pair tile as released (pair-08)
 ======================================
@@ -113,13 +118,32 @@ still refuses the blocks' own feed points, so the ``ir`` row stays open::
 ``make integration-notes`` rewrote the pair tile's feed point and drop
 tables of the integration notes (section 14.5) from this run.
 
-4. Not checked
+4. Every join held at the packer tile (tile-14)
+===============================================
+
+The packer tile's grid stage now puts a feed point of the tile at the
+middle of each of its 44 joins, 22 on each rail
+(``flow/tile_power_grid.tcl``), and its sign-off configurations list them
+after the tile's other 20 a rail. The grid stage wrote the same DEF byte
+for byte, so the layout is that of release 1.3. The check now holds every
+level to 2.8% of the 3%, keeping 0.2% for the supply above M7, and
+``make tile-check-drop-bad`` adds a held block at 2.9% that must fail::
+
+   833-SS    VDD  at tile      own  0.382  added nothing, joins held  = 0.382%
+   833-SS    VDD  at u_packer  own  2.763  added nothing, joins held  = 2.763%
+   tile drop PASS: at the pins of every level of 6 runs, on both rails, the drops add to at most 2.8%, leaving 0.2% of 3.0% above M7
+   tile-check-drop-bad-above PASS: failed as it must: ... its own 2.900% and the drops next to the joins add to 2.900%, over the levels' share of 2.8% of the 3.0%
+
+The tile's own drop is unchanged at its worst pins, and next to the joins
+it fell from 0.10% to 0.08% on VDD at SS (833 ps). The packer tile's
+sign-off runs with the new sources were made in the release run.
+
+5. Not checked
 ==============
 
-The sums are bounds from each level's own runs, not a solution of both
-grids at once, which the sign-off command cannot run at a tile
-(``tb/pending``). The current that a join carries between two levels is
-bounded, not solved, and each block's figure next to its strap ends is
-taken at its worst cell or SRAM pin within 6 um of a strap end, which
-drops at least as much as the strap end above it. The packer tile was not
-given feed points on its joins, since its sums stay within the limit.
+Both grids were not solved at once, which the sign-off command cannot do
+at a tile (``tb/pending``), so where a join holds no feed point the check's
+sums are estimates. With every join held, each level's own run bounds its
+drop below the feed points, on the assumption that the supply above M7
+holds each feed point ideally. Its own drop, within the 0.2% kept for it,
+depends on the feed points' currents, which are not derived here.

@@ -84,7 +84,7 @@ def report_drops(path):
 
 # Drop at the pins of each level: its own, and where the joins are not all
 # held by feed points, the other levels' drops next to the joins
-def judge(label, tile, blocks, limit):
+def judge(label, tile, blocks, limit, share):
     lines, faults = [], []
     for rail in RAILS:
         parts = sorted(set(tile[rail]) - {"tile"})
@@ -105,15 +105,18 @@ def judge(label, tile, blocks, limit):
             total = own + sum(value for _, value in added)
             terms = " + ".join(f"{part} {value:.3f}" for part, value in added) or "nothing, joins held"
             lines.append(f"{label:<16} {rail:<4} at {level:<12} own {own:6.3f}  added {terms}  = {total:.3f}%")
-            if total > limit:
+            if total > share:
                 faults.append(f"{label} {rail}: at the pins of {level}, its own {own:.3f}% and the drops "
-                              f"next to the joins add to {total:.3f}%, over {limit}%")
+                              f"next to the joins add to {total:.3f}%, over the levels' share of {share:.1f}% "
+                              f"of the {limit}%")
     return lines, faults
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--limit", type=float, default=3.0)
+    parser.add_argument("--above-m7", type=float, required=True,
+                        help="share of the limit kept for the supply above M7, in percent")
     parser.add_argument("--tile", nargs=2, action="append", required=True, metavar=("LABEL", "TILE_TABLE"))
     parser.add_argument("--block", nargs=4, action="append", required=True,
                         metavar=("LABEL", "INSTANCE", "REPORT", "BLOCK_TABLE"))
@@ -136,7 +139,7 @@ def main():
                 blocks[name] = table
             if not blocks:
                 raise Unreadable(f"{label}: no block")
-            lines, found = judge(label, tile, blocks, args.limit)
+            lines, found = judge(label, tile, blocks, args.limit, args.limit - args.above_m7)
             print("\n".join(lines))
             faults += found
     except Unreadable as error:
@@ -145,10 +148,10 @@ def main():
     for fault in faults:
         print(f"tile drop: {fault}")
     if faults:
-        print(f"tile drop FAIL: {len(faults)} sums over {args.limit}%")
+        print(f"tile drop FAIL: {len(faults)} sums over the levels' share of {args.limit - args.above_m7:.1f}%")
         return 1
-    print(f"tile drop PASS: at the pins of every level of {len(args.tile)} runs, on both rails, "
-          f"the drops add to at most {args.limit}%")
+    print(f"tile drop PASS: at the pins of every level of {len(args.tile)} runs, on both rails, the drops "
+          f"add to at most {args.limit - args.above_m7:.1f}%, leaving {args.above_m7}% of {args.limit}% above M7")
     return 0
 
 

@@ -303,9 +303,9 @@ def drop_block(run, figures):
     if not held:
         raise Failure("a join to a block's strap has no feed point, so the drops add there")
     after = paragraph(f"""Every join is held by a feed point, so no level's drop adds to another's,
-        and every rail stays within 3% at each level, the worst at {worst:.2f}%. The sign-off
-        command takes no feed point on a block's supply pins, so these are the project's own
-        figures.""")
+        and every rail stays within the levels' share of 2.8% at each level, the worst at
+        {worst:.2f}%, which leaves 0.2% of the 3% to the supply above M7. The sign-off command
+        takes no feed point on a block's supply pins, so these are the project's own figures.""")
     return "\n\n".join([intro, table(f"Static drop of each rail, run {run} (%)", header, rows), after])
 
 

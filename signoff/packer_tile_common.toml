@@ -39,9 +39,10 @@ gds = ["$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds",
 # ------------------------------------------------------------------------------
 
 # The first 24 feed points of each rail are the packer's own, at the places
-# of its sign-off moved by the block's corner (17.280, 10.800). The other 20
-# are the tile's, on its channel straps, as the grid stage lists them in
-# reports/3_feed_points.txt.
+# of its sign-off moved by the block's corner (17.280, 10.800). The next 20
+# are the tile's on its channel straps, and the last 22 the tile's at the
+# middle of each join to a block's strap end, as the grid stage lists them
+# in reports/3_feed_points.txt.
 [power]
 corner      = "$power_corner"
 sources.VDD = [["M7", 32.400, 23.310], ["M7", 32.400, 53.310], ["M7", 32.400, 83.310], ["M7", 32.400, 113.310],
@@ -54,7 +55,13 @@ sources.VDD = [["M7", 32.400, 23.310], ["M7", 32.400, 53.310], ["M7", 32.400, 83
                ["M7", 32.400, 5.940], ["M7", 32.400, 130.680], ["M7", 62.352, 5.940], ["M7", 62.352, 130.680],
                ["M7", 92.304, 5.940], ["M7", 92.304, 130.680], ["M7", 122.256, 5.940], ["M7", 122.256, 130.680],
                ["M7", 152.208, 5.940], ["M7", 152.208, 130.680], ["M7", 182.160, 5.940], ["M7", 182.160, 130.680],
-               ["M7", 197.136, 23.310], ["M7", 197.136, 53.310], ["M7", 197.136, 83.310], ["M7", 197.136, 113.310]]
+               ["M7", 197.136, 23.310], ["M7", 197.136, 53.310], ["M7", 197.136, 83.310], ["M7", 197.136, 113.310],
+               ["M7", 182.160, 125.337], ["M7", 182.160, 11.284], ["M7", 167.184, 125.337], ["M7", 167.184, 11.284],
+               ["M7", 152.208, 125.337], ["M7", 152.208, 11.284], ["M7", 137.232, 125.337], ["M7", 137.232, 11.284],
+               ["M7", 122.256, 125.337], ["M7", 122.256, 11.284], ["M7", 107.280, 125.337], ["M7", 107.280, 11.284],
+               ["M7", 92.304, 125.337], ["M7", 92.304, 11.284], ["M7", 77.328, 125.337], ["M7", 77.328, 11.284],
+               ["M7", 62.352, 125.337], ["M7", 62.352, 11.284], ["M7", 47.376, 125.337], ["M7", 47.376, 11.284],
+               ["M7", 32.400, 125.337], ["M7", 32.400, 11.284]]
 sources.VSS = [["M7", 24.912, 23.310], ["M7", 24.912, 53.310], ["M7", 24.912, 83.310], ["M7", 24.912, 113.310],
                ["M7", 54.864, 23.310], ["M7", 54.864, 53.310], ["M7", 54.864, 83.310], ["M7", 54.864, 113.310],
                ["M7", 84.816, 23.310], ["M7", 84.816, 53.310], ["M7", 84.816, 83.310], ["M7", 84.816, 113.310],
@@ -65,7 +72,13 @@ sources.VSS = [["M7", 24.912, 23.310], ["M7", 24.912, 53.310], ["M7", 24.912, 83
                ["M7", 24.912, 5.940], ["M7", 24.912, 130.680], ["M7", 54.864, 5.940], ["M7", 54.864, 130.680],
                ["M7", 84.816, 5.940], ["M7", 84.816, 130.680], ["M7", 114.768, 5.940], ["M7", 114.768, 130.680],
                ["M7", 144.720, 5.940], ["M7", 144.720, 130.680], ["M7", 174.672, 5.940], ["M7", 174.672, 130.680],
-               ["M7", 204.624, 23.310], ["M7", 204.624, 53.310], ["M7", 204.624, 83.310], ["M7", 204.624, 113.310]]
+               ["M7", 204.624, 23.310], ["M7", 204.624, 53.310], ["M7", 204.624, 83.310], ["M7", 204.624, 113.310],
+               ["M7", 174.672, 125.337], ["M7", 174.672, 11.284], ["M7", 159.696, 125.337], ["M7", 159.696, 11.284],
+               ["M7", 144.720, 125.337], ["M7", 144.720, 11.284], ["M7", 129.744, 125.337], ["M7", 129.744, 11.284],
+               ["M7", 114.768, 125.337], ["M7", 114.768, 11.284], ["M7", 99.792, 125.337], ["M7", 99.792, 11.284],
+               ["M7", 84.816, 125.337], ["M7", 84.816, 11.284], ["M7", 69.840, 125.337], ["M7", 69.840, 11.284],
+               ["M7", 54.864, 125.337], ["M7", 54.864, 11.284], ["M7", 39.888, 125.337], ["M7", 39.888, 11.284],
+               ["M7", 24.912, 125.337], ["M7", 24.912, 11.284]]
 
 # ------------------------------------------------------------------------------
 # Memories inside the packer

@@ -20,12 +20,14 @@ def rail(name, percent):
     return (f"drop/{name}", f"{percent:.4f} % (at most 3), {6.3 * percent:.1f} mV at u_x (1.0, 2.0)")
 
 
-# Blocks' reports: within the limit, over it, near it, a rail missing, an
+# Blocks' reports: within the limit, over it, near it, within it but over
+# the levels' share, a rail missing, an
 # item that cannot be read
 cases = {
     "good": [rail("VDD", 1.2), rail("VSS", 0.9)],
     "over": [rail("VDD", 3.2), rail("VSS", 0.9)],
     "near": [rail("VDD", 2.7), rail("VSS", 2.7)],
+    "high": [rail("VDD", 2.9), rail("VSS", 2.7)],
     "missing": [rail("VDD", 1.2)],
     "unread": [rail("VDD", 1.2), ("drop/VSS", "about one percent")],
 }
@@ -73,5 +75,6 @@ def block_table(name, rows):
 
 block_table("good_block.tsv", [("VDD", 1.2, 0.6), ("VSS", 0.9, 0.5)])
 block_table("near_block.tsv", [("VDD", 2.7, 0.6), ("VSS", 2.7, 0.5)])
+block_table("high_block.tsv", [("VDD", 2.9, 0.6), ("VSS", 2.7, 0.5)])
 block_table("over_block.tsv", [("VDD", 3.2, 0.6), ("VSS", 0.9, 0.5)])
 block_table("other_block.tsv", [("VDD", 1.5, 0.6), ("VSS", 0.9, 0.5)])
