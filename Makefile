@@ -1597,7 +1597,7 @@ CI_TARGETS += pair-function tile-early pair-early
 # The figures of notes section 14 come from the pair's sign-off run, its
 # layout and reports, the scan trace, the drop tables and both blocks' drop
 # runs, and the flat comparison.
-PAIR_INTEGRATION_RUN ?= release-12
+PAIR_INTEGRATION_RUN ?= release-13
 PAIR_NOTES_RUN        = build/signoff/packer_pair_tile
 PAIR_NOTES_BAD        = $(CHECKS_DIR)/pair_notes_bad
 PAIR_BLOCK_DROPS      = $(foreach corner,SS TT FF,--block-drop u_packer-$(corner)=$(call block_drop_report,huffman_packer_eco,$(corner)) \

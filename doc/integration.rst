@@ -1686,12 +1686,13 @@ binds, and reads the skew at FF, where hold is judged.
 .. begin figures pair-clocks
 
 The balance of the tile's trees against each block is listed below, from
-the tree stage of the layout that run pair-09 judged. The tile's registers
-are counted at their mean arrival, each block's pin from the clock port,
-and each block's mean register arrival behind its pin. A positive
-difference means that the block's registers are clocked before the tile's.
+the tree stage of the layout that run release-13 judged. The tile's
+registers are counted at their mean arrival, each block's pin from the
+clock port, and each block's mean register arrival behind its pin. A
+positive difference means that the block's registers are clocked before the
+tile's.
 
-.. table:: Clock balance against each block, run pair-09 (ps)
+.. table:: Clock balance against each block, run release-13 (ps)
 
    ============  ======  ==========  =========  =====  =====  ==========  =======
    Clock         Corner  Block       Tile       Block  Block  Difference  Delay
@@ -1720,9 +1721,9 @@ ask 23.8 ps, and the rest lies within half a delay buffer.
 
 Both blocks repeat their M7 straps every 14.976 um per rail. Their
 patterns, counted from each block's corner, and the joins that the tile
-draws to their strap ends in the layout of run pair-09 are listed below.
+draws to their strap ends in the layout of run release-13 are listed below.
 
-.. table:: M7 strap patterns of the blocks, run pair-09
+.. table:: M7 strap patterns of the blocks, run release-13
 
    ==========  ===============  =========  =========  ===============  =====
    Block       Corner, um       First VDD  First VSS  VDD strap        Joins
@@ -1746,13 +1747,13 @@ apart must draw ties of its own.
 .. begin figures pair-feeds
 
 The feed points of each rail are listed below, from the grid stage of the
-layout of run pair-09. They are the sources of the sign-off configuration,
-one for one. Each block keeps its own points at the places of its own
-sign-off moved by its corner, and the tile adds its own on the channel
-straps of both patterns and one at the middle of every join to a block's
-strap end.
+layout of run release-13. They are the sources of the sign-off
+configuration, one for one. Each block keeps its own points at the places
+of its own sign-off moved by its corner, and the tile adds its own on the
+channel straps of both patterns and one at the middle of every join to a
+block's strap end.
 
-.. table:: Feed points of each rail, run pair-09
+.. table:: Feed points of each rail, run release-13
 
    ==========  ===  ===
    Owner       VDD  VSS
@@ -1770,9 +1771,9 @@ The static drop of each rail is listed below in percent of the supply: the
 tile's own grid fed at its own points with the blocks drawing nothing
 there, each block's own drop from its runs of 943 ps, fed at its own
 points, and the joins to each block's straps (packer, then derivative) that
-a feed point of the tile holds (run pair-09).
+a feed point of the tile holds (run release-13).
 
-.. table:: Static drop of each rail, run pair-09 (%)
+.. table:: Static drop of each rail, run release-13 (%)
 
    ======  ====  ====  ======  ==========  =====================
    Corner  Rail  Tile  Packer  Derivative  Joins held
@@ -1786,7 +1787,8 @@ a feed point of the tile holds (run pair-09).
    ======  ====  ====  ======  ==========  =====================
 
 Every join is held by a feed point, so no level's drop adds to another's,
-and every rail stays within 3% at each level, the worst at 2.69%. The
+and every rail stays within the levels' share of 2.8% at each level, the
+worst at 2.69%, which leaves 0.2% of the 3% to the supply above M7. The
 sign-off command takes no feed point on a block's supply pins, so these are
 the project's own figures.
 
@@ -1815,9 +1817,9 @@ pair-08), and the tile now holds every join with a feed point (plan section
 Chain ``i`` runs from ``scan_in[i]`` through the packer's chain ``i``, the
 derivative's chain ``i`` and the tile's own flops to ``scan_out[i]``. Chain
 15 shifts on ``ring_clk``. The chains that the scan check traced through
-the layout of run pair-09 are listed below.
+the layout of run release-13 are listed below.
 
-.. table:: Scan chains through both blocks, run pair-09
+.. table:: Scan chains through both blocks, run release-13
 
    =======  =============  ==========  ==========
    Chains   Blocks' flops  Tile flops  Length
@@ -1835,11 +1837,11 @@ the layout of run pair-09 are listed below.
 .. begin figures pair-flat
 
 Each block's model was compared with flat timing at the tile in both modes
-at SS, TT and FF (run pair-09). The model may be at most 1 ps more
+at SS, TT and FF (run release-13). The model may be at most 1 ps more
 optimistic and at most 2% of the period more pessimistic than flat at every
 group of its pins.
 
-.. table:: Models against flat timing at the tile, run pair-09 (ps)
+.. table:: Models against flat timing at the tile, run release-13 (ps)
 
    ==========  ====================  ====================  ===================
    Block       Most optimistic       Most pessimistic      Groups beyond a bar

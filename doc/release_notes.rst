@@ -25,6 +25,7 @@ signed it off under the packer's own name. Release 1.5 names its top and
 every view ``huffman_packer_l8``, and closes its flow at its own grade on
 the footprint that release 1.4 handed off. Release 1.6 holds both blocks
 side by side in one parent, ``packer_pair_tile``, signed off at 943 ps.
+Release 1.7 shares the drop limit between the tiles and their blocks.
 
 Each release is a commit from which ``make signoff SIGNOFF_RELEASE=1``,
 run from a clean checkout, rebuilt every level. The releases and their
@@ -35,6 +36,8 @@ release runs are listed below, newest first.
    =======  =======  ============  ==============================================
    Release  Commit   Release run   Content
    =======  =======  ============  ==============================================
+   1.7      e8a30ee  release-13    the drop shared between the levels, the pair
+                                   tile's hold buffers by cause, a short README
    1.6      5227849  release-12    the pair tile of both blocks at 943 ps
    1.5      9821ab9  release-11    the derivative under its own name, closed at
                                    its own grade on its released footprint
@@ -45,7 +48,78 @@ release runs are listed below, newest first.
    1.0      1aeadf4  release-02    the packer at 1.06 GHz
    =======  =======  ============  ==============================================
 
-1. Release 1.6
+1. Release 1.7
+==============
+
+Release 1.7 is commit e8a30ee. It changes no released block: the packer of
+release 1.2, the derivative of release 1.5, their frozen base, ECO and
+committed views rebuild unchanged, and so do the layouts of both tiles.
+
+The specification shares the drop limit between the levels of a
+hierarchy, since their drops add, and the tiles' checks had held each
+level to the whole 3%. The plan now derives where the drops add (sections
+14.8 and 16.8). Each block's feed points take the supply from above M7,
+so the blocks draw through no tile's grid, and below the feed points the
+levels' grids meet only at the joins to the blocks' strap ends. Adding
+each level's drop to the other's next to the joins gave at most 2.86% at
+the packer tile (run tile-13) and up to 3.60% at the pair tile, where both
+blocks' strap ends meet the channel between them (run pair-08). Such sums
+are estimates, not bounds, as a review of the derivation showed, so both
+tiles' grid stages now put a feed point of the tile at the middle of every
+join, 22 a rail at the packer tile and 40 on VDD and 42 on VSS at the pair
+tile. The supply above M7 then holds every join, no level's drop adds to
+another's below the feed points, and each level's own run bounds its drop.
+The grid stages wrote the same layouts, so only the feed points of the
+sign-off configurations and of the drop checks changed (runs tile-14 and
+pair-09). Each level takes at most 2.8% of the 3%, and 0.2% is kept for the
+supply above M7, since the released blocks need up to 2.76% (the packer at
+833 ps, VDD at SS). ``make tile-check-drop`` and ``make pair-check-drop``
+hold every level to that share on each rail at SS, TT and FF, and add the
+drops next to any join that holds no feed point; their planted faults lie
+within 3% at each level alone and fail when added or when over the share.
+
+The pair tile's 2,404 hold buffers were counted by cause at FF (``make
+pair-hold-causes``, run pair-06): 1,261 on input ports, 521 on paths from
+the packer into the tile, 303 from the derivative, 319 between tile
+registers and none into the blocks. The input ports dominate, because
+their minimum input delay counts from the early arrival of the register
+at the tile's mean while the capturing register is timed late, with the 5%
+derate on about 190 ps of tree. One attempt, feeding the input stages'
+clock gates one level up the tree, cut the buffers at global route from
+2,216 to 1,677 with both margins held, but made the derivative's model
+1.03 ps optimistic at ``scan_out[1]`` against the 1 ps bar, so it was not
+kept (run pair-07). The share of clock-gated registers is now measured
+(``make gated-share``): 49.0% of the packer's ``clk`` registers and 52.0%
+of the derivative's.
+
+The README was shortened to the design, one picture, every target against
+its measured figure, the open items and the releases, and its release
+narratives moved here unchanged. The derivative's miss against flat
+timing at its ``tbl`` pins now stands in ``tb/pending`` as ``pair-flat``.
+
+From a clean checkout of the release commit, ``make signoff
+SIGNOFF_RELEASE=1`` rebuilt every configuration with its committed views
+unchanged and ran every own step with its planted faults (run
+release-13, 53 minutes on 15 cores).
+
+.. code-block:: text
+
+   SIGNOFF PASS huffman_packer: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS huffman_packer_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS huffman_packer_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS huffman_packer_1200_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS huffman_packer_l8: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF FAIL packer_tile (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, goals, faults
+   SIGNOFF FAIL packer_tile_1200 (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, goals, faults
+   SIGNOFF FAIL packer_pair_tile (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+   failed steps: signoff-runs pair-flat
+   59 passed, 2 failed
+
+Each failed step has its rows in ``tb/pending``: the three tiles' ``ir``,
+which the command cannot run (tool items), and ``pair-flat``. No limit
+misstates the requirements. The known weaknesses are listed in section 9.
+
+2. Release 1.6
 ==============
 
 Release 1.6 is commit 5227849. It holds the packer of release 1.2 and the
@@ -156,7 +230,7 @@ and gave 11.57% (packer tile), 13.06% (at 833 ps) and 11.67% (pair tile),
 the drop of a block with no grid of its own, so the rows stay open as
 tool items. The derivative's model misses the pessimism
 bar at its ``tbl`` pins. No limit misstates the requirements. The known
-weaknesses are listed in section 8.
+weaknesses are listed in section 9.
 
 Earlier releases are rebuilt from their commits in the same way, for
 example::
@@ -164,7 +238,7 @@ example::
    git checkout 9821ab9
    make signoff SIGNOFF_RELEASE=1
 
-2. Release 1.5
+3. Release 1.5
 ==============
 
 Release 1.5 is commit 9821ab9. It holds the packer of release 1.3
@@ -255,9 +329,9 @@ run within 0.09 ps at every mode and corner.
 Open in release 1.5 is what was open before: the sign-off command cannot
 run the drop at the tile (``packer_tile:ir`` and ``packer_tile_1200:ir``
 in ``tb/pending``), and ``make tile-check-drop`` stands in. No limit
-misstates the requirements. The known weaknesses are listed in section 8.
+misstates the requirements. The known weaknesses are listed in section 9.
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
 Release 1.4 is commit 0ef72f7. It holds the packer of release 1.3
@@ -326,7 +400,7 @@ derivative's synthesis and layout stages close at the packer's faster
 grade, 833 ps, as the packer's flow does, though it is signed off at
 943 ps alone: its final netlist holds 9,984 cells against 8,073
 synthesized (plan, section 15.8). Release 1.5 moves its flow to 943 ps
-(section 2).
+(section 3).
 
 Its first full pass needed three fixes, each a patch of the copy or a
 bound of the level with its reason: the spares' share bound of the
@@ -339,7 +413,7 @@ cannot run the drop at the tile (``packer_tile:ir`` and
 ``packer_tile_1200:ir`` in ``tb/pending``), and ``make tile-check-drop``
 stands in.
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
 Release 1.3 is commit a5d75f7. The packer is that of release 1.2 (commit
@@ -352,7 +426,7 @@ across channels on the edges where the specification puts them: the
 upstream match stage and the table source at the west, the memory-side
 sink at the east and the ring's neighbours at the south (plan, section 14).
 The tile found five faults in the views and the integration notes, each
-mended in its generator (section 4.1).
+mended in its generator (section 5.1).
 
 From a clean checkout of the release commit, ``make signoff
 SIGNOFF_RELEASE=1`` rebuilt release 1.2 and signed off its four
@@ -361,7 +435,7 @@ ran both tile configurations at the release bars, and ran the tile's own
 scan, drop, layer and levels checks and the comparison of the block's
 model with flat timing (run release-08). Each tile configuration passed 27
 checks and failed only power and ir, which are open in ``tb/pending``
-(section 7), so the tile is not signed off and make ends with that one
+(section 8), so the tile is not signed off and make ends with that one
 step failed. Every own step passed, and the committed views and the
 figures of the integration notes were rebuilt unchanged. The tile's locked
 limits have since dropped their SRAM powers, since the packer counts at the
@@ -373,7 +447,7 @@ release-09).
 The tile's targets are listed below against the figures of the release
 run. The drop is the project's own check (``make tile-check-drop``),
 because the sign-off command cannot run the drop at the tile
-(section 7).
+(section 8).
 
 .. table:: The tile against its targets (run release-08)
 
@@ -425,7 +499,7 @@ at FF, within the plan's window of 90 ps either way. The widest skews are
 on the control registers of the skid stages, which sit on the free branch
 of the tile's tree while its data registers sit behind clock gates.
 
-4.1 What the tile found in the views
+5.1 What the tile found in the views
 ------------------------------------
 
 The faults below were found by the tile in the views of release 1.2, and
@@ -451,7 +525,7 @@ block's ECO configurations rebuild them unchanged.
    notes of release 1.1)
    =========================================  ==============================================
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
 Release 1.2 is commit be6a92d. Its base layers are those of commit 033cc56,
@@ -485,7 +559,7 @@ masks are those of the frozen check of the ECO's sign-off configurations.
    clock tree, pins, pin order, outline      unchanged
    ========================================  ==============================================
 
-5.1 Figures of the release run
+6.1 Figures of the release run
 ------------------------------
 
 The targets of the specification are listed below against the figures of
@@ -522,7 +596,7 @@ with its figures from run release-12.
    cells                               36,000 synthesized     11,722 synthesized          11,722 synthesized          release-06
    ==================================  =====================  ==========================  ==========================  ==================
 
-5.2 The base against release 1.1
+6.2 The base against release 1.1
 --------------------------------
 
 The base of release 1.2 against release 1.1 is listed below (runs
@@ -544,11 +618,11 @@ under 0.1 ps of hold.
 
 Setup is within the router's spread of release 1.1, and above it with the
 flow's seed. Hold at FF is 1.3 ps below release 1.1, more than the spread
-(section 8). Figures that rest on the SRAM models, which are typical only,
+(section 9). Figures that rest on the SRAM models, which are typical only,
 are estimates: the paths through the SRAMs and their share of the power
 and the drop. Each run is described in ``runs/``.
 
-6. Releases 1.1 and 1.0
+7. Releases 1.1 and 1.0
 =======================
 
 Releases 1.1 (commit 866f3c3, run release-03) and 1.0 (commit 1aeadf4, run
@@ -557,7 +631,7 @@ release-02) are rebuilt from their commits in the same way::
    git checkout 866f3c3
    make signoff SIGNOFF_RELEASE=1
 
-7. Status
+8. Status
 =========
 
 The RTL of the base is frozen at commit e33bed5, with a core of 169.29 um
@@ -590,7 +664,7 @@ the same way, for its own grid and both blocks.
 The pair tile's RTL is in ``pair/rtl`` and reads the release 1.3 tile's
 stages from ``tile/rtl``. Its own check of both blocks' models against
 flat timing fails at the derivative's ``tbl`` pins (a listed miss,
-section 8), so ``make signoff`` ends with that step failed besides the
+section 9), so ``make signoff`` ends with that step failed besides the
 tiles' sign-off runs.
 
 At release 1.6 the derivative left nothing open in ``tb/pending``. Its
@@ -599,10 +673,15 @@ of its copy, its outline is frozen by the die-area goal of its locked
 limits, and its pins, SRAMs and feed points by the reference of release
 1.4.
 
-8. Known weaknesses
+At release 1.7 the open-items list holds four rows: the three tiles'
+``ir`` rows, whose stand-ins now hold every level to its share of 2.8%
+with every join held by a feed point, and ``pair-flat``, the derivative's
+miss against flat timing at its ``tbl`` pins.
+
+9. Known weaknesses
 ===================
 
-The weaknesses known at release 1.6 are listed below. Only the
+The weaknesses known at release 1.7 are listed below. Only the
 derivative's model at the fork's loop fails a check.
 
 .. table:: Known weaknesses
@@ -764,11 +843,22 @@ derivative's model at the fork's loop fails a check.
                                                    cycle later or a ring update taken before the
                                                    acknowledge falls, which the interface leaves
                                                    free
-   2,404 hold buffers in the pair tile             2.3 times the packer tile's 1,021, on the paths
-                                                   from the input ports and from the packer, whose
-                                                   registers are clocked 17.5 ps before the tile's
-                                                   at FF with the tree balanced at SS; how they
-                                                   divide was not counted (run pair-02)
+   2,404 hold buffers in the pair tile             1,261 on input ports, 521 and 303 from the
+                                                   packer and the derivative, 319 between tile
+                                                   registers (run pair-06); the 824 from the
+                                                   blocks are not needed on the routed layout,
+                                                   where the blocks' registers are clocked after
+                                                   the tile's, and the one attempt at the input
+                                                   ports was not kept (run pair-07)
+   the supply above M7 keeps 0.2% of the drop      each level takes at most 2.8% below its feed
+                                                   points; a parent's supply above M7 must stay
+                                                   within 0.2% at every feed point, whose currents
+                                                   come from each level's own runs and were not
+                                                   derived here
+   the drops at a tile are not solved at once      each level's own run bounds its drop only
+                                                   because a feed point holds every join, with the
+                                                   feed points taken as ideal; where a join holds
+                                                   none, the check's sum is an estimate
    the derivative's reset pin in the pair tile     370 ps from the ``rst_n`` port through eight
                                                    buffers; it meets the tile's bound of two
                                                    periods by 782 ps, and would miss by 12.8 ps as

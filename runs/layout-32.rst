@@ -120,6 +120,6 @@ The router's spread over the two seeds is 2.4 ps of setup and under
 1.1 with the seed of the flow. Hold at FF is 1.3 ps below release 1.1,
 more than that spread, on ``lit_data[21]``, whose port buffer and hold
 buffer are already RVT and whose setup leaves no room for another buffer.
-This is listed in the release notes, section 8. The cell area holds
+This is listed in the release notes, section 9. The cell area holds
 35 um2 of spares, and the SLVT share fell because repair chose fewer SLVT
 cells on this placement; 210 of the 401 SLVT cells are spares.

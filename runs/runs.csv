@@ -105,3 +105,4 @@ tile-13,packer tile: drop check with each level's drop and the other's next to t
 pair-08,pair tile: the same drop check on the layout of release 1.6 with no join held by a feed point; sums at the blocks' pins 3.60% (packer) and 3.48% (derivative) on VDD at SS; failed,,,,,,,tile-04.rst
 pair-09,pair tile with a feed point of the tile at the middle of each of the 82 joins (grid stage only; the same DEF); drop check passed (worst 2.69% at the derivative); whole sign-off run at the release bars: 29 passed; ir open (tool),85.0,0.0,12.7,0,0,736.3,tile-04.rst
 tile-14,packer tile with a feed point of the tile at the middle of each of the 44 joins (grid stage only; the same DEF); drop check with each level held to 2.8% and 0.2% kept above M7: passed (worst 2.76% at the block; VDD; 833 ps; SS),,,,,,,tile-04.rst
+release-13,release 1.7 (commit e8a30ee): make signoff SIGNOFF_RELEASE=1 from a clean checkout: the configurations of release 1.6 at the release bars with their figures and views unchanged; both tiles' joins held by feed points; 59 own steps passed; failed signoff-runs (the tiles' ir; open as tool rows) and pair-flat (listed miss),85.0,0.0,12.7,0,0,736.3,release-13.rst
