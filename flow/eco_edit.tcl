@@ -99,7 +99,29 @@ proc eco_move_driver {pin new_name} {
     touch $net
 }
 
-source $::env(ECO_EDITS)
+# A load pin of the base moves to another net.
+proc eco_move_load {pin reference} {
+    if {![regexp {^(.+)/([A-Za-z0-9]+)$} $pin -> inst_name pin_name]} {
+        error "eco: $pin is not INSTANCE/PIN"
+    }
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+        error "eco: no instance $inst_name"
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
+        error "eco: $pin is no input"
+    }
+    set net [eco_net $reference]
+    cut [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    touch $net
+}
+
+foreach edits $::env(ECO_EDITS) {
+    source $edits
+}
 
 # ------------------------------------------------------------------------------
 # Checks of the edited netlist
