@@ -28,10 +28,10 @@ $(ECO_SYNTH_NETLIST): $(ECO_SRC)/design.json tools/synth.tcl $(SYNTH_SDC)
 
 ECO_LAYOUT_DIR := $(ECO_DIR)/flow
 ECO_BASE_DB    := $(LAYOUT_DIR)/14_final.odb
-ECO_EDITS      := eco/no_gain_edits.tcl
+ECO_EDITS      := eco/no_gain_edits.tcl eco/core_reset_edits.tcl
 ECO_FINAL_DEF  := $(ECO_LAYOUT_DIR)/14_final.def
 
-eco_env = FLOW_BUILD=$(ECO_LAYOUT_DIR) STACK_DIR=$(STACK_DIR) ECO_BASE=$(ECO_BASE_DB) ECO_EDITS=$(ECO_EDITS) \
+eco_env = FLOW_BUILD=$(ECO_LAYOUT_DIR) STACK_DIR=$(STACK_DIR) ECO_BASE=$(ECO_BASE_DB) ECO_EDITS="$(ECO_EDITS)" \
     SDC=$(LAYOUT_SDC) LAYOUT_HOOK=$(LAYOUT_HOOK) ECO_SIGNOFF=
 
 # eco_step NAME SCRIPT ENVIRONMENT: one laypnr session, its log in logs/.
