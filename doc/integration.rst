@@ -119,7 +119,8 @@ sit at the top of the vertical strip of the core that the chain serves.
 --------------------
 
 The two clocks are listed below. They are asynchronous, and the parent
-need not relate their phase or frequency. Settings cross from the ring to
+need not relate their phase, but their periods must be those of the table.
+Settings cross from the ring to
 the core through a request and acknowledge handshake, with two-flop
 synchronizers in both directions.
 
@@ -359,6 +360,9 @@ the parent's attention.
 - A core reset returns the settings to disabled, and the packer then
   accepts no beat until a ring update enables it. The parent must send an
   enabling update after each core reset, even when the ring was not reset.
+  A setting sent just before the reset can come back at ``r + 4``, so a
+  parent that reloads the table after the reset offers its first word at
+  ``r + 5`` or sends a disabling update first.
 - A ring reset leaves the ports and settings of the core as they were, but
   an update that is in transfer when it arrives may be lost. The parent
   should repeat the last update after a ring reset.

@@ -310,7 +310,9 @@ replaces an earlier one that has not yet been passed on. The pending setting
 then goes to the core through a request and acknowledge handshake, one
 setting at a time. A setting is never taken in part, and the core never
 takes a value that a ring reset has cleared. With both clocks running and no
-reset, the core holds the newest update within 10 ``ring_clk`` cycles.
+reset, the core holds the newest update within 10 ``ring_clk`` cycles. The
+figures of this section and of section 7.2 hold with ``clk`` at either
+grade (943 ps or 833 ps) and ``ring_clk`` at 10 ns.
 
 An update taken at ring edge ``u`` raises the request at ring edge
 ``u + 1`` when no earlier transfer is under way, which holds when the
@@ -409,8 +411,10 @@ is 0 from the first clearing edge until the next packet.
 ``tbl_ready`` rises at edge ``r + 4`` after every core reset, because the
 packer is then disabled, with no page, load or setting waiting. A setting
 whose request is open at the end of the reset, so that ``c`` (section 6.2)
-is ``r + 2`` or earlier, is captured at edge ``r + 4``. It then follows the
-enable column of section 6.3 with ``k = r + 4``. If a word is accepted at
+is ``r + 2`` or earlier, is captured at edge ``r + 4``. A setting captured
+less than three ``ring_clk`` cycles before edge ``e + 4`` can still have its
+request open, and is then captured again at edge ``r + 4``. It then follows
+the enable column of section 6.3 with ``k = r + 4``. If a word is accepted at
 edge ``r + 5``, the load goes on and the setting waits for its end. A
 setting sent later is captured at edge ``c + 2``, so an enable lets the
 first beat be accepted at edge ``c + 6``. In general the capture edge is
@@ -435,7 +439,10 @@ is either taken whole or lost.
 A ring reset does not reach the core's ports. ``lit_ready``, ``tbl_ready``
 and ``pk_tvalid`` go on as before, and the core keeps the setting that it
 last took. The first update after the reset is taken at ring edge ``r + 2``
-at the earliest and raises its request at ring edge ``r + 3``. From there
+at the earliest and raises its request at ring edge ``r + 3``, or at
+``r + 4`` when edge ``e`` alone sampled ``ring_rst_n`` low and an earlier
+request rose at ring edge ``e - 1``, ``e`` or ``e + 1``, because the ring
+first waits for the acknowledge of that request to fall. From there
 its capture and the ports follow sections 6.2 and 6.3. For example, an
 update at ``r + 2`` that reaches an enabled, idle packer lets the first
 table word be accepted at edge ``c + 6``.

@@ -1066,7 +1066,10 @@ tile's ports. Its data registers sit behind clock gates on their load
 enables, six gates in all. The reset pins go straight to the block, which
 synchronizes them itself, and through two-flop synchronizers of the tile to
 the tile's valid and ready registers, so ``lit_ready`` and ``tbl_ready`` are
-low in reset and for two cycles after it. Synthesis gives 1,349 cells, 531
+low in reset and for two cycles after it. The rules of the interface hold
+at the block's pins. At the tile's ports a ready says only that its stage
+has room, so ``lit_ready`` and ``tbl_ready`` can both be 1, and a stage
+holds up to two beats or words until the block takes them. Synthesis gives 1,349 cells, 531
 of them flip-flops, with the block as a black box read by its slow model.
 
 14.2 Outline
@@ -1925,6 +1928,9 @@ synchronizes its ring settings on its own and can drop ``tbl_ready`` a
 cycle before the other, and a fork that served each block apart would let
 one block start a load that the other refuses. A load is made while both
 blocks are disabled and still takes 256 cycles. The fork is two gates.
+The rules of the interface hold at each block's pins and, as at the packer
+tile (section 14.1), not at the tile's ports, where a ready says only that
+its stage has room.
 
 The ring runs from ``ring_si`` through the tile's input register into the
 packer, from the packer's ``ring_so`` straight to the derivative's
