@@ -238,6 +238,38 @@ check-reset-bad: checks-models
 	$(call checks_expect_fail,check-reset-bad-lanes,$(call reset_check,$(LEVEL_OTHER_LANES)) $(CHECKS_DIR)/reset_bad/lanes_run $(CHECKS_MODELS) rtl $(LEVEL_RTL),lit_data has [0-9]+ bits)
 
 # ------------------------------------------------------------------------------
+# Short core reset pulses in mid-traffic
+# ------------------------------------------------------------------------------
+
+RESET_PULSE_DIR  ?= $(CHECKS_DIR)/reset_pulse
+reset_pulse_check = env POPPY=$(POPPY) LANES=$(1) RESET_TOP=$(2) tools/checks/reset_pulse.sh
+
+.PHONY: check-reset-pulse eco-reset-pulse l8-reset-pulse reset-pulse-bad
+check-reset-pulse: checks-models
+	$(call checks_run,reset-pulse,$(call reset_pulse_check,$(LEVEL_LANES),$(TOP)) $(RESET_PULSE_DIR) \
+	    $(CHECKS_MODELS) $(RESET_CHECK_DESIGN))
+
+eco-reset-pulse: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory check-reset-pulse LEVEL_RTL=$(ECO_SRC)/rtl LEVEL_LANES=12 RESET_NETLIST= \
+	    RESET_PULSE_DIR=$(CHECKS_DIR)/eco_reset_pulse
+
+# The derivative's copy is made first, since its folder is named only
+# further down the Makefile.
+l8-reset-pulse:
+	$(MAKE) --no-print-directory l8-source
+	$(L8_CHECK_MAKE) check-reset-pulse RESET_NETLIST=
+
+# The base RTL lacks the port clear of the ECO, so a pulse that one edge
+# samples low lets a transfer through at e + 4.
+reset-pulse-bad: checks-models
+	$(call checks_expect_fail,reset-pulse-bad,$(call reset_pulse_check,12,huffman_packer) $(CHECKS_DIR)/reset_pulse_bad \
+	    $(CHECKS_MODELS) rtl rtl,reset-pulse FAIL: .* first: .*edge e \+ 4 = r \+ 3: [a-z_]+ is 1 with [a-z_]+ 1. so .* transferred)
+
+# On the frozen base, the packer's own level, the check is the bad input
+# above, so CI runs it on the two copies that carry the port clear.
+CI_TARGETS += eco-reset-pulse l8-reset-pulse reset-pulse-bad
+
+# ------------------------------------------------------------------------------
 # Scan shift simulation
 # ------------------------------------------------------------------------------
 
