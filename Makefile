@@ -337,7 +337,8 @@ SIGNOFF_STEPS  := signoff-runs final-check-scan final-check-reset final-check-la
                   check-outline check-views check-views-bad-name latency eco-check-edit eco-final-check-scan eco-final-check-reset \
                   eco-final-check-layers eco-final-check-slvt eco-check-views eco-latency \
                   tile-final-check-layers tile-check-scan tile-check-drop tile-check-drop-bad tile-check-scan-bad \
-                  tile-levels-bad tile-flat tile-flat-bad gated-share gated-share-bad
+                  tile-levels-bad tile-flat tile-flat-bad gated-share gated-share-bad \
+                  eco-reset-pulse eco-final-reset-pulse reset-pulse-bad
 
 .PHONY: signoff signoff-runs signoff-layout final-check-scan final-check-reset final-check-layers final-check-slvt
 signoff: views eco-views eco-synth tile-source tile-gds l8-views
@@ -393,6 +394,12 @@ eco-final-check-scan:
 
 eco-final-check-reset:
 	$(MAKE) --no-print-directory check-reset RESET_NETLIST=$(ECO_FINAL_NETLIST)
+
+# Core reset pulses of one to three edges on the routed ECO netlist
+.PHONY: eco-final-reset-pulse
+eco-final-reset-pulse:
+	$(MAKE) --no-print-directory check-reset-pulse RESET_NETLIST=$(ECO_FINAL_NETLIST) \
+	    RESET_PULSE_DIR=$(CHECKS_DIR)/eco_final_reset_pulse
 
 eco-final-check-layers:
 	$(MAKE) --no-print-directory check-layers LAYERS_GDS=$(ECO_DIR)/flow/huffman_packer.gds
@@ -581,7 +588,7 @@ L8_FLOORPLAN_DEF := $(L8_LAYOUT)/1_floorplan.def
 L8_CHECK_MAKE     = $(L8_MAKE) LEVEL_LANES=8 LEVEL_RTL=$(L8_SRC)/rtl LEVEL_DESIGN=$(L8_SRC)/design.json \
                         LEVEL_CASES=$(L8_SRC)/tests/cases SIM_BUILD=$(L8_DIR)/tb
 L8_CHECK_STEPS   := l8-latency l8-latency-bad l8-check-reset l8-check-reset-bad l8-check-scan l8-check-scan-bad \
-                    l8-check-slvt l8-check-layers l8-check-outline
+                    l8-check-slvt l8-check-layers l8-check-outline l8-reset-pulse l8-final-reset-pulse
 
 # The release run signs off the derivative beside the packer: its whole
 # sign-off run, with the release bars where the packer's have them, its
@@ -622,6 +629,10 @@ l8-latency-bad: $(L8_SRC)/design.json
 
 l8-check-reset: $(L8_SRC)/design.json
 	$(L8_CHECK_MAKE) check-reset RESET_NETLIST=$(L8_FINAL_NETLIST)
+
+.PHONY: l8-final-reset-pulse
+l8-final-reset-pulse: $(L8_SRC)/design.json
+	$(L8_CHECK_MAKE) check-reset-pulse RESET_NETLIST=$(L8_FINAL_NETLIST) RESET_PULSE_DIR=$(L8_DIR)/checks/final_reset_pulse
 
 # The faults are planted in the copy's own RTL, because the derivative's
 # patches may change the literal input and the ring.
