@@ -2,15 +2,33 @@
 # core_reset_edits.tcl: spare-cell connections of the port clear
 # ==============================================================================
 
+# The base ANDs the synchronizer output into the next state of the three
+# port registers on nets that climb to M6, which the ECO holds. The first
+# delay flop is therefore ANDed in on low nets next to each register: at
+# both OR inputs of the lit-ready gate, after the valid gate and after the
+# table-ready AND5. The literal input path of lit_ready is left alone,
+# since it has a few picoseconds to spare at 833 ps.
+set delay1_n _20493_/Y
+
 # ------------------------------------------------------------------------------
-# Port clear over both delay flops
+# lit_ready
 # ------------------------------------------------------------------------------
 
-# The base ANDs the synchronizer output (net1552 and net1551) into the next
-# state of the three port registers. A spare AND2 beside the reset chain
-# takes the first delay flop into net1552, and the table-ready AND5 moves
-# from net1551, which also feeds that flop, onto net1552.
-set delay1_n _20493_/Y
-eco_move_driver rebuffer1552/Y eco_port_sync
-eco_connect spare_02_and2_0 [list A eco_port_sync B $delay1_n Y net1552]
-eco_move_load _20583_/C net1552
+eco_connect spare_02_and2_0 [list A _20564_/A1 B $delay1_n Y eco_lit_open_crossings]
+eco_move_load _20564_/A1 eco_lit_open_crossings
+eco_connect spare_06_and2_0 [list A _20564_/A2 B $delay1_n Y eco_lit_open_valid]
+eco_move_load _20564_/A2 eco_lit_open_valid
+
+# ------------------------------------------------------------------------------
+# pk_tvalid
+# ------------------------------------------------------------------------------
+
+eco_move_driver _20496_/Y eco_valid_next
+eco_connect spare_03_and2_0 [list A eco_valid_next B $delay1_n Y _12162_]
+
+# ------------------------------------------------------------------------------
+# tbl_ready
+# ------------------------------------------------------------------------------
+
+eco_move_driver _20583_/Y eco_table_open
+eco_connect spare_13_and2_0 [list A eco_table_open B $delay1_n Y _12249_]
