@@ -46,37 +46,37 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram*}]
 # clk: literal input, table load and packed output
 # ------------------------------------------------------------------------------
 
-# Port delays of clk count from the clock pin of
-# u_merge.accumulator_high[19]$_DFFE_PP_. Its clock arrives -0.34 ps (early)
-# and -0.82 ps (late) after that of the register nearest the mean clock
-# arrival, within 0.07 ps at each of the corners SS, TT and FF. The port
-# delays below are moved by those times, the late one in maximum delays and
-# the early one in minimum delays, earlier at inputs and later at outputs.
-set_input_delay -clock clk -reference_pin [get_pins {u_merge.accumulator_high[19]$_DFFE_PP_/CLK}] -max 613.82 [get_ports {lit_data* lit_valid}]
-set_input_delay -clock clk -reference_pin [get_pins {u_merge.accumulator_high[19]$_DFFE_PP_/CLK}] -min 0.34 [get_ports {lit_data* lit_valid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_merge.accumulator_high[19]$_DFFE_PP_/CLK}] -max 612.18 [get_ports lit_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_merge.accumulator_high[19]$_DFFE_PP_/CLK}] -min -0.34 [get_ports lit_ready]
+# Port delays of clk count from the clock pin of u_output.entry0[22]$_DFF_P_.
+# Its clock arrives -0.20 ps (early) and -0.06 ps (late) after that of the
+# register nearest the mean clock arrival, within 0.40 ps at each of the
+# corners SS, TT and FF. The port delays below are moved by those times, the
+# late one in maximum delays and the early one in minimum delays, earlier at
+# inputs and later at outputs.
+set_input_delay -clock clk -reference_pin [get_pins {u_output.entry0[22]$_DFF_P_/CLK}] -max 613.06 [get_ports {lit_data* lit_valid}]
+set_input_delay -clock clk -reference_pin [get_pins {u_output.entry0[22]$_DFF_P_/CLK}] -min 0.2 [get_ports {lit_data* lit_valid}]
+set_output_delay -clock clk -reference_pin [get_pins {u_output.entry0[22]$_DFF_P_/CLK}] -max 612.94 [get_ports lit_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_output.entry0[22]$_DFF_P_/CLK}] -min -0.2 [get_ports lit_ready]
 
-set_input_delay -clock clk -reference_pin [get_pins {u_merge.accumulator_high[19]$_DFFE_PP_/CLK}] -max 470.82 [get_ports {tbl_data* tbl_valid}]
-set_input_delay -clock clk -reference_pin [get_pins {u_merge.accumulator_high[19]$_DFFE_PP_/CLK}] -min 0.34 [get_ports {tbl_data* tbl_valid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_merge.accumulator_high[19]$_DFFE_PP_/CLK}] -max 469.18 [get_ports tbl_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_merge.accumulator_high[19]$_DFFE_PP_/CLK}] -min -0.34 [get_ports tbl_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_output.entry0[22]$_DFF_P_/CLK}] -max 470.06 [get_ports {tbl_data* tbl_valid}]
+set_input_delay -clock clk -reference_pin [get_pins {u_output.entry0[22]$_DFF_P_/CLK}] -min 0.2 [get_ports {tbl_data* tbl_valid}]
+set_output_delay -clock clk -reference_pin [get_pins {u_output.entry0[22]$_DFF_P_/CLK}] -max 469.94 [get_ports tbl_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_output.entry0[22]$_DFF_P_/CLK}] -min -0.2 [get_ports tbl_ready]
 
-set_input_delay -clock clk -reference_pin [get_pins {u_merge.accumulator_high[19]$_DFFE_PP_/CLK}] -max 425.82 [get_ports pk_tready]
-set_input_delay -clock clk -reference_pin [get_pins {u_merge.accumulator_high[19]$_DFFE_PP_/CLK}] -min 0.34 [get_ports pk_tready]
-set_output_delay -clock clk -reference_pin [get_pins {u_merge.accumulator_high[19]$_DFFE_PP_/CLK}] -max 424.18 [get_ports {pk_tdata* pk_tvalid pk_tlast}]
-set_output_delay -clock clk -reference_pin [get_pins {u_merge.accumulator_high[19]$_DFFE_PP_/CLK}] -min -0.34 [get_ports {pk_tdata* pk_tvalid pk_tlast}]
+set_input_delay -clock clk -reference_pin [get_pins {u_output.entry0[22]$_DFF_P_/CLK}] -max 425.06 [get_ports pk_tready]
+set_input_delay -clock clk -reference_pin [get_pins {u_output.entry0[22]$_DFF_P_/CLK}] -min 0.2 [get_ports pk_tready]
+set_output_delay -clock clk -reference_pin [get_pins {u_output.entry0[22]$_DFF_P_/CLK}] -max 424.94 [get_ports {pk_tdata* pk_tvalid pk_tlast}]
+set_output_delay -clock clk -reference_pin [get_pins {u_output.entry0[22]$_DFF_P_/CLK}] -min -0.2 [get_ports {pk_tdata* pk_tvalid pk_tlast}]
 
 # ------------------------------------------------------------------------------
 # clk: reset, scan enable and chains 0 to 14
 # ------------------------------------------------------------------------------
 
-set_input_delay -clock clk -reference_pin [get_pins {u_merge.accumulator_high[19]$_DFFE_PP_/CLK}] -max 472.32 [get_ports {rst_n scan_en}]
-set_input_delay -clock clk -reference_pin [get_pins {u_merge.accumulator_high[19]$_DFFE_PP_/CLK}] -min 0.34 [get_ports {rst_n scan_en}]
-set_input_delay -clock clk -reference_pin [get_pins {u_merge.accumulator_high[19]$_DFFE_PP_/CLK}] -max 472.32 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_merge.accumulator_high[19]$_DFFE_PP_/CLK}] -min 0.34 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_merge.accumulator_high[19]$_DFFE_PP_/CLK}] -max 470.68 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_merge.accumulator_high[19]$_DFFE_PP_/CLK}] -min -0.34 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_output.entry0[22]$_DFF_P_/CLK}] -max 471.56 [get_ports {rst_n scan_en}]
+set_input_delay -clock clk -reference_pin [get_pins {u_output.entry0[22]$_DFF_P_/CLK}] -min 0.2 [get_ports {rst_n scan_en}]
+set_input_delay -clock clk -reference_pin [get_pins {u_output.entry0[22]$_DFF_P_/CLK}] -max 471.56 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_output.entry0[22]$_DFF_P_/CLK}] -min 0.2 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_output.entry0[22]$_DFF_P_/CLK}] -max 471.44 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_output.entry0[22]$_DFF_P_/CLK}] -min -0.2 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 
 # ------------------------------------------------------------------------------
 # ring_clk: configuration ring, its reset and chain 15
