@@ -502,28 +502,33 @@ Interface", section 7. The logic behind the resets uses synchronous reset.
 ``u_core_reset`` passes ``rst_n`` through a two-flop synchronizer
 (``stage1``, ``stage2``) and then through two more flip-flops. The core domain
 is reset from the last flip-flop. The registers behind ``lit_ready``,
-``tbl_ready`` and ``pk_tvalid`` are cleared while either ``stage2`` or the
-last flip-flop is low. Only ``stage2`` sees ``stage1``, which may be
-metastable for a cycle. The sequence for ``rst_n`` falling after edge 0 is
-listed below.
+``tbl_ready`` and ``pk_tvalid`` are cleared while ``stage2`` or either delay
+flip-flop is low, so the clear covers every cycle from the synchronized
+assertion to the end of the core reset, even when one edge alone sampled
+``rst_n`` low. Only ``stage2`` sees ``stage1``, which may be metastable for
+a cycle. The sequence for ``rst_n`` falling after edge 0 is listed below,
+for a reset held low and for a pulse that edge 1 alone samples low.
 
 .. table:: Core reset sequence
 
-   ====  ===========================================  =================================
-   Edge  Synchronizer and delay flops                 Effect
-   ====  ===========================================  =================================
-   1     ``stage1`` low                               none
-   2     ``stage2`` low                               port clear asserted
-   3     first delay flop low                         port registers low
-   4     last delay flop low                          core reset asserted
-   5                                                  core registers cleared
-   ====  ===========================================  =================================
+   ====  ==============================  =====================================  =============================
+   Edge  Held low from edge 1            Pulse sampled low by edge 1 alone      Effect
+   ====  ==============================  =====================================  =============================
+   1     ``stage1`` low                  ``stage1`` low                         none
+   2     ``stage2`` low                  ``stage2`` low, ``stage1`` high        port clear asserted
+   3     first delay flop low            first delay flop low, ``stage2`` high  port registers low
+   4     last delay flop low             last delay flop low, first high        core reset asserted
+   5                                     last delay flop high                   core registers cleared
+   6                                                                            ``tbl_ready`` rises (pulse)
+   ====  ==============================  =====================================  =============================
 
 The port registers are thus low from edge 3, two cycles ahead of the rest of
 the domain, and no handshake completes at any edge while the core is in
-reset. When ``rst_n`` rises, the last flop rises four edges later, and the
-port clear and the core reset end together, so the ports rise no earlier
-than the first cycle after the reset ends.
+reset. After the pulse the port clear and the core reset end together after
+edge 5, which is edge ``r + 3`` of "Huffman Literal Packer: Interface",
+section 7.1. When a held ``rst_n`` rises, the last flop rises four edges
+later, and again the port clear and the core reset end together, so the
+ports rise no earlier than the first cycle after the reset ends.
 
 7.2 Ring reset
 --------------
@@ -994,13 +999,17 @@ stands. An ECO that uses it then changes no clock net.
 13.4 Metal-only changes
 -----------------------
 
-A change of function is made on the frozen routed base as follows.
+A change of function is made on the frozen routed base as follows. The
+ECO layout carries two: the no-gain rule of the packet header and the port
+clear of the core reset over both delay flops (section 7.1), each with its
+own patch and edit list, applied together to the base.
 
 1. The patched RTL is synthesized with the base's script, and the sinks
    whose next-state function differs from the base's are listed
    (``scripts/eco_diff.py``, by random states in both netlists).
 2. The changed logic is mapped by hand onto spare cells, in an edit list in
-   ``eco/``, which moves driver pins and connects spare pins to base nets.
+   ``eco/``, which moves driver and load pins of base cells and connects
+   spare pins to base nets.
    The edited netlist is compared with the synthesized patched netlist in
    the same way before routing.
 3. A net that only gains loads keeps its wires and gets a branch. A net
@@ -1022,11 +1031,19 @@ crossings over the page buffers. M5 and V4 may change, because the net of header
 jog on them in the base, and a net whose driver moves is routed anew. Three
 length bits of the first page buffer reach M6 and M7 on their way to the
 scan chain, so they feed only the nearest cluster, and a buffer or an
-inverter pair there copies two of them to the cluster 28 um away. No cell
-is added, removed, moved or resized, fill and taps included. A change may
-reroute at most 100 nets: the no-gain change touches 76 (33 spares, 32
-length bits, four handshake and select bits, five tie nets and the nets
-that it splits).
+inverter pair there copies two of them to the cluster 28 um away. The base
+ANDs the synchronizer output into the next state of the three port
+registers on nets that climb to M6, so the port clear adds the first delay
+flop next to each register instead, with four spare AND2s: one on each OR
+input of the lit-ready gate, one after the valid gate and one after the
+table-ready AND5, all on nets below M6. The literal input path of
+``lit_ready``, with 12.5 ps to spare at 833 ps in the flow, keeps its
+gates. No cell is added, removed, moved or resized, fill and taps
+included. The ECO may reroute at most 100 nets: the two changes touch 86,
+76 for the no-gain change (33 spares, 32 length bits, four handshake and
+select bits, five tie nets and the nets that it splits) and ten for the
+port clear (the first delay flop's net, four new nets, four nets that lose
+a pin and one tie net).
 
 14. Packer tile
 ===============
