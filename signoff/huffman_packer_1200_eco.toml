@@ -52,8 +52,9 @@ place. V0 is held, because it belongs to the cells. V5, M6, V6 and M7 are held, 
 because they carry the upper clock trunks, the M6 and M7 supply straps with \
 every feed point, and the crossings over the page buffers. M1 to M5 with V1 to \
 V4 may change: the new wires run on M2 to M4 and reach pins through V1, whose \
-pads lie on M1, and the net that takes header bit 37 has a V4 and M5 jog in \
-the base, which its new route drops."""
+pads lie on M1, and the net that takes header bit 37 and the crossing flag \
+into the lit-ready gate have V4 and M5 jogs in the base, which their new \
+routes drop."""
 
 [[goal]]
 figure = "cells_added"
