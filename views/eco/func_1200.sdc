@@ -47,36 +47,36 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram*}]
 # ------------------------------------------------------------------------------
 
 # Port delays of clk count from the clock pin of
-# u_crossbar.gen_shift[6].shifted[41]$_DFF_P_. Its clock arrives 2.76 ps
-# (early) and 3.10 ps (late) after that of the register nearest the mean clock
-# arrival, within 0.27 ps at each of the corners SS, TT and FF. The port
+# u_crossbar.gen_shift[6].shifted[4]$_DFF_P_. Its clock arrives 3.10 ps
+# (early) and 2.96 ps (late) after that of the register nearest the mean clock
+# arrival, within 0.65 ps at each of the corners SS, TT and FF. The port
 # delays below are moved by those times, the late one in maximum delays and
 # the early one in minimum delays, earlier at inputs and later at outputs.
-set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[41]$_DFF_P_/CLK}] -max 609.9 [get_ports {lit_data* lit_valid}]
-set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[41]$_DFF_P_/CLK}] -min -2.76 [get_ports {lit_data* lit_valid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[41]$_DFF_P_/CLK}] -max 616.1 [get_ports lit_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[41]$_DFF_P_/CLK}] -min 2.76 [get_ports lit_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[4]$_DFF_P_/CLK}] -max 610.04 [get_ports {lit_data* lit_valid}]
+set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[4]$_DFF_P_/CLK}] -min -3.1 [get_ports {lit_data* lit_valid}]
+set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[4]$_DFF_P_/CLK}] -max 615.96 [get_ports lit_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[4]$_DFF_P_/CLK}] -min 3.1 [get_ports lit_ready]
 
-set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[41]$_DFF_P_/CLK}] -max 466.9 [get_ports {tbl_data* tbl_valid}]
-set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[41]$_DFF_P_/CLK}] -min -2.76 [get_ports {tbl_data* tbl_valid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[41]$_DFF_P_/CLK}] -max 473.1 [get_ports tbl_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[41]$_DFF_P_/CLK}] -min 2.76 [get_ports tbl_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[4]$_DFF_P_/CLK}] -max 467.04 [get_ports {tbl_data* tbl_valid}]
+set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[4]$_DFF_P_/CLK}] -min -3.1 [get_ports {tbl_data* tbl_valid}]
+set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[4]$_DFF_P_/CLK}] -max 472.96 [get_ports tbl_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[4]$_DFF_P_/CLK}] -min 3.1 [get_ports tbl_ready]
 
-set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[41]$_DFF_P_/CLK}] -max 421.9 [get_ports pk_tready]
-set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[41]$_DFF_P_/CLK}] -min -2.76 [get_ports pk_tready]
-set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[41]$_DFF_P_/CLK}] -max 428.1 [get_ports {pk_tdata* pk_tvalid pk_tlast}]
-set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[41]$_DFF_P_/CLK}] -min 2.76 [get_ports {pk_tdata* pk_tvalid pk_tlast}]
+set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[4]$_DFF_P_/CLK}] -max 422.04 [get_ports pk_tready]
+set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[4]$_DFF_P_/CLK}] -min -3.1 [get_ports pk_tready]
+set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[4]$_DFF_P_/CLK}] -max 427.96 [get_ports {pk_tdata* pk_tvalid pk_tlast}]
+set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[4]$_DFF_P_/CLK}] -min 3.1 [get_ports {pk_tdata* pk_tvalid pk_tlast}]
 
 # ------------------------------------------------------------------------------
 # clk: reset, scan enable and chains 0 to 14
 # ------------------------------------------------------------------------------
 
-set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[41]$_DFF_P_/CLK}] -max 413.4 [get_ports {rst_n scan_en}]
-set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[41]$_DFF_P_/CLK}] -min -2.76 [get_ports {rst_n scan_en}]
-set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[41]$_DFF_P_/CLK}] -max 413.4 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[41]$_DFF_P_/CLK}] -min -2.76 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[41]$_DFF_P_/CLK}] -max 419.6 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[41]$_DFF_P_/CLK}] -min 2.76 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[4]$_DFF_P_/CLK}] -max 413.54 [get_ports {rst_n scan_en}]
+set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[4]$_DFF_P_/CLK}] -min -3.1 [get_ports {rst_n scan_en}]
+set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[4]$_DFF_P_/CLK}] -max 413.54 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[4]$_DFF_P_/CLK}] -min -3.1 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[4]$_DFF_P_/CLK}] -max 419.46 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[4]$_DFF_P_/CLK}] -min 3.1 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 
 # ------------------------------------------------------------------------------
 # ring_clk: configuration ring, its reset and chain 15

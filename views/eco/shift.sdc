@@ -47,15 +47,15 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram*}]
 # ------------------------------------------------------------------------------
 
 # Port delays of clk count from the clock pin of
-# u_crossbar.gen_shift[6].shifted[41]$_DFF_P_. Its clock arrives 2.76 ps
-# (early) and 3.10 ps (late) after that of the register nearest the mean clock
-# arrival, within 0.27 ps at each of the corners SS, TT and FF. The port
+# u_crossbar.gen_shift[6].shifted[4]$_DFF_P_. Its clock arrives 3.10 ps
+# (early) and 2.96 ps (late) after that of the register nearest the mean clock
+# arrival, within 0.65 ps at each of the corners SS, TT and FF. The port
 # delays below are moved by those times, the late one in maximum delays and
 # the early one in minimum delays, earlier at inputs and later at outputs.
-set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[41]$_DFF_P_/CLK}] -max 4996.9 [get_ports {lit_data* lit_valid tbl_data* tbl_valid pk_tready rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[41]$_DFF_P_/CLK}] -min -2.76 [get_ports {lit_data* lit_valid tbl_data* tbl_valid pk_tready rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[41]$_DFF_P_/CLK}] -max 5003.1 [get_ports {lit_ready tbl_ready pk_tdata* pk_tvalid pk_tlast scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[41]$_DFF_P_/CLK}] -min 2.76 [get_ports {lit_ready tbl_ready pk_tdata* pk_tvalid pk_tlast scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[4]$_DFF_P_/CLK}] -max 4997.04 [get_ports {lit_data* lit_valid tbl_data* tbl_valid pk_tready rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[4]$_DFF_P_/CLK}] -min -3.1 [get_ports {lit_data* lit_valid tbl_data* tbl_valid pk_tready rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[4]$_DFF_P_/CLK}] -max 5002.96 [get_ports {lit_ready tbl_ready pk_tdata* pk_tvalid pk_tlast scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_crossbar.gen_shift[6].shifted[4]$_DFF_P_/CLK}] -min 3.1 [get_ports {lit_ready tbl_ready pk_tdata* pk_tvalid pk_tlast scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 
 # ------------------------------------------------------------------------------
 # ring_clk: configuration ring, its reset and chain 15
