@@ -442,6 +442,33 @@ proc worst_through {pin side} {
     return $worst
 }
 
+proc clock_gate_pin {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq {}} {
+        return 0
+    }
+    string match ICG* [get_property [get_cells -of_objects $pin] ref_name]
+}
+
+# A clock gate's enable is no register of the boundary, so where the worst
+# path through a pin ends at one, the skew is also measured on the worst
+# path through it that runs between registers.
+proc worst_register_through {pin side} {
+    set worst {}
+    foreach end [find_timing_paths -through $pin -path_delay $side -group_path_count 200 -endpoint_path_count 1] {
+        set start  [get_full_name [get_property $end startpoint]]
+        set finish [get_full_name [get_property $end endpoint]]
+        if {[clock_gate_pin $start] || [clock_gate_pin $finish]} {
+            continue
+        }
+        if {$worst eq {} || [get_property $end slack] < $worst_slack} {
+            set worst [list $start $finish]
+            set worst_slack [get_property $end slack]
+        }
+    }
+    return $worst
+}
+
 proc measure {group pins} {
     foreach pin $pins {
         set name [get_full_name $pin]
@@ -460,6 +487,12 @@ proc measure {group pins} {
             puts $::facts [format "pin\t%s\t%s\t%s\t%.3f\t%s\t%s\t%s" $group $name $check \
                 [get_property $end slack] $clock $start $finish]
             dict set ::pairs $::block $group [list $start $finish] 1
+            if {[clock_gate_pin $start] || [clock_gate_pin $finish]} {
+                set registers [worst_register_through $pin $side]
+                if {$registers ne {}} {
+                    dict set ::pairs $::block $group $registers 1
+                }
+            }
         }
     }
     foreach side {max min} {
