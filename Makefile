@@ -957,7 +957,7 @@ eco-check-edit-bad: $(FINAL_NETLIST) $(ECO_SYNTH_NETLIST)
 # ------------------------------------------------------------------------------
 
 # The figures of doc/integration.rst come from the release runs as they lie
-# in build/signoff. The packer's are those of release 1.2: the sign-off runs
+# in build/signoff. The packer's are those of the ECO layout: the sign-off runs
 # of both ECO grades and their drop runs at SS and FF. The derivative's are
 # those of its one grade, in the blocks of the notes named l8-. Each timing
 # session is loaded twice, as signed off and without the modelled port
@@ -974,7 +974,7 @@ integration_feeds     = $(foreach grade,$(1),\
                             $(foreach corner,$(INTEGRATION_CORNERS),$(INTEGRATION_DIR)/feeds/$(grade)-$(corner).tsv))
 
 INTEGRATION_LEVEL    := packer
-INTEGRATION_RUN      ?= release-06
+INTEGRATION_RUN      ?= release-15
 INTEGRATION_GRADES   := huffman_packer_eco huffman_packer_1200_eco
 INTEGRATION_LAYOUT   := $(ECO_DIR)/flow/14_final.def
 INTEGRATION_SDC      := $(ECO_DIR)/flow/views/func.sdc $(ECO_DIR)/flow/views/func_1200.sdc
@@ -984,7 +984,7 @@ INTEGRATION_FEEDS    := $(call integration_feeds,$(INTEGRATION_GRADES))
 # The derivative's figures name the next release run, which repeats its
 # sign-off and drop runs on its layout.
 L8_INTEGRATION_LEVEL  := l8
-L8_INTEGRATION_RUN    ?= release-11
+L8_INTEGRATION_RUN    ?= release-15
 L8_INTEGRATION_GRADES := huffman_packer_l8
 L8_INTEGRATION_LAYOUT := $(L8_LAYOUT)/14_final.def
 L8_INTEGRATION_SDC    := $(L8_LAYOUT)/views/func.sdc
@@ -1608,7 +1608,7 @@ CI_TARGETS += pair-function tile-early pair-early
 # The figures of notes section 14 come from the pair's sign-off run, its
 # layout and reports, the scan trace, the drop tables and both blocks' drop
 # runs, and the flat comparison.
-PAIR_INTEGRATION_RUN ?= release-13
+PAIR_INTEGRATION_RUN ?= release-15
 PAIR_NOTES_RUN        = build/signoff/packer_pair_tile
 PAIR_NOTES_BAD        = $(CHECKS_DIR)/pair_notes_bad
 PAIR_BLOCK_DROPS      = $(foreach corner,SS TT FF,--block-drop u_packer-$(corner)=$(call block_drop_report,huffman_packer_eco,$(corner)) \

@@ -373,7 +373,7 @@ def sources_block(release, run):
             {level['rebuild']}).""")
     return paragraph(f"""The ECO layout has a die of {die_width:.2f} um by {die_height:.2f} um and a
         core of {core_width:.2f} um by {core_height:.2f} um. The figures of sections 3, 4, 7 and
-        11.1 are from run {run}, the release run of release 1.2: the sign-off runs {names}, both
+        11.1 are from run {run}, a release run: the sign-off runs {names}, both
         SIGNOFF PASS at the release bars, and their runs of the drop check alone at SS and FF.
         Every one of them judged the same ECO layout, whose final DEF has the SHA-256 checksum
         {release.layout[:16]}. ``make integration-notes`` writes them into these notes from those
