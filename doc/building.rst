@@ -68,6 +68,12 @@ The make targets are listed below.
    ``eco-views``                   the ECO layout's hand-off views
    ``eco-views-commit``            copy of its LEF, Liberty and SDC into ``views/eco/``
    ``eco-check-edit``              the edited netlist against the patched synthesis
+   ``eco-reset-pulse``,            the bench of short core reset pulses on the ECO's patched
+   ``l8-reset-pulse``              RTL and on the derivative's
+   ``eco-final-reset-pulse``,      the same bench on the routed netlists of the ECO and of
+   ``l8-final-reset-pulse``        the derivative
+   ``reset-pulse-bad``             the same bench on the frozen base's RTL, which must fail at
+                                   the transfer at edge e + 4
    ``check-eco-route-bad``         the ECO route check on four planted faults
    ``eco-function``,               the sign-off command's function checks and the latency
    ``eco-latency``                 check on the patched copy
@@ -150,7 +156,9 @@ at 8 lanes and on the surviving mutant at 8 lanes, the latency check,
 synthesis, the layout through placement, the floorplan check (supply vias
 included), the early sign-off run on the placed design, equivalence of the
 placed netlist to the RTL, the project's own checks on bad inputs, the
-function checks and latency of the ECO's patched copy, the function
+function checks and latency of the ECO's patched copy, the bench of short
+core reset pulses on both patched copies and on the frozen base (which
+must fail), the function
 checks of the tile, and the derivative's bad patches, bench, latency,
 reset checks, placed layout with its floorplan check and early run, the
 equivalence of its placed netlist, the function checks of the pair tile,

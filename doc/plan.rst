@@ -1036,14 +1036,16 @@ ANDs the synchronizer output into the next state of the three port
 registers on nets that climb to M6, so the port clear adds the first delay
 flop next to each register instead, with four spare AND2s: one on each OR
 input of the lit-ready gate, one after the valid gate and one after the
-table-ready AND5, all on nets below M6. The literal input path of
+table-ready AND5, all on nets below M6. Two spare buffers carry the delay
+flop's value to them over 155 um, since its own inverter is an INVx1. The
+literal input path of
 ``lit_ready``, with 12.5 ps to spare at 833 ps in the flow, keeps its
 gates. No cell is added, removed, moved or resized, fill and taps
-included. The ECO may reroute at most 100 nets: the two changes touch 86,
+included. The ECO may reroute at most 100 nets: the two changes touch 89,
 76 for the no-gain change (33 spares, 32 length bits, four handshake and
-select bits, five tie nets and the nets that it splits) and ten for the
-port clear (the first delay flop's net, four new nets, four nets that lose
-a pin and one tie net).
+select bits, five tie nets and the nets that it splits) and 13 for the
+port clear (the first delay flop's net, six new nets, four nets that lose
+a pin and two tie nets).
 
 14. Packer tile
 ===============
@@ -2101,24 +2103,25 @@ derivative's pin is clocked 38.9 ps after the packer's at SS, against the
 23.8 ps that the two insertion delays alone would ask. The tile's own tree
 has one delay buffer ahead of it on each clock.
 
-These are the tree stage's estimates. On the routed layout, extracted, the
-packer's registers are clocked 13.7 ps after the tile's at FF and the
-derivative's 5.9 ps after, so the hold buffers that the tree stage and
-global route put on the blocks' outputs are not needed there. The 2,404
-hold buffers of the layout divide by cause as listed below, each with the
-worst hold path through it, at FF (run pair-06, ``make pair-hold-causes``).
+These are the tree stage's estimates. On the routed layout of run pair-06,
+extracted, the packer's registers were clocked 13.7 ps after the tile's at
+FF and the derivative's 5.9 ps after, so the hold buffers that the tree
+stage and global route put on the blocks' outputs are not needed there.
+The 2,340 hold buffers of the layout divide by cause as listed below, each
+with the worst hold path through it, at FF (run release-15, ``make
+pair-hold-causes``).
 
-.. table:: Hold buffers of the pair tile by cause (run pair-06)
+.. table:: Hold buffers of the pair tile by cause (run release-15)
 
    ==========================  =======  =========  ====================  ==================
    Cause                       Buffers  Endpoints  Skew, median, ps      Delay needed,
                                                                          median, ps
    ==========================  =======  =========  ====================  ==================
-   input ports                 1,261    412        27.1                  41.9
-   packer into the tile        521      137        121.6                 -31.9
-   derivative into the tile    303      132        111.9                 -37.2
+   input ports                 1,296    414        27.2                  42.0
+   packer into the tile        364      126        109.2                 -45.2
+   derivative into the tile    369      133        113.4                 -31.6
    tile into either block      0        0
-   tile register to register   319      194        28.6                  -11.3
+   tile register to register   311      193        24.5                  -14.9
    ==========================  =======  =========  ====================  ==================
 
 The input ports dominate. Their minimum input delay counts from the

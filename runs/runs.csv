@@ -106,3 +106,8 @@ pair-08,pair tile: the same drop check on the layout of release 1.6 with no join
 pair-09,pair tile with a feed point of the tile at the middle of each of the 82 joins (grid stage only; the same DEF); drop check passed (worst 2.69% at the derivative); whole sign-off run at the release bars: 29 passed; ir open (tool),85.0,0.0,12.7,0,0,736.3,tile-04.rst
 tile-14,packer tile with a feed point of the tile at the middle of each of the 44 joins (grid stage only; the same DEF); drop check with each level held to 2.8% and 0.2% kept above M7: passed (worst 2.76% at the block; VDD; 833 ps; SS),,,,,,,tile-04.rst
 release-13,release 1.7 (commit e8a30ee): make signoff SIGNOFF_RELEASE=1 from a clean checkout: the configurations of release 1.6 at the release bars with their figures and views unchanged; both tiles' joins held by feed points; 59 own steps passed; failed signoff-runs (the tiles' ir; open as tool rows) and pair-flat (listed miss),85.0,0.0,12.7,0,0,736.3,release-13.rst
+eco-07,ECO of the port clear with one spare AND2 into net1552 and the table-ready AND5 moved onto it: 80 nets routed with no DRC; edited netlist equal to the patched synthesis; sign-off failed frozen (V5 and M6 of net1551 and net1552) and rebuilt,124.9,0.0,10.9,0,0,2257.1,eco-07.rst
+eco-08,ECO of the port clear with four spare AND2s next to the port registers on nets below M6: 86 nets; frozen passed; failed electrical in release-14 (slew 395 ps at the gates' delay-flop inputs against 320 ps),,,,0,0,2257.1,eco-07.rst
+eco-09,ECO of the port clear with two spare buffers carrying the first delay flop to the four AND2s: 89 nets; frozen and electrical passed at both grades (833 ps: setup +14.9 ps),124.9,0.0,10.9,0,0,2257.1,eco-07.rst
+l8-14,derivative laid out anew with the port clear on its footprint of release 1.4: sign-off passed but for rebuilt until its views were committed; 7705 synthesized cells,55.1,0.0,14.1,0,0,1552.9,eco-07.rst
+release-14,release 1.8 candidates: 78cd557 stopped after the ECO runs failed electrical; ed60c89 ran 58 min: blocks passed; tiles failed record (moved layouts) besides the ir tool rows; tile-flat failed at pk_tvalid (clock gate ends); pair-flat failed (listed miss; also scan_out[2] hold 1.02 ps optimistic),108.4,0.0,12.3,0,0,729.1,release-14.rst
