@@ -11,14 +11,16 @@ Huffman Literal Packer: Integration Notes
 
 ``huffman_packer`` is a hard block of one flat level, built on ASAP7 with
 M8, M9 and their vias removed, so it uses M1 to M7 alone, and it holds 14
-SRAMs. These notes describe release 1.2, commit be6a92d. Its layout is the
-ECO layout: the frozen base of commit 033cc56, which is the layout of
-release 1.1 with clusters of spare cells in its base layers, and one change
-of function made on those spares in metal and vias alone. A page of 32,641
-to 32,768 bits is now sent raw and flagged in header bit 37, as
-"Huffman Literal Packer: Interface" states once patched in ``eco/``. The
-pins, their order and layers, the outline, the clock tree and the place of
-every cell are those of the base.
+SRAMs. These notes describe release 1.8, commit 7a0fddb. Its layout
+is the ECO layout: the frozen base of commit 033cc56, which is the layout
+of release 1.1 with clusters of spare cells in its base layers, and two
+changes of function made on those spares in metal and vias alone. A page
+of 32,641 to 32,768 bits is sent raw and flagged in header bit 37
+(release 1.2), and the port registers stay clear through a core reset
+pulse that one edge alone samples low (release 1.8), as "Huffman Literal
+Packer: Interface" states once patched in ``eco/``. The pins, their order
+and layers, the outline, the clock tree and the place of every cell are
+those of the base.
 
 One layout is signed off at two grades of the core clock, 1.06 GHz
 (943 ps, ``signoff/huffman_packer_eco.toml``) and 1.2 GHz (833 ps,
@@ -33,13 +35,12 @@ eight-lane derivative ``huffman_packer_l8``, a layout of its own.
 
 The ECO layout has a die of 172.53 um by 115.02 um and a core of 169.29 um
 by 112.86 um. The figures of sections 3, 4, 7 and 11.1 are from run
-release-06, the release run of release 1.2: the sign-off runs
-``huffman_packer_eco`` (943 ps) and ``huffman_packer_1200_eco`` (833 ps),
-both SIGNOFF PASS at the release bars, and their runs of the drop check
-alone at SS and FF. Every one of them judged the same ECO layout, whose
-final DEF has the SHA-256 checksum 87e3fbe6711f8440.
-``make integration-notes`` writes them into these notes from those runs
-(section 10).
+release-15, a release run: the sign-off runs ``huffman_packer_eco``
+(943 ps) and ``huffman_packer_1200_eco`` (833 ps), both SIGNOFF PASS at the
+release bars, and their runs of the drop check alone at SS and FF. Every
+one of them judged the same ECO layout, whose final DEF has the SHA-256
+checksum 06edf12dcf31256d. ``make integration-notes`` writes them into
+these notes from those runs (section 10).
 
 .. end figures sources
 
@@ -48,9 +49,9 @@ Figures that rest on the SRAM models, which are typical only, are estimates
 
 The views handed to the parent are listed below. The small views are
 committed under ``views/eco/``, and the others are built. The files directly
-under ``views/`` are those of the base and serve no parent of release 1.2.
+under ``views/`` are those of the base and serve no parent.
 
-.. table:: Hand-off views of release 1.2
+.. table:: Hand-off views of the ECO layout
 
    ==========================  ================================================  =========
    View                        File                                              Kept
@@ -80,7 +81,7 @@ and the scan and reset port delays of half a period).
 Each interface lies on one edge in bus order, and the west and east pins
 keep 5 um from the corners. The pin groups are listed below with their
 layer and the span of their centres in die coordinates. They were measured
-on runs layout-18 and layout-31, and the frozen check of run release-06
+on runs layout-18 and layout-31, and the frozen check of run release-15
 found the pins, their order and the outline of the ECO layout unchanged
 from them. Each signal pin is a shape of 0.024 um by 0.084 um at the die
 edge.
@@ -155,9 +156,9 @@ clock gates are not counted.
 .. begin figures insertion
 
 The clock insertion delay of each grade at each corner is listed below (run
-release-06).
+release-15).
 
-.. table:: Clock insertion delay at the registers, run release-06 (ps)
+.. table:: Clock insertion delay at the registers, run release-15 (ps)
 
    ======  ======  =======  =======  =======  ============  ============  ============
    Grade   Corner  ``clk``  ``clk``  ``clk``  ``ring_clk``  ``ring_clk``  ``ring_clk``
@@ -199,20 +200,20 @@ path does not need, and keeps hold buffers off the SRAM inputs.
 .. begin figures sram
 
 How early the 14 SRAMs are clocked is listed below, read in the sessions of
-section 3.2 and counted the same way (run release-06).
+section 3.2 and counted the same way (run release-15).
 
-.. table:: SRAM clock arrival, run release-06 (ps)
+.. table:: SRAM clock arrival, run release-15 (ps)
 
    ======  ======  ==============  =================  =========
    Grade   Corner  Arrival         Ahead of the mean  Mean lead
                                    register arrival
    ======  ======  ==============  =================  =========
-   943 ps  SS      100.0 to 112.7  73.4 to 86.2       80.6
-   943 ps  TT      76.2 to 88.6    52.0 to 64.4       59.0
-   943 ps  FF      63.1 to 75.3    40.3 to 52.5       47.2
-   833 ps  SS      100.0 to 112.7  73.4 to 86.2       80.6
-   833 ps  TT      76.2 to 88.6    52.0 to 64.4       59.0
-   833 ps  FF      63.1 to 75.3    40.3 to 52.5       47.2
+   943 ps  SS      100.0 to 112.7  73.5 to 86.2       80.7
+   943 ps  TT      76.2 to 88.6    52.0 to 64.5       59.0
+   943 ps  FF      63.1 to 75.3    40.4 to 52.5       47.3
+   833 ps  SS      100.0 to 112.7  73.5 to 86.2       80.7
+   833 ps  TT      76.2 to 88.6    52.0 to 64.5       59.0
+   833 ps  FF      63.1 to 75.3    40.4 to 52.5       47.3
    ======  ======  ==============  =================  =========
 
 .. end figures sram
@@ -259,52 +260,52 @@ two periods of the pin's clock from the edge outside the block, and
 
 The port delays and the worst slack that remains inside the block are
 listed below for each grade, at every corner, from the sign-off run's own
-timing session with the modelled drivers (run release-06). The minimum
+timing session with the modelled drivers (run release-15). The minimum
 delays are all 0.
 
-.. table:: Port delays and slack inside the block at 943 ps, run release-06 (ps)
+.. table:: Port delays and slack inside the block at 943 ps, run release-15 (ps)
 
    =============  ==============================  =====  =======  =======  =======  =====  =====  ====
    Interface      Ports                           Delay  Setup    Setup    Setup    Hold   Hold   Hold
                                                          SS       TT       FF       SS     TT     FF
    =============  ==============================  =====  =======  =======  =======  =====  =====  ====
-   literal input  ``lit_data``, ``lit_valid``     613    122.7    174.3    204.0    34.8   18.7   11.5
-                  ``lit_ready``                   613    206.7    233.0    247.6    77.0   53.7   39.8
-   table load     ``tbl_data``, ``tbl_valid``     470    210.3    289.5    330.6    58.9   33.0   18.1
-                  ``tbl_ready``                   470    261.0    317.8    350.8    146.7  100.2  74.1
-   packed output  ``pk_tready``                   425    153.0    254.6    308.4    71.0   46.8   31.7
-                  ``pk_tdata``, ``pk_tvalid``,    425    235.2    317.3    365.5    113.2  74.0   52.0
+   literal input  ``lit_data``, ``lit_valid``     613    124.9    174.0    203.4    37.1   18.5   10.9
+                  ``lit_ready``                   613    204.5    233.2    248.3    74.7   53.9   40.4
+   table load     ``tbl_data``, ``tbl_valid``     470    212.3    289.2    329.9    61.2   32.8   17.5
+                  ``tbl_ready``                   470    259.0    318.1    351.5    144.2  100.2  74.6
+   packed output  ``pk_tready``                   425    155.3    254.4    307.8    74.6   46.4   31.0
+                  ``pk_tdata``, ``pk_tvalid``,    425    232.9    317.5    366.1    110.9  74.2   52.6
                   ``pk_tlast``
    ring           ``ring_si``, ``ring_shift``,    5,000  4,790.4  4,852.7  4,885.0  46.7   26.3   17.6
                   ``ring_update``
                   ``ring_so``                     5,000  4,777.5  4,845.7  4,883.1  149.1  97.1   67.4
-   scan           ``scan_en``, ``scan_in[0:14]``  471.5  235.9    306.3    342.0    59.1   34.4   17.7
-                  ``scan_out[0:14]``              471.5  207.0    287.5    333.1    140.9  89.2   58.7
+   scan           ``scan_en``, ``scan_in[0:14]``  471.5  238.2    306.1    341.4    61.4   34.2   17.1
+                  ``scan_out[0:14]``              471.5  204.7    287.8    333.7    138.6  89.4   59.3
    =============  ==============================  =====  =======  =======  =======  =====  =====  ====
 
-.. table:: Port delays and slack inside the block at 833 ps, run release-06 (ps)
+.. table:: Port delays and slack inside the block at 833 ps, run release-15 (ps)
 
    =============  ==============================  =====  =======  =======  =======  =====  =====  ====
    Interface      Ports                           Delay  Setup    Setup    Setup    Hold   Hold   Hold
                                                          SS       TT       FF       SS     TT     FF
    =============  ==============================  =====  =======  =======  =======  =====  =====  ====
-   literal input  ``lit_data``, ``lit_valid``     613    12.7     64.3     94.0     34.8   18.7   11.5
-                  ``lit_ready``                   613    96.7     123.0    137.6    77.0   53.7   39.8
-   table load     ``tbl_data``, ``tbl_valid``     470    100.3    179.5    220.6    58.9   33.0   18.1
-                  ``tbl_ready``                   470    151.0    207.8    240.8    146.7  100.2  74.1
-   packed output  ``pk_tready``                   425    43.0     144.6    198.4    71.0   46.8   31.7
-                  ``pk_tdata``, ``pk_tvalid``,    425    125.2    207.3    255.5    113.2  74.0   52.0
+   literal input  ``lit_data``, ``lit_valid``     613    14.9     64.0     93.4     37.1   18.5   10.9
+                  ``lit_ready``                   613    94.5     123.2    138.3    74.7   53.9   40.4
+   table load     ``tbl_data``, ``tbl_valid``     470    102.3    179.2    219.9    61.2   32.8   17.5
+                  ``tbl_ready``                   470    149.0    208.1    241.5    144.2  100.2  74.6
+   packed output  ``pk_tready``                   425    45.3     144.4    197.8    74.6   46.4   31.0
+                  ``pk_tdata``, ``pk_tvalid``,    425    122.9    207.5    256.1    110.9  74.2   52.6
                   ``pk_tlast``
    ring           ``ring_si``, ``ring_shift``,    5,000  4,790.4  4,852.7  4,885.0  46.7   26.3   17.6
                   ``ring_update``
                   ``ring_so``                     5,000  4,777.5  4,845.7  4,883.1  149.1  97.1   67.4
-   scan           ``scan_en``, ``scan_in[0:14]``  416.5  180.9    251.3    287.0    59.1   34.4   17.7
-                  ``scan_out[0:14]``              416.5  152.0    232.5    278.1    140.9  89.2   58.7
+   scan           ``scan_en``, ``scan_in[0:14]``  416.5  183.2    251.1    286.4    61.4   34.2   17.1
+                  ``scan_out[0:14]``              416.5  149.7    232.8    278.7    138.6  89.4   59.3
    =============  ==============================  =====  =======  =======  =======  =====  =====  ====
 
-The worst setup slack at a port is 122.7 ps at 943 ps and 12.7 ps at
+The worst setup slack at a port is 124.9 ps at 943 ps and 14.9 ps at
 833 ps, both on ``lit_data`` or ``lit_valid`` at SS. The worst hold slack
-at a port is 11.5 ps at both grades, on ``lit_data`` or ``lit_valid`` at
+at a port is 10.9 ps at both grades, on ``lit_data`` or ``lit_valid`` at
 FF.
 
 .. end figures ports
@@ -399,7 +400,7 @@ Full scan is inserted in the layout, with 16 chains. In shift mode
 ``scan_in[k]`` shifts through chain ``k`` to ``scan_out[k]``. ``scan_en``
 also holds the clock gates open through their test enable, and reaches the
 flip-flops through a buffer tree. The chains of the ECO layout are listed
-below, as the scan shift check of run release-06 traced them. It shifted
+below, as the scan shift check of run release-15 traced them. It shifted
 3,325 flip-flops through them.
 
 .. table:: Scan chains
@@ -462,10 +463,10 @@ rail add up to the total power over the supply voltage within 1%.
 .. begin figures supply
 
 The current of each rail on the workload is listed below, with the range of
-its feed points (run release-06: TT from the sign-off runs, SS and FF from
+its feed points (run release-15: TT from the sign-off runs, SS and FF from
 the drop runs).
 
-.. table:: Supply current on the workload, run release-06
+.. table:: Supply current on the workload, run release-15
 
    ======  ======  ======  =====  =====  =========  =============  =============
    Grade   Corner  Supply  Power  Rail   Mean feed  VDD feeds      VSS feeds
@@ -488,9 +489,9 @@ largest currents.
 .. begin figures feeds
 
 The current of each feed point is listed below, for VDD and then for VSS,
-at the positions of section 7.1 in die coordinates (run release-06).
+at the positions of section 7.1 in die coordinates (run release-15).
 
-.. table:: VDD feed current, run release-06 (mA)
+.. table:: VDD feed current, run release-15 (mA)
 
    =======  =======  ======  ======  ======  ======  ======  ======
    x (um)   y (um)   943 ps  943 ps  943 ps  833 ps  833 ps  833 ps
@@ -522,7 +523,7 @@ at the positions of section 7.1 in die coordinates (run release-06).
    164.880  102.510  1.08    0.98    0.91    1.22    1.11    1.03
    =======  =======  ======  ======  ======  ======  ======  ======
 
-.. table:: VSS feed current, run release-06 (mA)
+.. table:: VSS feed current, run release-15 (mA)
 
    =======  =======  ======  ======  ======  ======  ======  ======
    x (um)   y (um)   943 ps  943 ps  943 ps  833 ps  833 ps  833 ps
@@ -570,10 +571,10 @@ from the chip supply to the feed points must fit in what the block leaves.
 .. begin figures drop
 
 The static drop inside the block and the share that it leaves to the parent
-are listed below (run release-06: TT from the sign-off runs, SS and FF from
+are listed below (run release-15: TT from the sign-off runs, SS and FF from
 the drop runs).
 
-.. table:: Static drop and the share left to the parent, run release-06
+.. table:: Static drop and the share left to the parent, run release-15
 
    ======  ======  =====  ===============  ===============  ===============  ===============
    Grade   Corner  Limit  Block, VDD       Block, VSS       Parent, VDD      Parent, VSS
@@ -667,8 +668,9 @@ block again from its netlist, parasitics and constraints.
 10. Rebuilding the views and these notes
 ========================================
 
-The views of release 1.2 are rebuilt from a clean checkout and the
-installed tools, as run release-06 rebuilt them from commit be6a92d. The make targets are listed below, and
+The views of the ECO layout are rebuilt from a clean checkout and the
+installed tools, as run release-15 rebuilt them from commit 7a0fddb.
+The make targets are listed below, and
 each builds what it needs first.
 
 .. table:: Targets
@@ -699,7 +701,7 @@ current report and the drop of every rail, and rewrites the sections that
 these notes mark as figures. It checks that every run judged the same
 final DEF, that both sign-off runs passed at the release bars, and that the
 sessions as signed off give the runs' own register arrival within 0.1 ps.
-It names the run from ``INTEGRATION_RUN`` (``release-06``), which must be
+It names the run from ``INTEGRATION_RUN`` (``release-15``), which must be
 changed with the runs in ``build/signoff``. It takes about two minutes with
 four jobs. ``make integration-notes-bad`` shows it stopping on damaged
 copies of its figures, of these notes, of a run's report and of the
@@ -755,13 +757,14 @@ above the port delays names the register and both distances.
 
 .. begin figures reference
 
-On the ECO layout the register is ``u_output.entry2[71]$_DFF_P_``, whose
-clock arrives 0.46 ps (early) and 1.52 ps (late) after each corner's
-choice, within 0.40 ps, so the literal input's 613 ps reads as 611.48 ps
-for inputs and 614.52 ps for ``lit_ready``. The port delays of ``ring_clk``
-count from ``u_ring.pending[2]$_DFFE_PP_``, which is each corner's choice.
-The hand-off SDC of both grades names the same registers with the same
-distances (run release-06).
+On the ECO layout the register is
+``u_crossbar.gen_shift[6].shifted[4]$_DFF_P_``, whose clock arrives 3.10 ps
+(early) and 2.96 ps (late) after each corner's choice, within 0.65 ps, so
+the literal input's 613 ps reads as 610.04 ps for inputs and 615.96 ps for
+``lit_ready``. The port delays of ``ring_clk`` count from
+``u_ring.pending[2]$_DFFE_PP_``, which is each corner's choice. The
+hand-off SDC of both grades names the same registers with the same
+distances (run release-15).
 
 .. end figures reference
 
@@ -962,7 +965,7 @@ loses under 4 ps to it.
 ``huffman_packer_l8`` is the packer with eight lanes, for a lower-cost
 engine. It is a layout of its own, built from a copy of the ECO's sources
 with the derivative's patches applied ("Huffman Literal Packer: Design
-Plan", section 15), and its function is that of release 1.2. Its top
+Plan", section 15), and its function is that of the ECO layout. Its top
 module, the macro of its abstract, the cell of each timing model, the top
 cell of its GDS and the design of its netlist and SPEF are all named
 ``huffman_packer_l8``, and every module below the top takes the suffix
@@ -974,10 +977,12 @@ holds 10 SRAMs and is signed off at one grade, 1.06 GHz (943 ps,
 uncertainty, OCV, ring and shift clocks and drop limit. Sections 1 to 11
 hold for the derivative except where this section says otherwise.
 
-These notes describe release 1.5 of the derivative. Its layout keeps the
+These notes describe release 1.8 of the derivative. Its layout keeps the
 footprint of release 1.4, and its logic is placed and routed again by a
 flow that closes at the derivative's own grade (section 13.4), with its
-spare cells placed again (section 13.13). The name, the footprint and the
+spare cells placed again (section 13.13). Release 1.8 laid it out anew
+with the port clear of the core reset, and its abstract is that of
+release 1.5. The name, the footprint and the
 flow are planned in "Huffman Literal Packer: Design Plan", sections 15.9
 to 15.11.
 
@@ -985,10 +990,10 @@ to 15.11.
 
 The derivative's layout has a die of 152.28 um by 101.52 um and a core of
 149.04 um by 99.36 um. The figures of sections 13.5, 13.7, 13.11, 13.12 and
-13.14 are from run release-11: the sign-off run ``huffman_packer_l8``
+13.14 are from run release-15: the sign-off run ``huffman_packer_l8``
 (943 ps), SIGNOFF PASS at the release bars, and its runs of the drop check
 alone at SS and FF. Every one of them judged the same layout, whose final
-DEF has the SHA-256 checksum 8a5ee02f7dc9b2c5. ``make integration-notes``
+DEF has the SHA-256 checksum 589555a48528f24f. ``make integration-notes``
 writes them into these notes from those runs (section 13.14).
 
 .. end figures l8-sources
@@ -1095,7 +1100,7 @@ The pins are those of release 1.4, which the footprint check holds
 The pin groups keep the edges, layers and order of section 2, with 64
 literal pins in place of 96. They are listed below with the span of their
 centres in die coordinates, as the final DEF of the layout that run
-release-11 judged places them. Each signal pin is a shape of 0.024 um by
+release-15 judged places them. Each signal pin is a shape of 0.024 um by
 0.084 um at the die edge.
 
 .. table:: Pin groups of the derivative
@@ -1168,25 +1173,25 @@ the derivative's sign-off run.
 
 .. begin figures l8-insertion
 
-The clock insertion delay at each corner is listed below (run release-11).
+The clock insertion delay at each corner is listed below (run release-15).
 
-.. table:: Clock insertion delay at the registers, run release-11 (ps)
+.. table:: Clock insertion delay at the registers, run release-15 (ps)
 
    ======  ======  =======  =======  =======  ============  ============  ============
    Grade   Corner  ``clk``  ``clk``  ``clk``  ``ring_clk``  ``ring_clk``  ``ring_clk``
                    mean     min      max      mean          min           max
    ======  ======  =======  =======  =======  ============  ============  ============
-   943 ps  SS      162.3    142.3    176.7    23.2          22.6          23.6
-   943 ps  TT      121.0    109.0    134.6    18.0          17.4          18.4
-   943 ps  FF      98.3     90.3     111.0    15.2          14.6          15.7
+   943 ps  SS      161.0    139.4    175.5    22.8          22.6          23.0
+   943 ps  TT      121.2    106.4    133.6    17.6          17.4          17.9
+   943 ps  FF      99.6     88.1     111.0    14.8          14.6          15.1
    ======  ======  =======  =======  =======  ============  ============  ============
 
-The ``clk`` figures cover 2,297 registers, of which 23 are spare
+The ``clk`` figures cover 2,295 registers, of which 21 are spare
 flip-flops, and the ``ring_clk`` figures 15. With the modelled driver, as
-the sign-off run counts them, the means at SS are 185.6 ps for ``clk`` and
-33.4 ps for ``ring_clk``, 23.3 ps and 10.2 ps more, and they equal the
+the sign-off run counts them, the means at SS are 185.5 ps for ``clk`` and
+33.3 ps for ``ring_clk``, 24.5 ps and 10.6 ps more, and they equal the
 sign-off run's own figures within 0.1 ps at every corner. The spread of
-``clk`` at SS is 34.4 ps.
+``clk`` at SS is 36.0 ps.
 
 .. end figures l8-insertion
 
@@ -1204,17 +1209,17 @@ parent needs no action for it.
 .. begin figures l8-sram
 
 How early the 10 SRAMs are clocked is listed below, read in the sessions of
-section 13.5 and counted the same way (run release-11).
+section 13.5 and counted the same way (run release-15).
 
-.. table:: SRAM clock arrival, run release-11 (ps)
+.. table:: SRAM clock arrival, run release-15 (ps)
 
    ======  ======  ==============  =================  =========
    Grade   Corner  Arrival         Ahead of the mean  Mean lead
                                    register arrival
    ======  ======  ==============  =================  =========
-   943 ps  SS      110.0 to 124.2  38.1 to 52.3       45.7
-   943 ps  TT      83.9 to 98.4    22.6 to 37.1       30.3
-   943 ps  FF      69.7 to 83.9    14.4 to 28.6       21.9
+   943 ps  SS      107.9 to 122.5  38.5 to 53.1       46.4
+   943 ps  TT      82.1 to 97.0    24.2 to 39.2       32.3
+   943 ps  FF      68.1 to 82.8    16.7 to 31.5       24.7
    ======  ======  ==============  =================  =========
 
 .. end figures l8-sram
@@ -1249,30 +1254,30 @@ that section lists.
 
 The port delays and the worst slack that remains inside the block are
 listed below at every corner, from the sign-off run's own timing session
-with the modelled drivers (run release-11). The minimum delays are all 0.
+with the modelled drivers (run release-15). The minimum delays are all 0.
 
-.. table:: Port delays and slack inside the block at 943 ps, run release-11 (ps)
+.. table:: Port delays and slack inside the block at 943 ps, run release-15 (ps)
 
    =============  ==============================  =====  =======  =======  =======  =====  =====  ====
    Interface      Ports                           Delay  Setup    Setup    Setup    Hold   Hold   Hold
                                                          SS       TT       FF       SS     TT     FF
    =============  ==============================  =====  =======  =======  =======  =====  =====  ====
-   literal input  ``lit_data``, ``lit_valid``     613    48.2     121.2    164.6    71.4   43.9   22.5
-                  ``lit_ready``                   613    102.3    167.7    204.1    156.2  106.8  77.6
-   table load     ``tbl_data``, ``tbl_valid``     470    168.0    263.0    312.3    72.0   39.2   20.3
-                  ``tbl_ready``                   470    217.1    291.3    333.0    181.7  123.8  89.6
-   packed output  ``pk_tready``                   425    54.3     191.4    266.1    67.4   40.8   23.1
-                  ``pk_tdata``, ``pk_tvalid``,    425    215.2    311.2    364.2    131.9  86.1   59.5
+   literal input  ``lit_data``, ``lit_valid``     613    55.1     131.6    172.1    72.8   38.1   19.3
+                  ``lit_ready``                   613    112.3    172.9    208.0    148.3  99.8   72.4
+   table load     ``tbl_data``, ``tbl_valid``     470    209.5    290.4    331.0    66.3   37.3   21.1
+                  ``tbl_ready``                   470    205.6    281.4    324.4    195.8  132.9  97.9
+   packed output  ``pk_tready``                   425    118.7    236.7    298.8    73.7   45.6   27.0
+                  ``pk_tdata``, ``pk_tvalid``,    425    220.6    314.5    367.7    132.3  85.0   58.1
                   ``pk_tlast``
-   ring           ``ring_si``, ``ring_shift``,    5,000  4,794.5  4,855.0  4,887.0  42.5   23.6   15.9
+   ring           ``ring_si``, ``ring_shift``,    5,000  4,795.9  4,856.4  4,888.3  42.3   23.2   15.3
                   ``ring_update``
-                  ``ring_so``                     5,000  4,781.0  4,848.6  4,885.6  144.8  94.1   65.0
-   scan           ``scan_en``, ``scan_in[0:14]``  471.5  217.9    297.4    336.3    71.0   41.5   24.0
-                  ``scan_out[0:14]``              471.5  190.1    277.0    325.9    137.2  88.2   61.0
+                  ``ring_so``                     5,000  4,784.0  4,850.1  4,886.2  142.1  92.7   64.3
+   scan           ``scan_en``, ``scan_in[0:14]``  471.5  198.0    285.1    329.5    66.6   39.1   22.4
+                  ``scan_out[0:14]``              471.5  201.4    279.8    324.6    155.7  102.4  70.3
    =============  ==============================  =====  =======  =======  =======  =====  =====  ====
 
-The worst setup slack at a port is 48.2 ps, on ``lit_data`` or
-``lit_valid`` at SS. The worst hold slack at a port is 15.9 ps, on
+The worst setup slack at a port is 55.1 ps, on ``lit_data`` or
+``lit_valid`` at SS. The worst hold slack at a port is 15.3 ps, on
 ``ring_si`` or ``ring_shift`` or ``ring_update`` at FF.
 
 .. end figures l8-ports
@@ -1283,13 +1288,12 @@ layout, so a parent of release 1.4 must read the SDC of this release.
 
 .. begin figures l8-reference
 
-On the derivative's layout the register is
-``u_merge.accumulator_high[19]$_DFFE_PP_``, whose clock arrives 0.34 ps
-(early) and 0.82 ps (late) before each corner's choice, within 0.07 ps, so
-the literal input's 613 ps reads as 613.82 ps for inputs and 612.18 ps for
-``lit_ready``. The port delays of ``ring_clk`` count from
-``u_ring.pending[1]$_DFFE_PP_``, which is each corner's choice. The
-sign-off run read this hand-off SDC (run release-11).
+On the derivative's layout the register is ``u_output.entry0[22]$_DFF_P_``,
+whose clock arrives 0.20 ps (early) and 0.06 ps (late) before each corner's
+choice, within 0.40 ps, so the literal input's 613 ps reads as 613.06 ps
+for inputs and 612.94 ps for ``lit_ready``. The port delays of ``ring_clk``
+count from ``u_ring.pending[1]$_DFFE_PP_``, which is each corner's choice.
+The sign-off run read this hand-off SDC (run release-15).
 
 .. end figures l8-reference
 
@@ -1316,7 +1320,7 @@ simulator.
 .. begin figures l8-chains
 
 The chains of the derivative's layout are listed below, as the scan check
-traced them through the final DEF that run release-11 judged
+traced them through the final DEF that run release-15 judged
 (``make l8-check-scan``). The trace ends each chain at its own ``scan_in``
 pin and finds every flip-flop of chain 15 on ``ring_clk`` and those of the
 others on ``clk``.
@@ -1333,7 +1337,7 @@ others on ``clk``.
 
 The chains hold all 2,285 scan flip-flops of the layout. A full load takes
 152 shifts, or 1.52 us at 100 MHz. The first stages of the four
-synchronizers and the 23 spare flip-flops are in no chain.
+synchronizers and the 21 spare flip-flops are in no chain.
 
 .. end figures l8-chains
 
@@ -1374,18 +1378,18 @@ release 1.4 must take them again.
 .. begin figures l8-supply
 
 The current of each rail on the workload is listed below, with the range of
-its feed points (run release-11: TT from the sign-off run, SS and FF from
+its feed points (run release-15: TT from the sign-off run, SS and FF from
 the drop runs).
 
-.. table:: Supply current on the workload, run release-11
+.. table:: Supply current on the workload, run release-15
 
    ======  ======  ======  =====  ====  =========  ============  ============
    Grade   Corner  Supply  Power  Rail  Mean feed  VDD feeds     VSS feeds
                    (V)     (mW)   (mA)  (mA)       (mA)          (mA)
    ======  ======  ======  =====  ====  =========  ============  ============
-   943 ps  SS      0.63    51.9   82.4  4.12       1.26 to 9.11  1.46 to 9.48
-   943 ps  TT      0.70    52.9   75.6  3.78       1.15 to 8.26  1.35 to 8.62
-   943 ps  FF      0.77    54.4   70.6  3.53       1.06 to 7.59  1.26 to 7.97
+   943 ps  SS      0.63    51.8   82.3  4.12       1.26 to 9.14  1.46 to 9.46
+   943 ps  TT      0.70    52.9   75.5  3.77       1.15 to 8.29  1.34 to 8.61
+   943 ps  FF      0.77    54.3   70.5  3.53       1.06 to 7.63  1.26 to 7.95
    ======  ======  ======  =====  ====  =========  ============  ============
 
 .. end figures l8-supply
@@ -1393,65 +1397,65 @@ the drop runs).
 .. begin figures l8-feeds
 
 The current of each feed point is listed below, for VDD and then for VSS,
-at the positions of section 13.10 in die coordinates (run release-11).
+at the positions of section 13.10 in die coordinates (run release-15).
 
-.. table:: VDD feed current, run release-11 (mA)
+.. table:: VDD feed current, run release-15 (mA)
 
    =======  ======  ======  ======  ======
    x (um)   y (um)  943 ps  943 ps  943 ps
                     SS      TT      FF
    =======  ======  ======  ======  ======
-   16.208   5.760   4.07    3.69    3.40
-   16.208   35.760  9.11    8.26    7.59
-   16.208   65.760  9.10    8.25    7.58
-   16.208   95.760  4.18    3.81    3.54
-   46.160   5.760   3.74    3.41    3.16
-   46.160   35.760  7.59    6.94    6.46
+   16.208   5.760   4.08    3.70    3.41
+   16.208   35.760  9.14    8.29    7.63
+   16.208   65.760  9.09    8.24    7.58
+   16.208   95.760  4.17    3.81    3.53
+   46.160   5.760   3.72    3.40    3.15
+   46.160   35.760  7.56    6.91    6.41
    46.160   65.760  7.44    6.79    6.29
-   46.160   95.760  4.00    3.65    3.38
-   76.112   5.760   2.05    1.89    1.78
-   76.112   35.760  3.99    3.76    3.66
+   46.160   95.760  4.00    3.65    3.39
+   76.112   5.760   2.04    1.88    1.77
+   76.112   35.760  3.90    3.67    3.55
    76.112   65.760  4.26    4.09    4.05
-   76.112   95.760  2.25    2.10    2.02
+   76.112   95.760  2.28    2.14    2.06
    106.064  5.760   1.48    1.36    1.28
-   106.064  35.760  4.30    3.95    3.70
-   106.064  65.760  4.45    4.09    3.85
-   106.064  95.760  1.50    1.39    1.31
-   136.016  5.760   1.31    1.20    1.13
-   136.016  35.760  3.19    2.92    2.72
-   136.016  65.760  3.15    2.87    2.66
+   106.064  35.760  4.30    3.96    3.71
+   106.064  65.760  4.45    4.10    3.85
+   106.064  95.760  1.50    1.39    1.32
+   136.016  5.760   1.31    1.21    1.14
+   136.016  35.760  3.18    2.91    2.71
+   136.016  65.760  3.15    2.87    2.65
    136.016  95.760  1.26    1.15    1.06
    =======  ======  ======  ======  ======
 
-.. table:: VSS feed current, run release-11 (mA)
+.. table:: VSS feed current, run release-15 (mA)
 
    =======  ======  ======  ======  ======
    x (um)   y (um)  943 ps  943 ps  943 ps
                     SS      TT      FF
    =======  ======  ======  ======  ======
-   8.720    5.760   2.49    2.26    2.09
-   8.720    35.760  7.77    7.05    6.47
+   8.720    5.760   2.49    2.27    2.09
+   8.720    35.760  7.80    7.08    6.51
    8.720    65.760  7.68    6.96    6.40
-   8.720    95.760  2.71    2.48    2.30
-   38.672   5.760   3.02    2.76    2.55
-   38.672   35.760  9.48    8.62    7.97
-   38.672   65.760  9.31    8.46    7.80
-   38.672   95.760  3.19    2.91    2.69
-   68.624   5.760   2.19    2.02    1.90
-   68.624   35.760  4.85    4.54    4.36
+   8.720    95.760  2.69    2.46    2.29
+   38.672   5.760   3.02    2.75    2.55
+   38.672   35.760  9.46    8.61    7.95
+   38.672   65.760  9.31    8.47    7.81
+   38.672   95.760  3.20    2.91    2.70
+   68.624   5.760   2.17    2.00    1.88
+   68.624   35.760  4.76    4.45    4.25
    68.624   65.760  5.00    4.72    4.59
-   68.624   95.760  2.37    2.20    2.10
-   98.576   5.760   1.47    1.36    1.28
+   68.624   95.760  2.39    2.23    2.13
+   98.576   5.760   1.48    1.37    1.29
    98.576   35.760  3.46    3.22    3.06
-   98.576   65.760  3.57    3.35    3.23
-   98.576   95.760  1.60    1.50    1.43
-   128.528  5.760   1.46    1.35    1.26
-   128.528  35.760  4.71    4.30    3.99
-   128.528  65.760  4.53    4.13    3.82
-   128.528  95.760  1.51    1.38    1.28
+   98.576   65.760  3.57    3.36    3.24
+   98.576   95.760  1.62    1.51    1.45
+   128.528  5.760   1.46    1.34    1.26
+   128.528  35.760  4.71    4.30    3.98
+   128.528  65.760  4.53    4.12    3.82
+   128.528  95.760  1.51    1.38    1.29
    =======  ======  ======  ======  ======
 
-The largest feed current is 9.48 mA (VSS at 38.672, 35.760 um, 943 ps, SS),
+The largest feed current is 9.46 mA (VSS at 38.672, 35.760 um, 943 ps, SS),
 and the smallest 1.06 mA (VDD at 136.016, 95.760 um, 943 ps, FF).
 
 .. end figures l8-feeds
@@ -1465,26 +1469,26 @@ as in section 7.3.
 .. begin figures l8-drop
 
 The static drop inside the block and the share that it leaves to the parent
-are listed below (run release-11: TT from the sign-off run, SS and FF from
+are listed below (run release-15: TT from the sign-off run, SS and FF from
 the drop runs).
 
-.. table:: Static drop and the share left to the parent, run release-11
+.. table:: Static drop and the share left to the parent, run release-15
 
    ======  ======  =====  ===============  ===============  ==============  ===============
    Grade   Corner  Limit  Block, VDD       Block, VSS       Parent, VDD     Parent, VSS
                    (mV)
    ======  ======  =====  ===============  ===============  ==============  ===============
-   943 ps  SS      18.9   16.97 mV, 2.69%  12.03 mV, 1.91%  1.93 mV, 0.31%  6.87 mV, 1.09%
-   943 ps  TT      21.0   15.35 mV, 2.19%  10.91 mV, 1.56%  5.65 mV, 0.81%  10.09 mV, 1.44%
-   943 ps  FF      23.1   14.06 mV, 1.83%  10.38 mV, 1.35%  9.04 mV, 1.17%  12.72 mV, 1.65%
+   943 ps  SS      18.9   17.00 mV, 2.70%  12.04 mV, 1.91%  1.90 mV, 0.30%  6.86 mV, 1.09%
+   943 ps  TT      21.0   15.39 mV, 2.20%  10.93 mV, 1.56%  5.61 mV, 0.80%  10.07 mV, 1.44%
+   943 ps  FF      23.1   14.10 mV, 1.83%  10.27 mV, 1.33%  9.00 mV, 1.17%  12.83 mV, 1.67%
    ======  ======  =====  ===============  ===============  ==============  ===============
 
 The parent's share of a rail is the limit less the block's worst drop on
 that rail, as the drop check of the run judged it from the ideal feed
 points to the worst cell or SRAM pin, both taken as a percentage of the
 corner's supply. The smallest share is that of VDD at 943 ps and SS: 3% of
-630 mV is 18.90 mV, the block's worst drop is 16.97 mV (2.69%, at
-``gen_lane[4].u_lane.u_sram.u_ram``), and 1.93 mV (0.31% of VDD) remain.
+630 mV is 18.90 mV, the block's worst drop is 17.00 mV (2.70%, at
+``gen_lane[4].u_lane.u_sram.u_ram``), and 1.90 mV (0.30% of VDD) remain.
 That is the parent's budget for its own drop from the chip supply to the
 feed points at that corner.
 
@@ -1514,9 +1518,9 @@ and RVT elsewhere.
 
 .. begin figures l8-spares
 
-The layout carries 23 clusters of spare cells for later changes in metal
+The layout carries 21 clusters of spare cells for later changes in metal
 and vias alone, each with the 21 cells and the tie cell of "Huffman Literal
-Packer: Design Plan", section 13.1, so 483 spare cells and 506 with the
+Packer: Design Plan", section 13.1, so 441 spare cells and 462 with the
 ties. They are listed below by flavour, with the worst setup slack of the
 registers within reach of each cluster when it was placed.
 
@@ -1526,13 +1530,14 @@ registers within reach of each cluster when it was placed.
    Flavour  Clusters  Spare cells  Worst slack within
                                    reach (ps)
    =======  ========  ===========  ==================
-   SLVT     14        294          13.5 to 96.7
-   LVT      9         189          125.1 to 241.6
+   SLVT     4         84           81.3 to 97.0
+   LVT      16        336          102.2 to 217.0
+   RVT      1         21           619.3 to 619.3
    =======  ========  ===========  ==================
 
 The floorplan check of the placed layout found every register within
-16.3 um of a cluster, and the spares 5.6% of the 8,590 placed cells. The
-final DEF that run release-11 judged holds the same clusters.
+16.4 um of a cluster, and the spares 5.1% of the 8,604 placed cells. The
+final DEF that run release-15 judged holds the same clusters.
 
 .. end figures l8-spares
 
@@ -1563,26 +1568,26 @@ covers the move of the port delays to the reference register (section
 
 The hand-off netlist, SPEF and SDC were timed alone in OpenSTA at every
 mode and corner (``make l8-views-timing``), and their worst slacks are
-compared below with those of the sign-off run (run release-11). Setup and
+compared below with those of the sign-off run (run release-15). Setup and
 hold are the worst of the register and the output endpoints, and the
 difference is the largest of the four kinds of endpoint.
 
-.. table:: Worst slack of the hand-off views against run release-11 (ps)
+.. table:: Worst slack of the hand-off views against run release-15 (ps)
 
    =====  ======  ========  =======  ========  =====  ==========
    Mode   Corner  Setup,    Setup,   Hold,     Hold,  Largest
                   sign-off  views    sign-off  views  difference
    =====  ======  ========  =======  ========  =====  ==========
-   func   SS      48.2      48.3     33.9      33.9   0.07
-   func   TT      121.2     121.2    20.7      20.7   0.08
-   func   FF      164.6     164.5    13.4      13.4   0.08
-   shift  SS      4,536.3   4,536.4  33.9      33.9   0.09
-   shift  TT      4,673.4   4,673.4  20.7      20.7   0.08
-   shift  FF      4,748.1   4,748.0  13.4      13.4   0.08
+   func   SS      55.1      55.2     34.2      34.2   0.21
+   func   TT      131.6     131.2    23.2      23.2   0.40
+   func   FF      172.1     172.5    14.1      14.1   0.39
+   shift  SS      4,600.7   4,600.8  34.2      34.2   0.21
+   shift  TT      4,718.7   4,718.3  23.2      23.2   0.39
+   shift  FF      4,780.8   4,781.1  14.1      14.1   0.35
    =====  ======  ========  =======  ========  =====  ==========
 
-The views give the sign-off run's worst slacks within 0.09 ps (``setup`` in
-``shift`` at SS), and the comparison stops at a difference above 1 ps or a
+The views give the sign-off run's worst slacks within 0.40 ps (``setup`` in
+``func`` at TT), and the comparison stops at a difference above 1 ps or a
 mode or corner that either side does not give.
 
 .. end figures l8-handoff
@@ -1636,7 +1641,7 @@ of its group, that the traced chains hold every scan flip-flop of the DEF,
 that the spare report, the floorplan check and the DEF hold the same
 clusters with the same flavours and cell counts, and that the views agree
 with the sign-off run within 1 ps. It names the run from
-``L8_INTEGRATION_RUN`` (``release-11``), which must be changed with the runs
+``L8_INTEGRATION_RUN`` (``release-15``), which must be changed with the runs
 in ``build/signoff``.
 
 14. Both blocks in one parent
@@ -1646,7 +1651,7 @@ in ``build/signoff``.
 --------------------------
 
 The pair tile (section 16 of "Huffman Literal Packer: Design Plan") holds
-the packer of release 1.2 and the derivative of release 1.5 as a parent
+the packer's ECO layout and the derivative of release 1.8 as a parent
 does, at 943 ps. It reads the abstracts and timing models of ``views/eco``
 and ``views/l8``, the GDS of both layouts as make builds them, and the
 reports of both blocks' sign-off runs of 943 ps, which the sign-off
@@ -1690,31 +1695,31 @@ binds, and reads the skew at FF, where hold is judged.
 .. begin figures pair-clocks
 
 The balance of the tile's trees against each block is listed below, from
-the tree stage of the layout that run release-13 judged. The tile's
+the tree stage of the layout that run release-15 judged. The tile's
 registers are counted at their mean arrival, each block's pin from the
 clock port, and each block's mean register arrival behind its pin. A
 positive difference means that the block's registers are clocked before the
 tile's.
 
-.. table:: Clock balance against each block, run release-13 (ps)
+.. table:: Clock balance against each block, run release-15 (ps)
 
    ============  ======  ==========  =========  =====  =====  ==========  =======
    Clock         Corner  Block       Tile       Block  Block  Difference  Delay
                                      registers  pin    mean               buffers
    ============  ======  ==========  =========  =====  =====  ==========  =======
-   ``clk``       SS      packer      381.8      186.9  186.1  +8.8        4
-   ``clk``       SS      derivative  381.8      225.8  162.3  -6.3        1
-   ``clk``       FF      packer      230.2      97.2   115.6  +17.5       4
-   ``clk``       FF      derivative  230.2      128.9  98.3   +3.0        1
-   ``ring_clk``  SS      packer      314.2      279.6  24.9   +9.7        3
-   ``ring_clk``  SS      derivative  314.2      280.3  23.2   +10.7       0
-   ``ring_clk``  FF      packer      181.6      162.4  16.8   +2.4        3
-   ``ring_clk``  FF      derivative  181.6      160.6  15.2   +5.8        0
+   ``clk``       SS      packer      386.7      212.1  186.1  -11.5       5
+   ``clk``       SS      derivative  386.7      227.9  161.0  -2.2        1
+   ``clk``       FF      packer      229.7      112.3  115.6  +1.8        5
+   ``clk``       FF      derivative  229.7      130.2  99.6   -0.1        1
+   ``ring_clk``  SS      packer      313.9      279.6  24.9   +9.5        3
+   ``ring_clk``  SS      derivative  313.9      280.5  22.8   +10.7       0
+   ``ring_clk``  FF      packer      181.4      162.4  16.8   +2.2        3
+   ``ring_clk``  FF      derivative  181.4      160.7  14.8   +5.9        0
    ============  ======  ==========  =========  =====  =====  ==========  =======
 
-At SS every difference lies within 10.7 ps. The derivative's ``clk`` pin is
-clocked 38.9 ps after the packer's, where the two insertion delays alone
-ask 23.8 ps, and the rest lies within half a delay buffer.
+At SS every difference lies within 11.5 ps. The derivative's ``clk`` pin is
+clocked 15.8 ps after the packer's, where the two insertion delays alone
+ask 25.1 ps, and the rest lies within half a delay buffer.
 
 .. end figures pair-clocks
 
@@ -1725,9 +1730,9 @@ ask 23.8 ps, and the rest lies within half a delay buffer.
 
 Both blocks repeat their M7 straps every 14.976 um per rail. Their
 patterns, counted from each block's corner, and the joins that the tile
-draws to their strap ends in the layout of run release-13 are listed below.
+draws to their strap ends in the layout of run release-15 are listed below.
 
-.. table:: M7 strap patterns of the blocks, run release-13
+.. table:: M7 strap patterns of the blocks, run release-15
 
    ==========  ===============  =========  =========  ===============  =====
    Block       Corner, um       First VDD  First VSS  VDD strap        Joins
@@ -1751,13 +1756,13 @@ apart must draw ties of its own.
 .. begin figures pair-feeds
 
 The feed points of each rail are listed below, from the grid stage of the
-layout of run release-13. They are the sources of the sign-off
+layout of run release-15. They are the sources of the sign-off
 configuration, one for one. Each block keeps its own points at the places
 of its own sign-off moved by its corner, and the tile adds its own on the
 channel straps of both patterns and one at the middle of every join to a
 block's strap end.
 
-.. table:: Feed points of each rail, run release-13
+.. table:: Feed points of each rail, run release-15
 
    ==========  ===  ===
    Owner       VDD  VSS
@@ -1775,24 +1780,24 @@ The static drop of each rail is listed below in percent of the supply: the
 tile's own grid fed at its own points with the blocks drawing nothing
 there, each block's own drop from its runs of 943 ps, fed at its own
 points, and the joins to each block's straps (packer, then derivative) that
-a feed point of the tile holds (run release-13).
+a feed point of the tile holds (run release-15).
 
-.. table:: Static drop of each rail, run release-13 (%)
+.. table:: Static drop of each rail, run release-15 (%)
 
    ======  ====  ====  ======  ==========  =====================
    Corner  Rail  Tile  Packer  Derivative  Joins held
    ======  ====  ====  ======  ==========  =====================
-   SS      VDD   0.37  2.45    2.69        22 of 22 and 18 of 18
-   SS      VSS   0.36  2.00    1.91        22 of 22 and 20 of 20
-   TT      VDD   0.38  2.00    2.19        22 of 22 and 18 of 18
-   TT      VSS   0.36  1.69    1.56        22 of 22 and 20 of 20
+   SS      VDD   0.37  2.45    2.70        22 of 22 and 18 of 18
+   SS      VSS   0.37  2.00    1.91        22 of 22 and 20 of 20
+   TT      VDD   0.38  2.00    2.20        22 of 22 and 18 of 18
+   TT      VSS   0.39  1.69    1.56        22 of 22 and 20 of 20
    FF      VDD   0.41  1.66    1.83        22 of 22 and 18 of 18
-   FF      VSS   0.39  1.47    1.35        22 of 22 and 20 of 20
+   FF      VSS   0.41  1.47    1.33        22 of 22 and 20 of 20
    ======  ====  ====  ======  ==========  =====================
 
 Every join is held by a feed point, so no level's drop adds to another's,
 and every rail stays within the levels' share of 2.8% at each level, the
-worst at 2.69%, which leaves 0.2% of the 3% to the supply above M7. The
+worst at 2.70%, which leaves 0.2% of the 3% to the supply above M7. The
 sign-off command takes no feed point on a block's supply pins, so these are
 the project's own figures.
 
@@ -1821,9 +1826,9 @@ pair-08), and the tile now holds every join with a feed point (plan section
 Chain ``i`` runs from ``scan_in[i]`` through the packer's chain ``i``, the
 derivative's chain ``i`` and the tile's own flops to ``scan_out[i]``. Chain
 15 shifts on ``ring_clk``. The chains that the scan check traced through
-the layout of run release-13 are listed below.
+the layout of run release-15 are listed below.
 
-.. table:: Scan chains through both blocks, run release-13
+.. table:: Scan chains through both blocks, run release-15
 
    =======  =============  ==========  ==========
    Chains   Blocks' flops  Tile flops  Length
@@ -1841,23 +1846,24 @@ the layout of run release-13 are listed below.
 .. begin figures pair-flat
 
 Each block's model was compared with flat timing at the tile in both modes
-at SS, TT and FF (run release-13). The model may be at most 1 ps more
+at SS, TT and FF (run release-15). The model may be at most 1 ps more
 optimistic and at most 2% of the period more pessimistic than flat at every
 group of its pins.
 
-.. table:: Models against flat timing at the tile, run release-13 (ps)
+.. table:: Models against flat timing at the tile, run release-15 (ps)
 
-   ==========  ====================  ====================  ===================
-   Block       Most optimistic       Most pessimistic      Groups beyond a bar
-   ==========  ====================  ====================  ===================
-   packer      +0.79 (``pk_tdata``)  3.81 (``pk_tready``)  none
-   derivative  +0.99 (``scan``)      31.28 (``tbl``)       ``tbl`` setup
-   ==========  ====================  ====================  ===================
+   ==========  =====================  ================  ============================
+   Block       Most optimistic        Most pessimistic  Groups beyond a bar
+   ==========  =====================  ================  ============================
+   packer      +0.81 (``pk_tdata``)   3.83 (``scan``)   none
+   derivative  +0.99 (``pk_tvalid``)  33.01 (``tbl``)   ``scan`` hold, ``tbl`` setup
+   ==========  =====================  ================  ============================
 
-Beyond a bar: the derivative's ``tbl`` setup. A path that leaves a block
-and returns into it, as the fork's path from each block's ``tbl_ready`` to
-its ``tbl_valid`` does, keeps in the model the pessimism of the block's own
-clock tree, which flat timing removes as common to launch and capture.
+Beyond a bar: the derivative's ``scan`` hold, the derivative's ``tbl``
+setup. A path that leaves a block and returns into it, as the fork's path
+from each block's ``tbl_ready`` to its ``tbl_valid`` does, keeps in the
+model the pessimism of the block's own clock tree, which flat timing
+removes as common to launch and capture.
 
 .. end figures pair-flat
 

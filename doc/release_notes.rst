@@ -26,6 +26,9 @@ every view ``huffman_packer_l8``, and closes its flow at its own grade on
 the footprint that release 1.4 handed off. Release 1.6 holds both blocks
 side by side in one parent, ``packer_pair_tile``, signed off at 943 ps.
 Release 1.7 shares the drop limit between the tiles and their blocks.
+Release 1.8 keeps the port registers clear through the shortest core reset
+pulse, in a second metal-only change of the ECO layout and a new layout of
+the derivative.
 
 Each release is a commit from which ``make signoff SIGNOFF_RELEASE=1``,
 run from a clean checkout, rebuilt every level. The releases and their
@@ -36,6 +39,9 @@ release runs are listed below, newest first.
    =======  =======  ============  ==============================================
    Release  Commit   Release run   Content
    =======  =======  ============  ==============================================
+   1.8      7a0fddb  release-15    the port clear through a one-edge core reset,
+                                   in metal on the ECO layout and in a new layout
+                                   of the derivative
    1.7      e8a30ee  release-13    the drop shared between the levels, the pair
                                    tile's hold buffers by cause, a short README
    1.6      5227849  release-12    the pair tile of both blocks at 943 ps
@@ -48,7 +54,113 @@ release runs are listed below, newest first.
    1.0      1aeadf4  release-02    the packer at 1.06 GHz
    =======  =======  ============  ==============================================
 
-1. Release 1.7
+1. Release 1.8
+==============
+
+Release 1.8 is commit 7a0fddb. It mends the port clear of the core reset in
+both blocks. The core reset block cleared the registers behind
+``lit_ready``, ``tbl_ready`` and ``pk_tvalid`` while the synchronizer output
+or the last delay flop was low. After a pulse of ``rst_n`` that one
+``clk`` edge alone samples low, the synchronizer output is low only in the
+cycle after edge e + 1 and the last delay flop only in the cycle after
+e + 3, so in the cycle between the ports took their normal next values. At
+e + 4, the edge that clears the core, a beat or a table word was then
+taken and dropped, and a payload word of the cut packet was sent. The port
+registers are now cleared while the synchronizer output or either delay
+flop is low (plan, section 7.1), so no port accepts or offers a transfer
+from e + 3 to r + 3 whatever the length of the pulse. The change is the
+patch ``eco/50_core_reset.patch`` of the ECO's copy, which the derivative's
+copy takes too. The frozen base keeps the earlier clear.
+
+A bench of short core reset pulses, written from the interface's section
+7.1, runs mid-page with the packet before it being sent and mid-load, with
+``rst_n`` low across one, two and three edges and every source offering
+through the reset. It checks that the ports are 0 with no transfer from
+e + 3 to r + 4, that ``tbl_ready`` rises at r + 4 and takes word 0 at
+r + 5, and a reload, an enable and one page's packet. It passes on both
+patched copies and on both routed netlists, and fails on the base RTL at
+e + 4 (``make reset-pulse-bad``).
+
+The packer's change is made in metal on the ECO layout, beside the no-gain
+change (runs eco-07 to eco-09). The base ANDs the synchronizer output into
+the three registers' next state on nets that climb to M6, which the ECO
+holds, so four spare AND2s add the first delay flop next to the
+registers' gates, on nets below M6, and two spare buffers carry the flop's
+value over 155 um. The ECO now routes 89 nets with six more spares, and
+every base cell, the clock tree, the pins and the masks V0 and V5 to M7
+are as before. The derivative was laid out anew by its flow on its
+footprint of release 1.4 (run l8-14), and its abstract is unchanged. Both
+tiles were laid out again with the blocks' new timing models. The flat
+comparison at the tiles now measures skew on a register pair where the
+worst path through a pin ends at a clock gate, since the packer tile's new
+output stage ends both worst paths through ``pk_tvalid`` at its two clock
+gates.
+
+The interface now also states that the first ring request after a
+one-edge ring reset can rise at r + 4 (section 7.2), that the ring figures
+hold at either grade with ``ring_clk`` at 10 ns (section 6.2), and that a
+setting captured just before a core reset can be captured again at r + 4
+(section 7.1). The plan states that the interface's rules hold at the
+blocks' pins and not at the tiles' ports (sections 14.1 and 16.1).
+
+The figures that moved are listed below, against release 1.7 (run
+release-13).
+
+.. table:: Figures of release 1.8 against release 1.7
+
+   ================================  ==================  ==================
+   Figure                            release-13          release-15
+   ================================  ==================  ==================
+   packer, setup at SS, 943 ps       +122.7 ps           +124.9 ps
+   packer, setup at SS, 833 ps       +12.7 ps            +14.9 ps
+   packer, hold at FF                +11.5 ps            +10.9 ps
+   packer, mutants caught            100%                96.7% (29 of 30)
+   derivative, setup at SS           +48.2 ps            +55.1 ps
+   derivative, hold at FF            +13.4 ps            +14.1 ps
+   derivative, synthesized cells     7,689               7,705
+   derivative, SLVT share            3.8%                1.0%
+   derivative, drop at SS, VDD       2.69%               2.70%
+   derivative, power at TT           52.89 mW            52.85 mW
+   packer tile, setup at SS, 943 ps  +115.1 ps           +130.2 ps
+   packer tile, setup at SS, 833 ps  +60.1 ps            +75.2 ps
+   packer tile, cell area            390.1 um2           343.7 um2
+   pair tile, setup at SS            +85.0 ps            +108.4 ps
+   pair tile, hold at FF             +12.7 ps            +12.3 ps
+   pair tile, hold buffers           2,404               2,340
+   pair tile, power at TT            127.85 mW           127.79 mW
+   ================================  ==================  ==================
+
+The packer's setup and hold at the ports count from the register nearest
+the mean clock arrival, which the new wires' load moved, and its one
+mutant that escapes the sign-off command's draw is the port clear of the
+base (``'~delay1_n' stuck at 0``), which the locked top-level bench cannot
+see and the pulse bench catches.
+
+From a clean checkout of the release commit, ``make signoff
+SIGNOFF_RELEASE=1`` rebuilt every configuration with its committed views
+unchanged and ran every own step with its planted faults (run release-15,
+53 minutes on 15 cores).
+
+.. code-block:: text
+
+   SIGNOFF PASS huffman_packer: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS huffman_packer_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS huffman_packer_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS huffman_packer_1200_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS huffman_packer_l8: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF FAIL packer_tile (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, goals, faults
+   SIGNOFF FAIL packer_tile_1200 (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, goals, faults
+   SIGNOFF FAIL packer_pair_tile (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+   failed steps: signoff-runs pair-flat
+   64 passed, 2 failed
+
+Each failed step has its rows in ``tb/pending``: the three tiles' ``ir``,
+which the command cannot run (tool items), and ``pair-flat``, where the
+derivative's new model is also 1.02 ps optimistic at ``scan_out[2]`` hold
+in the shift mode at TT, against the 1 ps bar. No limit misstates the
+requirements. The known weaknesses are listed in section 10.
+
+2. Release 1.7
 ==============
 
 Release 1.7 is commit e8a30ee. It changes no released block: the packer of
@@ -117,9 +229,9 @@ release-13, 53 minutes on 15 cores).
 
 Each failed step has its rows in ``tb/pending``: the three tiles' ``ir``,
 which the command cannot run (tool items), and ``pair-flat``. No limit
-misstates the requirements. The known weaknesses are listed in section 9.
+misstates the requirements. The known weaknesses are listed in section 10.
 
-2. Release 1.6
+3. Release 1.6
 ==============
 
 Release 1.6 is commit 5227849. It holds the packer of release 1.2 and the
@@ -230,7 +342,7 @@ and gave 11.57% (packer tile), 13.06% (at 833 ps) and 11.67% (pair tile),
 the drop of a block with no grid of its own, so the rows stay open as
 tool items. The derivative's model misses the pessimism
 bar at its ``tbl`` pins. No limit misstates the requirements. The known
-weaknesses are listed in section 9.
+weaknesses are listed in section 10.
 
 Earlier releases are rebuilt from their commits in the same way, for
 example::
@@ -238,7 +350,7 @@ example::
    git checkout 9821ab9
    make signoff SIGNOFF_RELEASE=1
 
-3. Release 1.5
+4. Release 1.5
 ==============
 
 Release 1.5 is commit 9821ab9. It holds the packer of release 1.3
@@ -329,9 +441,9 @@ run within 0.09 ps at every mode and corner.
 Open in release 1.5 is what was open before: the sign-off command cannot
 run the drop at the tile (``packer_tile:ir`` and ``packer_tile_1200:ir``
 in ``tb/pending``), and ``make tile-check-drop`` stands in. No limit
-misstates the requirements. The known weaknesses are listed in section 9.
+misstates the requirements. The known weaknesses are listed in section 10.
 
-4. Release 1.4
+5. Release 1.4
 ==============
 
 Release 1.4 is commit 0ef72f7. It holds the packer of release 1.3
@@ -400,7 +512,7 @@ derivative's synthesis and layout stages close at the packer's faster
 grade, 833 ps, as the packer's flow does, though it is signed off at
 943 ps alone: its final netlist holds 9,984 cells against 8,073
 synthesized (plan, section 15.8). Release 1.5 moves its flow to 943 ps
-(section 3).
+(section 4).
 
 Its first full pass needed three fixes, each a patch of the copy or a
 bound of the level with its reason: the spares' share bound of the
@@ -413,7 +525,7 @@ cannot run the drop at the tile (``packer_tile:ir`` and
 ``packer_tile_1200:ir`` in ``tb/pending``), and ``make tile-check-drop``
 stands in.
 
-5. Release 1.3
+6. Release 1.3
 ==============
 
 Release 1.3 is commit a5d75f7. The packer is that of release 1.2 (commit
@@ -426,7 +538,7 @@ across channels on the edges where the specification puts them: the
 upstream match stage and the table source at the west, the memory-side
 sink at the east and the ring's neighbours at the south (plan, section 14).
 The tile found five faults in the views and the integration notes, each
-mended in its generator (section 5.1).
+mended in its generator (section 6.1).
 
 From a clean checkout of the release commit, ``make signoff
 SIGNOFF_RELEASE=1`` rebuilt release 1.2 and signed off its four
@@ -435,7 +547,7 @@ ran both tile configurations at the release bars, and ran the tile's own
 scan, drop, layer and levels checks and the comparison of the block's
 model with flat timing (run release-08). Each tile configuration passed 27
 checks and failed only power and ir, which are open in ``tb/pending``
-(section 8), so the tile is not signed off and make ends with that one
+(section 9), so the tile is not signed off and make ends with that one
 step failed. Every own step passed, and the committed views and the
 figures of the integration notes were rebuilt unchanged. The tile's locked
 limits have since dropped their SRAM powers, since the packer counts at the
@@ -447,7 +559,7 @@ release-09).
 The tile's targets are listed below against the figures of the release
 run. The drop is the project's own check (``make tile-check-drop``),
 because the sign-off command cannot run the drop at the tile
-(section 8).
+(section 9).
 
 .. table:: The tile against its targets (run release-08)
 
@@ -499,7 +611,7 @@ at FF, within the plan's window of 90 ps either way. The widest skews are
 on the control registers of the skid stages, which sit on the free branch
 of the tile's tree while its data registers sit behind clock gates.
 
-5.1 What the tile found in the views
+6.1 What the tile found in the views
 ------------------------------------
 
 The faults below were found by the tile in the views of release 1.2, and
@@ -525,7 +637,7 @@ block's ECO configurations rebuild them unchanged.
    notes of release 1.1)
    =========================================  ==============================================
 
-6. Release 1.2
+7. Release 1.2
 ==============
 
 Release 1.2 is commit be6a92d. Its base layers are those of commit 033cc56,
@@ -559,7 +671,7 @@ masks are those of the frozen check of the ECO's sign-off configurations.
    clock tree, pins, pin order, outline      unchanged
    ========================================  ==============================================
 
-6.1 Figures of the release run
+7.1 Figures of the release run
 ------------------------------
 
 The targets of the specification are listed below against the figures of
@@ -596,7 +708,7 @@ with its figures from run release-12.
    cells                               36,000 synthesized     11,722 synthesized          11,722 synthesized          release-06
    ==================================  =====================  ==========================  ==========================  ==================
 
-6.2 The base against release 1.1
+7.2 The base against release 1.1
 --------------------------------
 
 The base of release 1.2 against release 1.1 is listed below (runs
@@ -618,11 +730,11 @@ under 0.1 ps of hold.
 
 Setup is within the router's spread of release 1.1, and above it with the
 flow's seed. Hold at FF is 1.3 ps below release 1.1, more than the spread
-(section 9). Figures that rest on the SRAM models, which are typical only,
+(section 10). Figures that rest on the SRAM models, which are typical only,
 are estimates: the paths through the SRAMs and their share of the power
 and the drop. Each run is described in ``runs/``.
 
-7. Releases 1.1 and 1.0
+8. Releases 1.1 and 1.0
 =======================
 
 Releases 1.1 (commit 866f3c3, run release-03) and 1.0 (commit 1aeadf4, run
@@ -631,7 +743,7 @@ release-02) are rebuilt from their commits in the same way::
    git checkout 866f3c3
    make signoff SIGNOFF_RELEASE=1
 
-8. Status
+9. Status
 =========
 
 The RTL of the base is frozen at commit e33bed5, with a core of 169.29 um
@@ -664,7 +776,7 @@ the same way, for its own grid and both blocks.
 The pair tile's RTL is in ``pair/rtl`` and reads the release 1.3 tile's
 stages from ``tile/rtl``. Its own check of both blocks' models against
 flat timing fails at the derivative's ``tbl`` pins (a listed miss,
-section 9), so ``make signoff`` ends with that step failed besides the
+section 10), so ``make signoff`` ends with that step failed besides the
 tiles' sign-off runs.
 
 At release 1.6 the derivative left nothing open in ``tb/pending``. Its
@@ -678,10 +790,15 @@ At release 1.7 the open-items list holds four rows: the three tiles'
 with every join held by a feed point, and ``pair-flat``, the derivative's
 miss against flat timing at its ``tbl`` pins.
 
-9. Known weaknesses
-===================
+At release 1.8 the ECO's RTL is the two patches of ``eco/`` for the
+output stream and the core reset, and its layout the two edit lists. The
+open-items list holds the same four rows, and ``pair-flat`` also names the
+derivative's new model's 1.02 ps of optimism at ``scan_out[2]``.
 
-The weaknesses known at release 1.7 are listed below. Only the
+10. Known weaknesses
+====================
+
+The weaknesses known at release 1.8 are listed below. Only the
 derivative's model at the fork's loop fails a check.
 
 .. table:: Known weaknesses
@@ -694,13 +811,17 @@ derivative's model at the fork's loop fails a check.
                                                    0.1 ps; its port and hold buffers are RVT
                                                    already and its setup leaves no room for
                                                    another buffer (run layout-32)
-   setup of the ECO 2.4 ps below its base          12.7 ps at 833 ps on ``lit_valid``, a path the
-                                                   ECO does not touch: the new loads moved the
-                                                   register nearest the mean clock arrival, from
-                                                   which the port budgets count (run eco-01)
+   setup and hold of the ECO below its base        14.9 ps of setup at 833 ps on ``lit_valid``
+                                                   (0.2 ps below the base) and 10.9 ps of hold at
+                                                   FF on ``lit_data[21]`` (0.6 ps below), paths
+                                                   that the ECO does not touch: the new wires'
+                                                   load moved the register nearest the mean clock
+                                                   arrival, from which the port budgets count
+                                                   (runs eco-01 and eco-09)
    M1, M5 and V4 are not held                      M1 carries the pads of the new V1 vias; M5 and
-                                                   V4 change, since the net of header bit 37 has a
-                                                   jog on them in the base; three length bits
+                                                   V4 change, since the net of header bit 37 and
+                                                   the crossing flag into the lit-ready gate have
+                                                   jogs on them in the base; three length bits
                                                    reach M7 through their scan-chain leg and were
                                                    given branches, not new routes (run eco-01)
    ECO mapping tied to the frozen base             the edit list names pins and nets of the base's
@@ -715,6 +836,29 @@ derivative's model at the fork's loop fails a check.
    no-gain pages in one bench run                  one seed and ring phase, no page with a beat
                                                    that completes both halves, and 8 lanes only
                                                    by hand (not in make)
+   the port clear's mutant survives the ECO's      ``'~delay1_n' stuck at 0`` is the base's clear,
+   sign-off draw                                   which only a pulse that one edge samples low
+                                                   shows; the locked top-level bench has none,
+                                                   and the bench of short reset pulses, which
+                                                   the sign-off command does not run, catches it
+                                                   (29 of 30 caught, run release-15)
+   the short reset pulses in one bench             one position per case (beat 100 of a page,
+                                                   word 100 of a load), pulses of one to three
+                                                   edges, none inside a setup window, with the
+                                                   output stalled, at a page boundary, in an
+                                                   input stall or with a ring request open; its
+                                                   Verilator runs were made by hand
+   the tiles' stages leave reset before the        found by reasoning and not simulated: a
+   blocks                                          tile's stages are cleared from their own
+                                                   two-flop synchronizer, so after a reset they
+                                                   can take up to two beats or words while the
+                                                   block's core is still in reset, and hand them
+                                                   on once the block takes them
+   timing models carry no guard on output arcs     the checks carry 2.5 ps, the output arcs only
+                                                   the derates; at the pair tile the derivative's
+                                                   ``scan_out[2]`` hold in the shift mode at TT
+                                                   reads 1.02 ps optimistic against flat, 0.02 ps
+                                                   beyond the bar (run release-15)
    mutant 30 survives the base's sign-off draw     rotate bit 234 stuck at 1 is always overwritten
                                                    at 12 lanes; the equivalence checker gave no
                                                    answer (run proof-01), and the testbench kills
@@ -728,7 +872,7 @@ derivative's model at the fork's loop fails a check.
    245 hold buffers on input ports                 the layout stages time input hold 7 ps beyond
                                                    the constraints; 369 hold buffers in all, 491
                                                    in release 1.1 (run layout-44)
-   drop left to the parent at SS                   see section 5.1; the parent keeps what the block
+   drop left to the parent at SS                   see section 6.1; the parent keeps what the block
                                                    leaves of 3% between the chip supply and the
                                                    feed points
    timing models leave out some exceptions         the crossing bounds and the hold false paths
@@ -788,36 +932,34 @@ derivative's model at the fork's loop fails a check.
    the bench runs ``clk`` at 943 ps                only the power workload of the 1.2 GHz grade
                                                    runs at 833 ps; the cycle-based checks do not
                                                    depend on the period
-   the derivative's power did not fall             52.89 mW against 52.81 mW in release 1.4 on
+   the derivative's power did not fall             52.85 mW against 52.81 mW in release 1.4 on
                                                    the workload at TT: the SRAMs take 90.6% and
                                                    did not change, and its clock tree took
                                                    0.07 mW more (plan, section 15.13)
-   398 hold buffers on the derivative's ports      321 in release 1.4: its literal input
+   406 hold buffers on the derivative's ports      321 in release 1.4: its literal input
                                                    registers are clocked later against the mean
                                                    arrival, which moved hold from the SRAM inputs
                                                    (13 buffers, 140 before) onto the literal
                                                    ports; the one attempt to move it back raised
                                                    the sum and was not kept (plan, section 15.12)
    the derivative's model at the fork's loop       at the pair tile its ``tbl`` setup reads up to
-                                                   31.3 ps more pessimistic than flat, against a
+                                                   33.0 ps more pessimistic than flat, against a
                                                    bar of 18.9 ps, on the path that leaves it at
                                                    ``tbl_ready`` and returns at ``tbl_valid``;
                                                    the model cannot remove the reconvergence
                                                    pessimism of the block's own tree; ``make
-                                                   pair-flat`` fails on it (run pair-02)
-   the derivative's hold optimism at the bar       +0.99 ps against flat on ``scan``, 0.01 ps
-                                                   inside the bar of 1 ps (run pair-02)
+                                                   pair-flat`` fails on it (run release-15)
    banners of the ECO's views                      they say that make views-commit copies them
                                                    into ``views/``, where make eco-views-commit
                                                    copies them into ``views/eco/``, because the
                                                    committed copies must rebuild unchanged
    a repeated tokenizer                            ``scripts/pair_registers.py`` repeats a
                                                    15-line helper of ``scripts/check_slvt.py``
-   the derivative's spares                         23 clusters, 506 cells, 5.6% of its placed
+   the derivative's spares                         21 clusters, 462 cells, 5.1% of its placed
                                                    cells under a bound of 6%, because its cover
-                                                   stops 2 um short of the 18 um reach; 14 of the
-                                                   23 are SLVT at 943 ps, which raised its SLVT
-                                                   share from 2.4% to 3.8% (plan, section 15.10)
+                                                   stops short of the 18 um reach; 4 of the 21
+                                                   are SLVT at 943 ps, and its SLVT share is 1.0%
+                                                   (plan, section 15.10, run release-15)
    the derivative's flow against sign-off          its final stage reads its worst setup path
                                                    6.9 ps below sign-off's once the guard is
                                                    counted: 5.1 ps from gates with tied inputs,
@@ -843,9 +985,9 @@ derivative's model at the fork's loop fails a check.
                                                    cycle later or a ring update taken before the
                                                    acknowledge falls, which the interface leaves
                                                    free
-   2,404 hold buffers in the pair tile             1,261 on input ports, 521 and 303 from the
-                                                   packer and the derivative, 319 between tile
-                                                   registers (run pair-06); the 824 from the
+   2,340 hold buffers in the pair tile             1,296 on input ports, 364 and 369 from the
+                                                   packer and the derivative, 311 between tile
+                                                   registers (run release-15); the 733 from the
                                                    blocks are not needed on the routed layout,
                                                    where the blocks' registers are clocked after
                                                    the tile's, and the one attempt at the input

@@ -111,3 +111,4 @@ eco-08,ECO of the port clear with four spare AND2s next to the port registers on
 eco-09,ECO of the port clear with two spare buffers carrying the first delay flop to the four AND2s: 89 nets; frozen and electrical passed at both grades (833 ps: setup +14.9 ps),124.9,0.0,10.9,0,0,2257.1,eco-07.rst
 l8-14,derivative laid out anew with the port clear on its footprint of release 1.4: sign-off passed but for rebuilt until its views were committed; 7705 synthesized cells,55.1,0.0,14.1,0,0,1552.9,eco-07.rst
 release-14,release 1.8 candidates: 78cd557 stopped after the ECO runs failed electrical; ed60c89 ran 58 min: blocks passed; tiles failed record (moved layouts) besides the ir tool rows; tile-flat failed at pk_tvalid (clock gate ends); pair-flat failed (listed miss; also scan_out[2] hold 1.02 ps optimistic),108.4,0.0,12.3,0,0,729.1,release-14.rst
+release-15,release 1.8 (commit 7a0fddb): make signoff SIGNOFF_RELEASE=1 from a clean checkout in 53 min: the five block configurations SIGNOFF PASS at the release bars with the figures of the record and views unchanged; 64 own steps passed; failed signoff-runs (the tiles' ir; open as tool rows) and pair-flat (listed miss: tbl 33.00 ps pessimistic; scan_out[2] hold 1.02 ps optimistic),108.4,0.0,12.3,0,0,729.1,release-15.rst

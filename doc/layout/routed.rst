@@ -9,10 +9,11 @@ Huffman Literal Packer: Routed Layout
 1. Layout
 =========
 
-This page describes the layout of release 1.1 (run layout-31). The layout
-of release 1.2, the same floorplan with spare cells and the no-gain ECO,
-is pictured in ``routed_eco.png``, and its figures and sign-off lines are
-in the README and in runs release-04 and release-06.
+This page describes the layout of release 1.1 (run layout-31). The ECO
+layout, the same floorplan with spare cells, the no-gain change and the
+port clear of the core reset, is pictured in ``routed_eco.png`` (release
+1.8), and its figures and sign-off lines are in the README and in runs
+release-06 and release-15.
 
 The picture shows the final layout from ``make views``, with its signal
 wires on M2 to M7 and without the supply straps and fillers. The read bits
